@@ -1,0 +1,29 @@
+// ----------------------------------------------------------------------
+// crossing_ram.sv
+// Two-clock 64 x 64 crossing macro
+// ----------------------------------------------------------------------
+
+module crossing_ram (
+    input  logic        wclk,
+    input  logic        rclk,
+    input  logic        wen,
+    input  logic [5:0]  waddr,
+    input  logic [63:0] wdata,
+    input  logic        ren,
+    input  logic [5:0]  raddr,
+    output logic [63:0] rdata
+);
+
+    fakeregfile_64x64 u_macro (
+        .wclk      (wclk),
+        .rclk      (rclk),
+        .wen_in    (wen),
+        .waddr_in  (waddr),
+        .wdata_in  (wdata),
+        .wmask_in  ({64{1'b1}}),
+        .ren_in    (ren),
+        .raddr_in  (raddr),
+        .rdata_out (rdata)
+    );
+
+endmodule
