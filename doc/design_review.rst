@@ -1,0 +1,199 @@
+===========================
+replay_egress Design Review
+===========================
+
+The architecture of replay_egress was reviewed before any design work,
+against the requirements alone, by reviewers who had no part in writing it.
+Each fault was shown with a concrete failing case, and the architecture was
+changed as stated below. No requirement was eased. Findings R1 to R11 come
+from the first review. Cases S1 to S5 come from a second review of the
+revised architecture, which worked the reset of each domain alone.
+
+1. Findings
+===========
+
+Each finding is listed in the following table with its failing case, its
+severity, the fix, and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Native flit 100 fails the CRC and flit 101 is stored. The cumulative
+       native ack of 101 releases 100 at the native end, so 100 is lost. An
+       overflow of the ingress crossing loses flits in the same way, and a
+       NAK built from a drop count can overtake flits still in the crossing,
+       so a native replay stores flits twice and out of order.
+     - high
+     - Native receive commits only the expected native sequence, discards
+       every flit after a drop until the dropped one comes again, and
+       discards duplicates. The drop reaches the core as a held sequence with
+       a toggle. Native acks and NAKs name only the last sequence stored.
+     - bench runs: CRC failure followed by good flits, window full with the
+       PHY sending, native replay after a NAK. Protocol model of the native
+       side.
+   * - R2
+     - The ingress crossing has no half marker. Half 0 of flit 700 is
+       stored, a replay read delays half 1, and rst_nrx_n clears the
+       crossing. The next flit's half 0 is stored as half 1 of 700, and every
+       later flit pairs the halves of two native flits.
+     - high
+     - The crossing pointers advance by whole flits. The extended sequence is
+       assigned only when both halves are written, and a reset of either
+       side clears the writer's half state.
+     - bench run: rst_nrx_n alone in mid-flit under replay traffic, with an
+       access in the first cycle after release.
+   * - R3
+     - After a core reset alone the block starts again at extended sequence
+       0 while the far end expects 1234. The far end rejects every flit, its
+       acks fall outside the window, and the link stops once the window is
+       full.
+     - high
+     - The first extended flit after a core reset is a restart flit, and the
+       far end takes its sequence as the next expected one.
+     - bench run: core reset in mid-traffic, with the far-end model checking
+       the restart. Protocol model of the messages.
+   * - R4
+     - Advancing every macro clock pin by 60 ps to meet macro-pin hold breaks
+       the 60 ps skew limit once macro clock pins count as sinks. Buffer delay
+       built at SS is half as long at FF, so each of some 6,750 macro input
+       pins still needs about 30 ps of hold cells, about 1,000 um2 against a
+       budget of 1,400 um2.
+     - high
+     - Skew counts the macro clock pins, and their advance is at most 25 ps
+       at SS. The remaining hold is met by delay cells on the shared trunk of
+       each net ahead of its fan-out, about 3,300 nets and 550 um2, in a
+       planned total of 900 um2.
+     - routed run: hold-cell area by mode and cause, and skew over every sink
+       of each functional domain.
+   * - R5
+     - sib_ack_ready resets synchronously. When rst_core_n falls between
+       edges, ready is still high at the next edge, the sibling retires a
+       message and the block's input register is reset, so the message is
+       lost.
+     - high
+     - The handshake outputs are forced low by their domain's reset as soon
+       as it asserts.
+     - bench run: rst_core_n asserted between edges while sib_ack_valid is
+       high.
+   * - R6
+     - With sib_native_ready registered before use, each transfer is decided
+       on a ready two cycles old, so a native NAK is sent twice or lost when
+       ready falls.
+     - medium
+     - Both ready inputs enable their output stage directly. sib_ack_ready is
+       a register backed by a skid entry.
+     - bench run: sibling ready toggled every cycle and held low for long
+       stretches.
+   * - R7
+     - At the full native rate the gearbox pads the leftover block after
+       every flit, so each flit takes three beats and the line would need
+       1.5 G beats a second. The line crossing fills with idle blocks, flits
+       wait about 57 ns, and line_busy_pct reads about 94.
+     - medium
+     - The gearbox pads a partial beat only when the line crossing holds
+       fewer than two beats.
+     - workload run: line_busy_pct is 100.
+   * - R8
+     - Static IR drop with about 2 W/mm2 on average, 6.4 W/mm2 over the
+       ingress macro columns and one feed point per bump reads about 2.7%,
+       over the 2% limit.
+     - high
+     - The M8 and M9 straps are sized for about 2 W/mm2 on average and 6 W/mm2
+       over the crossing columns, and the feed is modelled as the footprints
+       of the bump pads on the top straps.
+     - routed run: sign-off IR check with the stated macro powers.
+   * - R9
+     - The first outline of 320 x 375 um gives a utilization of 60%, not 66%.
+     - medium
+     - The outline is derived as (cell area + 52,200 um2) / 0.66 and fixed at
+       RTL freeze.
+     - placed run: floorplan check of utilization.
+   * - R10
+     - The macros' control pins are at the top of their pin edge. With R0 and
+       MY only, the upper macros of slices 0 and 1 have them 168 um from the
+       spine, and the North pins are 168 um from the spine as well. The NAK
+       decode stage did not count that wire.
+     - medium
+     - The upper slice blocks are mirrored in X, which brings every control
+       pin within about 90 um of the spine. The wire from the North pins is
+       counted in edge 2 of the NAK path, with the ninth cycle in reserve.
+     - placed run: worst setup paths from sib_ack_data and to the macro
+       control pins.
+   * - R11
+     - Replays were given 5.9% of the line. That is the surplus over the
+       native rate, and of the line it is 5.6%. A bench sized on 5.9%
+       overloads the line.
+     - low
+     - The figure is corrected, and the bench's NAK load is derived from the
+       replay rate of 29.4 M flits a second.
+     - workload run.
+   * - S1
+     - Native flits up to 9 are stored and 10 to 13 are in the ingress
+       crossing when the core is reset. The reset clears the crossing, but
+       native receive still expects 14, so 10 to 13 are discarded as
+       duplicates when the native end sends them again. They are never
+       stored, and a later cumulative ack releases them.
+     - high
+     - Native receive keeps a copy of the last confirmed stored sequence and
+       reloads its expected sequence from it after a core reset. The core
+       waits for the resulting drop event and NAKs the confirmed sequence.
+     - bench run: core reset in mid-traffic with flits in the ingress
+       crossing, checking that every acknowledged native flit reaches the
+       line.
+   * - S2
+     - After a core reset, old acknowledgements still on their way and a
+       restart flit sent again break the resynchronization with the far end.
+     - high
+     - The restart flit is repeated until a distinct restart acknowledgement
+       arrives, and every other acknowledgement is ignored until then. No
+       restart flit is sent once the restart has ended.
+     - bench run: core reset with old acknowledgements in flight and a lost
+       restart flit. Protocol model of the messages.
+   * - S3
+     - The reset of another domain asserts asynchronously into the
+       synchronous-reset registers of a running domain, which can then
+       capture a metastable or partial value.
+     - high
+     - Each domain sees another domain's reset only through a synchronizer,
+       in assertion and in release. The resetting side holds its Gray
+       pointer until the running side has stopped using the crossing.
+     - bench runs: each reset alone in mid-traffic. Sign-off clock-domain
+       crossing check.
+   * - S4
+     - A reset of clk_nrx alone clears the expected native sequence, so every
+       later flit is a gap or a duplicate and native traffic stops for good.
+     - high
+     - After a native receive reset, the expected sequence is loaded from the
+       core's last stored sequence plus one by a handshake, before any flit
+       is accepted.
+     - bench run: rst_nrx_n alone in mid-traffic, with an access in the first
+       cycle after release.
+   * - S5
+     - A reset of the line crossing cuts a flit, and the far end has no rule
+       for finding the next header.
+     - high
+     - The cut flit is discarded, and three idle beats (24 idle blocks, at
+       least 17 being needed) precede the next header, which starts in block
+       0 of a beat. The alignment rule is specified for the far end.
+     - bench runs: rst_ltx_n alone and rst_core_n alone in mid-flit, with the
+       far-end model applying the alignment rule.
+
+2. Checked and found sound
+==========================
+
+The review also recomputed the following and found them sound: sequence
+wrap across eight windows of 512, the line rate of 529.4 M extended flits a
+second, the reader's 71.8% and the writer's 67.8% of core cycles, 8 flits in
+17 beats, the 8-bit group address, bank-group conflicts under read priority,
+the depth of both crossings against their pointer loop, the 8-edge NAK path,
+the fit of the acknowledgement word, the macro figures, the pin counts per
+edge and layer, the replay read with the 10% macro derate, the depth of the
+RS parity trees, and shift and cross-domain capture hold within the leaf
+clusters.

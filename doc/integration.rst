@@ -1,0 +1,186 @@
+===============================
+replay_egress Integration Notes
+===============================
+
+replay_egress sits between the native PHY on its West side and the line
+SerDes on its East side. The sibling ingress block abuts its North side, and
+the register ring and the test pins reach it on the South side. It is
+delivered as a hard block with five clocks and four asynchronous resets. Its
+function, clocks and floorplan are given in replay_egress Specification, and
+every port, field and register in replay_egress Interface.
+
+1. Clocks
+=========
+
+The clocks, their sources and the conditions on them are listed in the
+following table. Frequencies and uncertainties are given in replay_egress
+Specification, section 2.
+
+=========== ===================== ==============================================================
+Clock       Source                Conditions
+=========== ===================== ==============================================================
+clk_core    chip PLL              must run while rst_core_n is asserted
+clk_nrx     native PHY receive    must run while rst_nrx_n is asserted
+clk_ltx     line SerDes transmit  must run while rst_ltx_n is asserted
+clk_ring    register ring         must run while rst_ring_n is asserted
+tclk        tester                drives every domain when test_mode is 1
+=========== ===================== ==============================================================
+
+The functional clocks are asynchronous to each other, and no phase relation
+is needed between them. Every register resets synchronously, so a domain
+resets only while its clock runs. A reset that touches a crossing also needs
+the clock of the other side to run, because that side takes the reset
+through a synchronizer. The port budgets count from the clock arrival at the
+port registers, so the chip's timing of those ports must include the block's
+clock insertion delay, which the Liberty views carry.
+
+2. Resets
+=========
+
+2.1 Sequencing
+--------------
+
+At power-up all four resets are asserted with the clocks running and are
+released in any order. test_mode may change only while every reset is
+asserted. The registers can be reached over the ring once both rst_ring_n
+and rst_core_n are released. REPLAY_TIMEOUT and SCRATCH return to their
+reset values at every core reset, so software that changed them must write
+them again after one.
+
+Each domain samples the other domains' resets through two-flop
+synchronizers, in assertion and in release. A reset must therefore stay
+asserted for at least three periods of the slowest clock among its own
+domain and the domains that it touches, so that every synchronizer samples
+it. The minimum for each reset is derived in the following table.
+
+=========== ============================== ==================
+Reset       Domains touched                Minimum assertion
+=========== ============================== ==================
+rst_core_n  nrx, ltx, ring                 3 x 10 ns = 30 ns
+rst_nrx_n   core                           3 x 1 ns = 3 ns
+rst_ltx_n   core                           3 x 0.89 ns = 2.7 ns
+rst_ring_n  core                           3 x 10 ns = 30 ns
+=========== ============================== ==================
+
+2.2 Each reset alone
+--------------------
+
+Each reset may be asserted alone at any time, also in mid-traffic. The
+block recovers without help from the chip beyond the obligations of section
+3, as the following table summarises. The port behaviour is given in
+replay_egress Interface, section 8.
+
+=========== ========================================================================
+Reset       Effect seen by the neighbours
+=========== ========================================================================
+rst_core_n  The window is lost and counted in FLITS_LOST_AT_RESET. Those of its
+            flits already acknowledged to the native end are not sent again. The
+            native end receives a NAK and sends again from the first flit not
+            stored. The far end receives idle beats and a restart flit and must
+            answer it.
+rst_nrx_n   The native end receives a NAK and sends again from the first flit not
+            stored. The line continues.
+rst_ltx_n   The far end receives a cut flit, idle beats and then a flit in block 0
+            of a beat. The lost flits are sent again after its NAK or a timer
+            expiry.
+rst_ring_n  A frame passing the node is lost or cut. The registers keep their
+            values.
+=========== ========================================================================
+
+3. Obligations of the neighbours
+================================
+
+3.1 Native end
+--------------
+
+The native PHY sends each flit as two half-flits, the first with
+nrx_flit_start high. The West side has no ready, and a flit that finds no
+room is dropped and answered with a NAK. The native link layer must keep
+each flit until an ack names it or a later sequence, and on a NAK of n it
+must send again from n + 1. After power-up the NAK of 1023 can arrive twice.
+
+3.2 Sibling ingress block
+-------------------------
+
+The sibling delivers the far end's acknowledgement messages in the order in
+which the far end made them, holds valid and data while sib_ack_ready is low,
+and sends the reserved bits as 0. It carries the native acks and NAKs to the
+native end in the order in which the block sends them. The 240 ps budgets of
+the North ports assume that the sibling abuts the North edge.
+
+3.3 Far end
+-----------
+
+The far end must meet the following rules:
+
+* On a restart flit it takes the flit's sequence as the next expected one,
+  drops any partial state, and answers with one restart acknowledgement for
+  each restart flit that it takes.
+* It sends its acknowledgements in order, so that every acknowledgement made
+  before it saw a restart flit reaches the block ahead of the restart
+  acknowledgement.
+* It finds headers with the alignment rule of replay_egress Interface,
+  section 5.4, and counts no block in a cycle with ltx_valid low.
+* It discards a flit that it has already received, because a flit can be
+  sent more than once.
+* It does not depend on the replay bit of a restart flit.
+
+3.4 Ring master
+---------------
+
+The ring master separates frames by at least 4 idle ring cycles and checks
+the done and error bits of each returned frame. A frame that comes back with
+error set, or without done, was not served and can be sent again. The node
+address is the parameter RING_NODE_ID.
+
+4. Pins
+=======
+
+The pins are placed by side and layer as replay_egress Specification,
+section 9.3, gives. The native PHY connects on the West edge, the line SerDes
+on the East edge, the sibling on the North edge above the centre of the
+block, and the ring and tester on the South edge. Data pins keep bit order,
+with bits 0 to 511 in the upper half of their edge. The exact order is
+delivered as the pin order view. Signals use M1 to M7, and the block's power
+grid reaches M9, where the chip feeds it at its bump pads.
+
+5. Timing budgets at the ports
+==============================
+
+The budget of every port is given in replay_egress Interface, section 1.
+Each budget is the external delay that the chip may use, counted from the
+clock arrival at the port registers inside the block. The minimum external
+delay is 0, so the block meets hold at its inputs with no help from the chip,
+and the chip must meet hold at its own registers for outputs that can change
+at once after the edge. Each input is assumed to be driven by a
+BUFx2_ASAP7_75t_R of its own, and each output to drive no more than 5 fF, so
+a longer chip wire needs a buffer next to the pin.
+
+6. Hand-off views
+=================
+
+The views in the following table are built by the Makefile from one sign-off
+run.
+
+================ ================================================================
+View             Content
+================ ================================================================
+GDS              layout of the block with its macros
+LEF              abstract with pins, obstructions and the power grid pins
+Liberty          timing model of the ports, one file each for SS, TT and FF
+netlist          routed netlist with the scan chains
+SPEF             parasitics of the routed block
+SDC              constraints for the func, shift and capture modes
+pin order        order and layer of the pins along each edge
+================ ================================================================
+
+7. Test mode
+============
+
+The tester sets test_mode to 1 under reset and then drives every domain from
+tclk, at up to 200 MHz in shift and 100 MHz in capture. In test mode the reset
+synchronizers are bypassed, so each reset input drives its domain's reset
+directly and is timed like a data input. scan_en is 1 during shift and is
+free in capture. The 32 chains run from scan_in[i] to scan_out[i], and each
+chain lies in one clock domain. The macros are not scanned, and their outputs
+are unknown to the tester until they have been written.

@@ -1,0 +1,511 @@
+===========================
+replay_egress Specification
+===========================
+
+1. Design and data flow
+=======================
+
+replay_egress is the egress half of one link end of a PCI Express 6.0 x16
+optical link extender. It takes native 256-byte flits from the native PHY,
+checks and corrects them, and holds every sequenced flit in a replay buffer
+until the far end acknowledges it. Each flit goes to the optical line as a
+272-byte extended flit with its own 12-bit sequence, header and
+Reed-Solomon parity. The native end is acknowledged as soon as a flit is
+stored, so it never sees the round trip of the fiber. A sibling block of the
+chip receives the far end's acknowledgements and passes them to this block.
+
+The block is built flat in ASAP7, with 48 SRAM macros and about 80,000
+cells. Data flows from West to East through the stages in the following
+table.
+
+===================== ======================= ========= ==========================================
+Stage                 Instance                Clock     Data
+===================== ======================= ========= ==========================================
+native receive        u_native_receive        clk_nrx   half-flit, 1024 bits a cycle
+ingress crossing      u_ingress_fifo          nrx, core 64 entries of 1024 bits, whole flits
+window and writer     u_window_control        clk_core  extended sequence, acknowledgements
+replay buffer         u_replay_buffer         clk_core  512 flits, one half-flit a cycle each way
+extended framer       u_extended_framer       clk_core  header and RS parity on two half-flits
+line gearbox          u_line_gearbox          clk_core  16-byte blocks packed into 128-byte beats
+line crossing         u_line_fifo             core, ltx 64 beats of 1024 bits
+line transmit         u_line_transmit         clk_ltx   one beat a cycle
+===================== ======================= ========= ==========================================
+
+Native receive commits a flit to the ingress crossing only after its verdict,
+so the crossing never holds a partial or bad flit. The core assigns the
+extended sequence, writes the flit into the replay buffer and reads it back
+for every transmission, new or replayed. The framer adds the header and
+parity, the gearbox packs the extended flits into line beats, and the line
+crossing hands the beats to the SerDes clock. A register ring node in its own
+clock domain reaches the control registers in the core domain.
+
+2. Clocks and modes
+===================
+
+The clocks are listed in the following table. Every clock is asynchronous to
+every other in the functional mode. The periods are rounded down to 0.1 ps,
+so that no clock runs slower than specified. Setup uncertainty is 3% of the
+period and hold uncertainty is 8 ps.
+
+=================== =========== ============ ================== ====================
+Clock               Frequency   Period (ps)  Setup uncert. (ps) Source
+=================== =========== ============ ================== ====================
+clk_core            1.475 GHz   677.9        20.4               chip PLL
+clk_nrx             1.0 GHz     1000         30.0               native PHY receive
+clk_ltx             1.125 GHz   888.8        26.7               line SerDes transmit
+clk_ring            100 MHz     10000        300                register ring
+tclk (shift)        200 MHz     5000         150                tester
+tclk (capture)      100 MHz     10000        300                tester
+=================== =========== ============ ================== ====================
+
+Setup is signed off at the SS corner (0.63 V, 100 C) and hold at SS, TT and
+FF, all with 5% OCV. The three modes are defined in the next table.
+
+========== ===================================== ========== ==================
+Mode       Clocks                                test_mode  scan_en
+========== ===================================== ========== ==================
+func       clk_core, clk_nrx, clk_ltx, clk_ring  0          timed as a port
+shift      tclk (5 ns)                           1          1
+capture    tclk (10 ns)                          1          free, timed
+========== ===================================== ========== ==================
+
+In shift and capture, tclk reaches every domain through one test clock mux
+per domain, so the crossings that are asynchronous in function are timed as
+synchronous paths in capture. scan_en and the resets are timed in capture,
+so that none of them is constant in every mode.
+
+3. Interfaces
+=============
+
+The ports are grouped by side as the following table shows. Every port, field
+and register is defined in replay_egress Interface.
+
+======= ================================================= ========= =========================
+Side    Ports                                             Clock     Function
+======= ================================================= ========= =========================
+West    nrx_data, nrx_flit_start, nrx_valid               clk_nrx   native half-flits in
+East    ltx_data, ltx_valid                               clk_ltx   line beats out
+North   sib_ack_valid, sib_ack_ready, sib_ack_data,       clk_core  acknowledgements in,
+        sib_native_valid, sib_native_ready,                         native acks and NAKs out
+        sib_native_data
+South   ring_in_data, ring_in_frame, ring_out_data,       clk_ring  register ring
+        ring_out_frame
+South   tclk, test_mode, scan_en, scan_in, scan_out       tclk      test
+======= ================================================= ========= =========================
+
+The West side has no ready, because the PHY cannot be stalled. Each clock and
+reset enters on the side of its interface, and the core clock and reset on
+the North side.
+
+4. Units
+========
+
+The RTL holds one module per file. The units are listed below with their
+instances and domains.
+
+===================== ============================== ========= ==========================================================
+Module                Instance                       Clock     Function
+===================== ============================== ========= ==========================================================
+window_control        u_window_control               core      extended sequence, window, acknowledgements, NAK bitmap,
+                                                               replay timer, restart, native acks and NAKs
+replay_buffer         u_replay_buffer                core      16 macros in four bank groups, write port, read port with
+                                                               bank-group mux and read register, transmit scheduler
+native_receive        u_native_receive               nrx       input registers, FEC correction, CRC check, NOP drop,
+                                                               verdict, write side of the ingress crossing
+extended_framer       u_extended_framer              core      header with CRC-8, two interleaved RS(136,130) encoders
+line_gearbox          u_line_gearbox                 core      block packing into beats, idle fill, realignment after reset
+line_transmit         u_line_transmit                ltx       read side of the line crossing, output registers
+ring_node             u_ring_node                    ring      frame forwarding and decoding
+control_registers     u_control_registers            core      register file and counters
+cdc_fifo              u_ingress_fifo, u_line_fifo    both      64-entry crossing on 16 two-clock macros, Gray pointers
+clock_mux             u_clock_mux_core, _nrx, _ltx,  own       test clock selection
+                      _ring
+reset_sync            u_reset_sync_core, _nrx,       own       reset synchronizer, bypassed in test mode
+                      _ltx, _ring
+===================== ============================== ========= ==========================================================
+
+The wrappers replay_ram, crossing_ram, clock_gate and sync_cell hold the
+macros, the integrated clock gate (ICGx1_ASAP7_75t_R with scan_en as its test
+enable) and the two-flop synchronizers.
+
+Native receive checks each flit with the FEC and the CRC, corrects it, and
+keeps the next expected native sequence. It commits only that flit, and after
+any drop it discards every flit until the dropped one is sent again. The CRC
+is checked as the remainder of all 256 bytes with the FEC bytes set to zero,
+which gives the same verdict as the defined CRC because the generator has a
+constant term.
+
+window_control assigns the extended sequence when both halves of a flit are
+written, keeps the window, processes one acknowledgement message a cycle and
+holds the NAK bitmap (WINDOW_FLITS bits, indexed by sequence mod
+WINDOW_FLITS). It also runs the replay timer and the restart, and it sends
+the native acks and NAKs. The scheduler in replay_buffer chooses a restart, a
+selective replay, a timer replay or a new flit in that order and reads the
+flit in two consecutive cycles, half 0 and then half 1. A read has priority
+over the writer on its bank group, and the writer waits while the ingress
+crossing takes up the delay.
+
+The framer computes the parity of both RS interleaves over the two
+half-flits as they pass. The gearbox completes a partial beat with idle
+blocks only when the line crossing holds fewer than two beats, so idle blocks
+never take line cycles while flits wait. The gearbox signals room for one
+more flit to the scheduler, counting the flits in flight.
+
+5. Pipeline and latency
+=======================
+
+A selective NAK at the pins reaches the line crossing in 8 core cycles, one
+fewer than the 9 that the requirement allows. The stages are listed in the
+following table.
+
+====== ===========================================================
+Edge   Register stage
+====== ===========================================================
+1      sib_ack_data input register
+2      NAK decoded against the window, bitmap bit set
+3      scheduler choice, bank address and enable registers
+4      macro captures the address
+5      read register holds the half-flit
+6      framer output with header
+7      gearbox beat register
+8      line crossing macro write
+====== ===========================================================
+
+Edge 2 includes the wire from the North edge to the spine, about 170 um, and
+the ninth cycle is kept in reserve for it. The path takes
+8 x 677.9 ps = 5.42 ns against 9 x 677.9 ps = 6.10 ns.
+
+The replay read takes one core cycle from the macro clock edge to the read
+register, across the 4:1 bank-group mux and the macro field. The macro views
+are typical only, so sign-off derates their arcs by 10% and the access
+becomes 240 ps. That leaves 677.9 - 20.4 - 240 = 417.5 ps for the mux, the
+wire and the setup of the read register, which is an estimate.
+
+6. Memories
+===========
+
+The macros are the kit's, and each wrapper has a simulation model of the
+project's own with the pins of the macro's LEF. The macros are listed in the
+following table.
+
+================ =================== ===== ============== =================================================
+Use              Macro               Count Size (um)      Organisation
+================ =================== ===== ============== =================================================
+replay buffer    fakeram7_256x256    16    33.25 x 84.0   4 bank groups of 4 slices, 256 half-flits a group
+ingress crossing fakeregfile_64x64   16    8.36 x 28.0    write clk_nrx, read clk_core, write mask tied high
+line crossing    fakeregfile_64x64   16    8.36 x 28.0    write clk_core, read clk_ltx, write mask tied high
+================ =================== ===== ============== =================================================
+
+The macros cover 16 x 2,793 + 32 x 234.1 = 52,179 um2, taken as 52,200 um2
+below.
+
+The flit with extended sequence s lives in slot s mod 512, in bank group
+slot mod 4, at group address 2 x (slot div 4) + half. Each group holds 128
+flits in 256 addresses, so the group address is 8 bits wide, and consecutive
+flits use different bank groups. Slice S of a group holds bits 256S + 255 to
+256S of the half-flit. The macro instances are
+u_replay_buffer/g_group[G].g_slice[S].u_ram/u_macro with G and S from 0 to 3.
+
+Each crossing stores 64 entries of 1024 bits in 16 macros of 64 bits, slice S
+holding bits 64S + 63 to 64S. The instances are
+u_ingress_fifo/g_slice[S].u_ram/u_macro and
+u_line_fifo/g_slice[S].u_ram/u_macro with S from 0 to 15. The ingress
+crossing advances its pointers by whole flits of two entries, so it holds 32
+flits. The line crossing advances by beats. Both are deep against a pointer
+loop of about six entries.
+
+Both macro kinds have an access of 218 ps and a setup and hold of 50 ps at
+every corner, from a view that is typical only. Every figure in this
+document that rests on those arcs is an estimate.
+
+7. Crossings and resets
+=======================
+
+7.1 Crossings
+-------------
+
+Every signal that crosses between domains uses one of the mechanisms in the
+following table.
+
+======================= =============== =========================================================
+Crossing                Domains         Mechanism
+======================= =============== =========================================================
+ingress crossing        nrx to core     cdc_fifo, Gray pointers through sync_cell
+line crossing           core to ltx     cdc_fifo, Gray pointers through sync_cell
+update channel          core to nrx     update_seq held stable, request and answer toggles
+drop channel            nrx to core     drop_seq held stable, request and answer toggles
+nrx counters            nrx to core     16-bit Gray counts through sync_cell
+register access         ring and core   request with write flag, address and data held stable,
+                                        answer with read data held stable, toggles
+reset views             every pair      each domain's synchronized reset through sync_cell
+======================= =============== =========================================================
+
+7.2 Reset rules
+---------------
+
+Each reset input is asserted asynchronously and released through reset_sync
+in its own domain. Every other register resets synchronously, because ASAP7
+scan flops have no asynchronous reset. The handshake outputs sib_ack_ready,
+sib_native_valid and ring_out_frame are the exception. An AND with the
+synchronized reset forces each of them low as soon as its domain's reset
+asserts.
+
+Each domain sees another domain's reset only through a sync_cell on that
+domain's reset_sync output, with both assertion and release synchronized. No
+register of a running domain is therefore reset asynchronously by another
+domain. A reset of one domain alone clears that domain and both sides of
+every crossing that it touches. The effects are summarised in the following
+table, and the consequences at the ports are given in replay_egress
+Interface, section 8.
+
+======== =========================================== ===================================================
+Domain   Cleared                                     Reaction of the other domains
+======== =========================================== ===================================================
+core     window, registers and core counters, both   nrx reloads expected from its confirmed copy and
+         crossings, update and drop channels,        raises a drop event. ltx sees the line crossing
+         register access channel                     empty. The ring node answers accesses with error.
+nrx      native receive state and nrx counters,      The core clears the writer's half state and sends
+         ingress crossing, update and drop channels  an update with the last native sequence stored.
+ltx      line transmit, line crossing                The gearbox discards the cut flit and realigns the
+                                                     line. The window keeps the lost flits.
+ring     ring node, register access channel          Registers keep their values. An access in flight
+                                                     may or may not complete.
+======== =========================================== ===================================================
+
+7.3 Crossing reset
+------------------
+
+A reset of either side of a cdc_fifo resets both sides. The resetting side
+holds its outgoing Gray pointer unchanged until it sees, through the
+synchronizer, that the other side has stopped using the crossing, and then
+clears it. Each side resumes only when the other side's synchronized Gray
+pointer reads zero and the other side is out of reset. Both sides report not
+ready during this handshake. The peer-reset outputs of the crossing stay
+high from the synchronized assertion until the handshake has completed, and
+native receive and window_control take the other domain's reset state from
+them.
+
+7.4 Native sequence channels
+----------------------------
+
+Two handshake channels keep native receive and the core in step. On the
+update channel the core sends the last native sequence stored in the replay
+buffer. Native receive takes it as its confirmed copy and answers, and the
+core's confirmed sequence is the value of the last answered update. The core
+names only that value in native acks and NAKs, so an ack never covers a flit
+that native receive does not know to be stored. On the drop channel native
+receive sends the expected sequence at each drop. The registers of both
+channels are reset at both ends while either domain is in reset, and the
+surviving side restarts the exchange.
+
+After a core reset alone, native receive sets expected to its confirmed copy
+plus one, enters recovery and raises a drop event. The core leaves reset
+waiting for a drop event. It sends no native message and takes no flit from
+the ingress crossing until the event arrives, and then sets its stored and
+confirmed sequences to the drop sequence minus one and sends a NAK of that
+value. Native flits lost in the ingress crossing are therefore sent again by
+the native end and stored.
+
+After a native receive reset alone, native receive is loading and discards
+every flit until the core sends an update after the reset has ended. On that
+update it sets its confirmed copy, sets expected to the copy plus one, leaves
+loading, enters recovery and raises a drop event. The core answers with a NAK, and the native end sends again from
+the next flit.
+
+When both resets overlap, native receive in loading that sees a core reset
+keeps its reset values, leaves loading and raises a drop event. A core
+waiting for a drop event that sees a native receive reset sends an update of
+its reset confirmed value. Both rules can fire, and they agree.
+
+7.5 Restart and line realignment
+--------------------------------
+
+A core reset empties the window, so the flits that it held are lost and
+counted. The first extended flit after a core reset is a restart flit, and
+the far end takes its sequence as the next expected one, so both ends
+resynchronize without a reset of the far end. The restart flit is sent again
+until a distinct restart acknowledgement arrives, and every other
+acknowledgement is ignored meanwhile. Acknowledgements made before the far
+end saw the restart arrive ahead of the restart acknowledgement, because the
+acknowledgement path keeps its order, and are ignored.
+
+After a reset of the line crossing the gearbox discards the cut flit and its
+partial beat, sends idle beats and starts the next flit in block 0 of a beat.
+The rules are given in replay_egress Interface, sections 4.4 and 5.4.
+
+8. Test
+=======
+
+Scan flops replace every register except the synchronizer stages
+(sync_stage1 and sync_stage2 in sync_cell) and the reset synchronizer stages
+(reset_stage1 and reset_stage2 in reset_sync). The macros are not scanned.
+The flops are stitched into 32 chains. Each chain lies in one clock domain,
+the chains are shared out among the domains by flop count, and they are
+stitched by placement along the clock-tree leaf clusters, so no lockup latch
+is needed. Chains are stitched in the layout, so scan_in is not read in the
+RTL and scan_out is tied to 0 there.
+
+In test mode (test_mode = 1) each domain's clock mux selects tclk, and
+reset_sync is bypassed so that the tester drives each domain's reset
+directly. Every clock gate takes scan_en as its test enable. In capture the
+tclk branch into each domain's mux is delayed so that the four trees arrive
+together, which keeps cross-domain capture paths within the hold budget.
+
+9. Floorplan
+============
+
+9.1 Outline
+-----------
+
+The outline is derived from the starting utilization of 66%:
+
+    area = (cell area + 52,200 um2) / 0.66
+
+At 20,000 um2 of cells that gives 109,400 um2. With an aspect of 1.28 the
+outline is sqrt(109,400 x 1.28) = 374 um tall, taken as 375 um, and
+109,400 / 375 = 292 um wide. The utilization is then
+(20,000 + 52,179) / (292 x 375) = 65.9%, and the aspect of 1.28 is inside
+the 1.5 limit. Utilization counts cells, taps and macros over the core area
+as sign-off counts them. The outline is fixed at RTL freeze from the
+synthesized area with scan, and the side bands take their widths from it.
+
+9.2 Macro field and spine
+-------------------------
+
+The replay macros sit in the middle of the die as four slice blocks. Each
+slice block holds the four bank groups' macros of one 256-bit slice, two on
+the left and two on the right, stacked in pairs and facing a 20 um channel
+that holds that slice's write drivers and 4:1 read mux. Slices 0 and 1 lie
+above a 20 um horizontal spine, and slices 2 and 3 below it. The macros'
+pins are on one long edge, and their address, enable and clock pins are at
+the top of that edge. The orientations in the following table turn the pins
+toward the channel and the control pins toward the spine.
+
+=================== ================ =================
+Slice blocks        Left pair        Right pair
+=================== ================ =================
+0 and 1 (upper)     R180             MX
+2 and 3 (lower)     MY               R0
+=================== ================ =================
+
+A slice block is 33.25 + 20 + 33.25 = 86.5 um wide and 2 x 84 = 168 um tall,
+so the field is 173 um wide and 168 + 20 + 168 = 356 um tall before halos.
+The spine holds the scheduler, the bank address registers and
+window_control, within about 90 um of every macro's control pins.
+
+9.3 Bands and pins
+------------------
+
+Native receive and the ingress macros, in two facing columns of eight
+(8 x 28 = 224 um tall), fill the West band. The framer, the gearbox, the line
+macros in the same arrangement and the line output registers fill the East
+band. At the outline of section 9.1 each band is (292 - 173) / 2 = 59.5 um
+wide. The North pins sit on the North edge above the centre of the field,
+with their registers at the edge and one wire stage down to the spine. The
+ring node and the test pins sit on the South edge.
+
+The pins are placed as the following table shows.
+
+====== =========================================================== ====== ===========
+Side   Ports                                                       Pins   Layers
+====== =========================================================== ====== ===========
+West   nrx_data, nrx_flit_start, nrx_valid, clk_nrx, rst_nrx_n     1,028  M4 and M6
+East   ltx_data, ltx_valid, clk_ltx, rst_ltx_n                     1,027  M4 and M6
+North  sib_* (100 pins), clk_core, rst_core_n                      102    M5 and M7
+South  ring_* (18 pins), clk_ring, rst_ring_n, tclk, test_mode,    87     M5 and M7
+       scan_en, scan_in, scan_out
+====== =========================================================== ====== ===========
+
+Data pins keep bit order along their edge, with bits 0 to 511 in the upper
+half. On the West edge 514 pins a layer share 375 um, 0.73 um apart, which is
+15 tracks of M4 or 11 tracks of M6. Signals stay on M1 to M7, and the power
+grid reaches M9.
+
+10. Budgets
+===========
+
+10.1 Rates
+----------
+
+The line carries 1.125 G beats a second of 128 bytes, that is 144 GB/s or
+144 G / 272 = 529.4 M extended flits a second. The native side delivers at
+most one half-flit per clk_nrx cycle, 500 M flits a second. Replays therefore
+have 529.4 - 500 = 29.4 M flits a second, 5.6% of the line. The workload's
+NAK load is derived from that figure.
+
+Every transmission reads the replay buffer for two core cycles, so the reader
+needs 2 x 529.4 / 1,475 = 71.8% of core cycles at full line rate. The writer
+needs 2 x 500 / 1,475 = 67.8%. The scheduler can issue one flit per two core
+cycles, 737.5 M flits a second. An extended flit is 17 blocks and a beat 8,
+so 8 flits fill exactly 17 beats.
+
+10.2 Hold
+---------
+
+Cells added for hold may take 7% of the standard-cell area, about 1,400 um2
+at 20,000 um2. The largest cause is the macro input pins. Leaving out clocks
+and the tied write masks, there are 16 x 266 + 32 x 78 = 6,752 of them, and
+each needs about 60 ps at FF (50 ps macro hold, 8 ps uncertainty and OCV).
+Skew is measured over every sink of a domain, macro clock pins included, so
+the macro clock pins are advanced only by what the 60 ps skew limit leaves
+after the spread of the registers, at most 25 ps at SS and about 13 ps at FF.
+The rest of the macro-pin hold is delay cells on each net's shared trunk
+ahead of its fan-out, not at each pin. The nets are the 1,024 replay
+write-data bits that each feed four macros, the replay addresses and enables
+counted once per macro (160), the 2,048 crossing write-data bits and the 28
+crossing address and enable nets, about 3,300 in all. The budget by cause is
+planned in the following table. The macro-pin share rests on the typical-only
+macro views and is an estimate.
+
+================================= ==========
+Cause                             Area (um2)
+================================= ==========
+macro pins                        550
+shift                             150
+cross-domain capture              50
+functional                        150
+total planned                     900
+reserve within the 7% limit       500
+================================= ==========
+
+Shift hold is kept small by stitching the chains along the leaf clusters, and
+cross-domain capture hold by the delayed tclk branches of section 8.
+
+10.3 Static IR drop
+-------------------
+
+Static IR drop is limited to 2% of the supply on each rail, 14 mV at 0.7 V.
+The macro powers added to the analysis are 6 mW for each replay macro and
+1.5 mW for each crossing macro, 16 x 6 + 32 x 1.5 = 144 mW in all. The
+macros alone give 144 mW / 0.109 mm2 = 1.3 W/mm2 over the die, and the
+average with the logic is expected near 2 W/mm2. Over the crossing macro
+columns the density reaches 1.5 mW / 234 um2 = 6.4 W/mm2. The M8 and M9
+straps are sized for these densities, and the supply is fed at the
+footprints of bump pads on the top straps at the bump pitch, not along whole
+straps. These figures rest on the stated macro powers and are estimates
+until the routed analysis.
+
+10.4 Cells and clock trees
+--------------------------
+
+SLVT cells may make up at most 28% of the cells, about 22,400 at 80,000
+cells. In each functional domain the skew is limited to 60 ps and the
+insertion delay to 380 ps. With the macro clock advance of section 10.2 the
+registers' spread keeps 60 - 25 = 35 ps at SS. These figures are measured on
+the routed database.
+
+11. Sizing
+==========
+
+The parameter WINDOW_FLITS sets the window and the NAK bitmap. It is a power
+of two, 256 or 512, and 512 by default. At the line rate a window of 512
+flits lasts 512 / 529.4 M = 967 ns. Light in fiber takes about 5 ns a metre,
+so the round trip of 80 m takes about 800 ns, and about 167 ns are left for
+both ends' processing. A window of 256 flits lasts 484 ns. The sequence space
+of 4096 is eight buffers of 512, so slots and bank groups continue across
+the wrap, and every window is well inside half the sequence space, so the
+modulo comparisons of acknowledgements are unambiguous.
+
+The replay buffer keeps its 16 macros at either window, and only the bitmap
+and the window logic change. WINDOW_FLITS is set after the first synthesis to
+the value that comes nearest to 80,000 cells, and is 512 until then.
