@@ -1,0 +1,274 @@
+// ----------------------------------------------------------------------
+// replay_buffer.sv
+// Replay storage, crossing writer and replay read port
+// ----------------------------------------------------------------------
+
+module replay_buffer (
+    input  logic          clk,
+    input  logic          rst_n,
+
+    // Ingress crossing read side
+    output logic          rd_en,
+    output logic [5:0]    rd_addr,
+    input  logic [1023:0] rd_data,
+    output logic          rd_release,
+    input  logic [5:0]    rd_ptr,
+    input  logic [5:0]    rd_count,
+    input  logic          rd_ready,
+    input  logic          rd_peer_reset,
+
+    // Window control
+    input  logic [8:0]    next_slot,
+    input  logic [1:0]    write_room,
+    input  logic          write_enable,
+    output logic          flit_written,
+    output logic [9:0]    flit_native_seq,
+    input  logic          read_start,
+    input  logic [8:0]    read_slot,
+    input  logic          tx_issue,
+    input  logic [11:0]   issue_seq,
+    input  logic [1:0]    issue_kind,
+    input  logic          issue_replay,
+
+    // Extended framer
+    output logic          tx_valid,
+    output logic          tx_half,
+    output logic [1023:0] tx_data,
+    output logic [11:0]   tx_seq,
+    output logic [1:0]    tx_kind,
+    output logic          tx_replay
+);
+
+    localparam int GROUPS = 4;
+    localparam int SLICES = 4;
+
+    // ------------------------------------------------------------------
+    // Crossing reads
+    // ------------------------------------------------------------------
+    // Positions count halves from half 0 of the oldest flit still in the
+    // crossing (0..3, so two flits at most). A half is read from the
+    // crossing, written two cycles later, and read again if its bank group
+    // was taken by a replay read or the window had no room.
+    logic [2:0] fetch_next;
+    logic       fetch_valid;
+    logic [1:0] fetch_pos;
+    logic [5:0] head_step;
+    logic [1:0] room_hint;
+    logic       release_q;
+
+    logic [5:0] steps_waiting;
+    logic       fetch_flit;
+    logic       read_allowed;
+    logic [4:0] read_step;
+
+    assign steps_waiting = rd_ptr + rd_count - head_step;
+    assign fetch_flit    = fetch_next[1];
+    assign read_allowed  = write_enable && rd_ready && !rd_peer_reset && !fetch_next[2]
+                        && steps_waiting > 6'(fetch_flit) && room_hint[fetch_flit];
+    assign read_step     = head_step[4:0] + 5'(fetch_flit);
+
+    assign rd_en      = read_allowed;
+    assign rd_addr    = {read_step, fetch_next[0]};
+    assign rd_release = release_q;
+
+    // ------------------------------------------------------------------
+    // Bank group claims
+    // ------------------------------------------------------------------
+    // A replay read holds its group for the edge of the choice and the
+    // next one (half 0 then half 1) and always wins over the writer.
+    logic [GROUPS-1:0] read_first;
+    logic [GROUPS-1:0] read_first_q;
+    logic [GROUPS-1:0] read_second;
+
+    always_comb begin
+        for (int g = 0; g < GROUPS; g++) begin
+            read_first[g] = read_start && read_slot[1:0] == 2'(g);
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Replay writes
+    // ------------------------------------------------------------------
+    logic [8:0]  write_seq;
+    logic [1:0]  write_group;
+    logic        room_now;
+    logic        write_claimed;
+    logic        write_taken;
+    logic        write_missed;
+    logic        flit_done;
+
+    assign write_seq     = next_slot + 9'(fetch_pos[1]);
+    assign write_group   = write_seq[1:0];
+    assign room_now      = write_room[fetch_pos[1]];
+    assign write_claimed = (read_start && read_slot[1:0] == write_group) || read_first_q[write_group];
+    assign write_taken   = fetch_valid && room_now && !write_claimed;
+    assign write_missed  = fetch_valid && !write_taken;
+    assign flit_done     = write_taken && fetch_pos[0];
+
+    // Native sequence from flit bytes 236 and 237 (half 1 bytes 108, 109)
+    assign flit_written    = flit_done;
+    assign flit_native_seq = {rd_data[8*108 +: 2], rd_data[8*109 +: 8]};
+
+    // Next positions for both outcomes of the write, picked by write_taken
+    // at the end because it carries the scheduler's choice.
+    logic [2:0] fetch_next_kept;
+    logic [2:0] fetch_next_done;
+    logic [1:0] fetch_pos_kept;
+    logic [1:0] fetch_pos_done;
+
+    assign fetch_next_kept = fetch_next + 3'(read_allowed);
+    assign fetch_next_done = fetch_pos[0] ? fetch_next_kept - 3'd2 : fetch_next_kept;
+    assign fetch_pos_kept  = fetch_next[1:0];
+    assign fetch_pos_done  = fetch_pos[0] ? fetch_next[1:0] - 2'd2 : fetch_next[1:0];
+
+    always_ff @(posedge clk) begin
+        if (!rst_n || rd_peer_reset || !rd_ready) begin
+            fetch_next  <= '0;
+            fetch_valid <= 1'b0;
+            fetch_pos   <= '0;
+            head_step   <= rd_ptr;
+            release_q   <= 1'b0;
+            room_hint   <= '0;
+        end else begin
+            if (write_missed) begin
+                fetch_next  <= {1'b0, fetch_pos};
+                fetch_valid <= 1'b0;
+            end else begin
+                fetch_next  <= write_taken ? fetch_next_done : fetch_next_kept;
+                fetch_valid <= read_allowed;
+                fetch_pos   <= write_taken ? fetch_pos_done : fetch_pos_kept;
+            end
+            if (flit_done) begin
+                head_step <= head_step + 1'b1;
+            end
+            release_q <= flit_done;
+            room_hint <= write_room;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Bank control registers
+    // ------------------------------------------------------------------
+    // Reads and the write keep separate registers and meet in a mux in
+    // front of the macro pins, so the scheduler's choice reaches a
+    // register without passing the group decode.
+    logic [GROUPS-1:0] write_bank;
+    logic [7:0]        write_addr_q;
+    logic [6:0]        read_row_first;
+    logic [6:0]        read_row_second;
+    logic [GROUPS-1:0] read_select;
+    logic [GROUPS-1:0] bank_ce;
+    logic [GROUPS-1:0] bank_we;
+    logic [7:0]        bank_addr [GROUPS];
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            read_first_q <= '0;
+            read_second  <= '0;
+            write_bank   <= '0;
+            read_select  <= '0;
+        end else begin
+            read_first_q <= read_first;
+            read_second  <= read_first_q;
+            read_select  <= read_first_q | read_second;
+            for (int g = 0; g < GROUPS; g++) begin
+                write_bank[g] <= write_taken && write_group == 2'(g);
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        read_row_first  <= read_slot[8:2];
+        read_row_second <= read_row_first;
+        write_addr_q    <= {write_seq[8:2], fetch_pos[0]};
+    end
+
+    always_comb begin
+        for (int g = 0; g < GROUPS; g++) begin
+            bank_ce[g] = read_first_q[g] || read_second[g] || write_bank[g];
+            bank_we[g] = write_bank[g];
+            if (read_first_q[g]) begin
+                bank_addr[g] = {read_row_first, 1'b0};
+            end else if (read_second[g]) begin
+                bank_addr[g] = {read_row_second, 1'b1};
+            end else begin
+                bank_addr[g] = write_addr_q;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Macros
+    // ------------------------------------------------------------------
+    // The crossing output is registered once before the macros, so each
+    // write lands one edge after its data is loaded.
+    logic [1023:0] write_data;
+    logic [255:0]  bank_rdata [GROUPS][SLICES];
+
+    always_ff @(posedge clk) begin
+        write_data <= rd_data;
+    end
+
+    for (genvar G = 0; G < GROUPS; G++) begin : g_group
+        for (genvar S = 0; S < SLICES; S++) begin : g_slice
+            replay_ram u_ram (
+                .clk   (clk),
+                .ce    (bank_ce[G]),
+                .we    (bank_we[G]),
+                .addr  (bank_addr[G]),
+                .wdata (write_data[256*S +: 256]),
+                .rdata (bank_rdata[G][S])
+            );
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Read register and framer outputs
+    // ------------------------------------------------------------------
+    // Only the group read at the last macro edge is selected, so the
+    // register holds zero otherwise, which is also the restart payload.
+    always_ff @(posedge clk) begin
+        for (int S = 0; S < SLICES; S++) begin
+            tx_data[256*S +: 256] <= ({256{read_select[0]}} & bank_rdata[0][S])
+                                   | ({256{read_select[1]}} & bank_rdata[1][S])
+                                   | ({256{read_select[2]}} & bank_rdata[2][S])
+                                   | ({256{read_select[3]}} & bank_rdata[3][S]);
+        end
+    end
+
+    logic        issue_valid_q;
+    logic [11:0] issue_seq_q;
+    logic [1:0]  issue_kind_q;
+    logic        issue_replay_q;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            issue_valid_q <= 1'b0;
+            tx_valid      <= 1'b0;
+            tx_half       <= 1'b0;
+        end else begin
+            issue_valid_q <= tx_issue;
+            if (issue_valid_q) begin
+                tx_valid <= 1'b1;
+                tx_half  <= 1'b0;
+            end else begin
+                tx_valid <= tx_valid && !tx_half;
+                tx_half  <= tx_valid && !tx_half;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (tx_issue) begin
+            issue_seq_q    <= issue_seq;
+            issue_kind_q   <= issue_kind;
+            issue_replay_q <= issue_replay;
+        end
+        if (issue_valid_q) begin
+            tx_seq    <= issue_seq_q;
+            tx_kind   <= issue_kind_q;
+            tx_replay <= issue_replay_q;
+        end
+    end
+
+endmodule
