@@ -401,6 +401,7 @@ module window_control #(
     logic        timer_expiry;
     logic        restart_again;
     logic        restart_done;
+    logic        restart_sent_q;
 
     // Last count before expiry, registered from the timeout register
     always_ff @(posedge clk) begin
@@ -417,7 +418,7 @@ module window_control #(
     assign timer_reached = timer_count >= timer_last;
     assign timer_expiry  = !restart_pending_q && flits_unacked && timer_enabled && timer_reached;
     assign restart_again = restart_pending_q && !restart_due_q && timer_reached;
-    assign restart_done  = message_valid && message_restart_ack && restart_pending_q;
+    assign restart_done  = message_valid && message_restart_ack && restart_pending_q && restart_sent_q;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -429,13 +430,21 @@ module window_control #(
         end
     end
 
+    // The first restart flit waits one full timer interval after reset,
+    // with every acknowledgement ignored, so that no acknowledgement from
+    // before the reset can end the new restart. The default interval of
+    // 2048 cycles exceeds the round trip of the longest planned fiber.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             restart_pending_q <= 1'b1;
-            restart_due_q     <= 1'b1;
+            restart_due_q     <= 1'b0;
+            restart_sent_q    <= 1'b0;
         end else begin
             if (restart_done) begin
                 restart_pending_q <= 1'b0;
+            end
+            if (choice_restart) begin
+                restart_sent_q <= 1'b1;
             end
             if (restart_done || choice_restart) begin
                 restart_due_q <= 1'b0;
