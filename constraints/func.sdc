@@ -11,10 +11,14 @@ set constraints_dir [file dirname [info script]]
 # The four clocks are asynchronous to each other. Periods are rounded
 # down to 0.1 ps, so that no clock runs slower than specified.
 
-create_clock -name clk_core -period   677.9 [get_ports clk_core]
-create_clock -name clk_nrx  -period  1000.0 [get_ports clk_nrx]
-create_clock -name clk_ltx  -period   888.8 [get_ports clk_ltx]
-create_clock -name clk_ring -period 10000.0 [get_ports clk_ring]
+set period(core)   677.9
+set period(nrx)   1000.0
+set period(ltx)    888.8
+set period(ring) 10000.0
+
+foreach domain {core nrx ltx ring} {
+    create_clock -name clk_$domain -period $period($domain) [get_ports clk_$domain]
+}
 
 set_clock_uncertainty -setup  20.4 [get_clocks clk_core]
 set_clock_uncertainty -setup  30.0 [get_clocks clk_nrx]
@@ -98,34 +102,71 @@ foreach domain {core nrx ltx ring} {
     }
 }
 
-# scan_en drives the clock gates and scan registers of all four domains,
-# so it carries one delay on each domain clock.
-foreach domain {core nrx ltx ring} {
-    set outside [at_mean_arrival clk_$domain]
-    set_input_delay {*}$outside -max $scan_budget($domain) -add_delay [get_ports scan_en]
-    set_input_delay {*}$outside -min 0.0                   -add_delay [get_ports scan_en]
-}
-
-# Each path from scan_en is timed against the delay on the clock that
-# captures it; the delays on the other domains' clocks are false there.
-foreach launch {clk_core clk_nrx clk_ltx clk_ring} {
-    foreach capture {clk_core clk_nrx clk_ltx clk_ring} {
-        if {$launch ne $capture} {
-            set_false_path -from [get_clocks $launch] -through [get_ports scan_en] -to [get_clocks $capture]
-        }
-    }
-}
-
 # ----------------------------------------------------------------------
-# Asynchronous resets
+# Static and asynchronous inputs
 # ----------------------------------------------------------------------
+
 # Each reset asserts asynchronously and is released through the reset
-# synchronizer of its own domain. Its assertion is bounded by one period
-# of that domain, and it has no hold check because the release is
-# resynchronized.
-
+# synchronizer of its own domain, so it is bounded by one period of that
+# domain and has no hold check.
 set_max_delay   677.9 -ignore_clock_latency -from [get_ports rst_core_n]
 set_max_delay  1000.0 -ignore_clock_latency -from [get_ports rst_nrx_n]
 set_max_delay   888.8 -ignore_clock_latency -from [get_ports rst_ltx_n]
 set_max_delay 10000.0 -ignore_clock_latency -from [get_ports rst_ring_n]
 set_false_path -hold -from [get_ports {rst_core_n rst_nrx_n rst_ltx_n rst_ring_n}]
+
+# scan_en is static in function and reaches the clock gates and scan
+# registers of all four domains, so it is bounded by the shortest period
+# in place of a budget on any one clock, and has no hold check.
+set_max_delay 677.9 -ignore_clock_latency -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
+
+# ----------------------------------------------------------------------
+# Clock domain crossings
+# ----------------------------------------------------------------------
+# Every crossing is bounded by the shorter period of its two clocks and
+# has no hold check, as its capture is resynchronized or qualified.
+
+proc first_stages {domain} {
+    set stages {}
+    foreach pin [all_registers -clock clk_$domain -data_pins] {
+        if {[string match *sync_stage1* [get_full_name $pin]]} {
+            lappend stages $pin
+        }
+    }
+    return $stages
+}
+set into_core [first_stages core]
+set into_nrx  [first_stages nrx]
+set into_ltx  [first_stages ltx]
+set into_ring [first_stages ring]
+
+# Gray pointers and reset phases of both crossings, the native sequence
+# toggles, the ring request toggle, the error event counts and the
+# domain resets enter the other domain through the first stage of a
+# two-flop synchronizer; the bound keeps the bits of a Gray word within
+# one cycle of each other.
+set_max_delay  677.9 -ignore_clock_latency -from [get_clocks clk_nrx]  -to $into_core
+set_max_delay  677.9 -ignore_clock_latency -from [get_clocks clk_core] -to $into_nrx
+set_max_delay  677.9 -ignore_clock_latency -from [get_clocks clk_ltx]  -to $into_core
+set_max_delay  677.9 -ignore_clock_latency -from [get_clocks clk_core] -to $into_ltx
+set_max_delay  677.9 -ignore_clock_latency -from [get_clocks clk_ring] -to $into_core
+set_max_delay  677.9 -ignore_clock_latency -from [get_clocks clk_core] -to $into_ring
+set_false_path -hold -from [get_clocks {clk_nrx clk_ltx clk_ring}] -to $into_core
+set_false_path -hold -from [get_clocks clk_core] -to [concat $into_nrx $into_ltx $into_ring]
+
+# Held words qualified by synchronized toggles: the native drop and
+# update sequences, the ring request and the core's answer stay stable
+# from before their toggle changes until it is acknowledged, and are
+# taken two or more cycles after the toggle passed its synchronizer.
+set drop_word    [get_cells {u_native_receive.drop_seq*}]
+set update_word  [get_cells {u_window_control.update_seq_q*}]
+set request_word [get_cells {u_ring_node.req_write* u_ring_node.req_addr* u_ring_node.req_wdata*}]
+set answer_word  [get_cells {u_control_registers.ack_rdata*}]
+set_max_delay  677.9 -ignore_clock_latency -from $drop_word    -to [get_clocks clk_core]
+set_max_delay  677.9 -ignore_clock_latency -from $update_word  -to [get_clocks clk_nrx]
+set_max_delay  677.9 -ignore_clock_latency -from $request_word -to [get_clocks clk_core]
+set_max_delay  677.9 -ignore_clock_latency -from $answer_word  -to [get_clocks clk_ring]
+set_false_path -hold -from [concat $drop_word $request_word] -to [get_clocks clk_core]
+set_false_path -hold -from $update_word -to [get_clocks clk_nrx]
+set_false_path -hold -from $answer_word -to [get_clocks clk_ring]
