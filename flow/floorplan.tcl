@@ -82,9 +82,17 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [expr {double([$row_site getWidth]) / $units}]
 set row_height [expr {double([$row_site getHeight]) / $units}]
 
+# The core is at least as tall as the macro field and its margins; a
+# small netlist then gets a taller aspect than the preferred one.
+set replay_height [expr {double([[[ord::get_db] findMaster $replay_master] getHeight]) / $units}]
+set field_height  [expr {4 * $replay_height + $spine_height + 2 * $slice_row_gap}]
+
 proc lay_out {core_area} {
-    global aspect_ratio row_height site_width core_margin site
-    set height [expr {sqrt($core_area * $aspect_ratio)}]
+    global aspect_ratio row_height site_width core_margin site field_height field_margin aspect_limit
+    set height [expr {max(sqrt($core_area * $aspect_ratio), $field_height + 2 * $field_margin)}]
+    if {$height * $height / $core_area > $aspect_limit} {
+        error "floorplan: the macro field needs an aspect of [format %.2f [expr {$height * $height / $core_area}]]"
+    }
     set rows   [expr {int(round($height / $row_height))}]
     set sites  [expr {int(round($core_area / ($rows * $row_height) / $site_width))}]
     initialize_floorplan -site $site -rows $rows -sites $sites -core_space $core_margin

@@ -29,6 +29,7 @@ set slice_pin_gap   5.0
 set slice_row_gap   2.0
 set macro_halo      2.0
 set row_min_width   5.0
+set field_margin    5.0
 
 # Crossing macros: two facing columns of eight in each side band. The
 # ingress columns stand next to the field, the line columns leave room
