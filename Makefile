@@ -109,8 +109,9 @@ check-floorplan-cases: $(BUILD_DIR)/place.odb
 signoff-early: $(BUILD_DIR)/place.def
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD_DIR)/place.def
 
-test: place
+test:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
+	$(MAKE) place
 	$(MAKE) signoff-early check-floorplan check-floorplan-cases
 
 # ----------------------------------------------------------------------

@@ -250,10 +250,10 @@ proc scan_successor {net} {
                 if {[[$iterm getMTerm] getName] eq "SI"} {
                     return [list register $inst $inversions]
                 }
-                if {[regexp {^(BUF|HB|INV)} $master]} {
+                if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
                     set output [[$inst getFirstOutput] getNet]
                     if {$output ne "NULL"} {
-                        lappend later [list $output [expr {$inversions + [string match INV* $master]}]]
+                        lappend later [list $output [expr {$inversions + [regexp {INV} $master]}]]
                     }
                 }
             }
