@@ -207,9 +207,10 @@ module cdc_fifo #(
     logic                    wr_reset;
     logic                    wr_peer_in_reset;
     logic [1:0]              wr_phase_next;
-    logic [POINTER_BITS-1:0] wr_ptr_next;
+    logic                    wr_clear;
+    logic                    wr_step;
+    logic [POINTER_BITS-1:0] wr_ptr_step;
     logic [POINTER_BITS-1:0] wr_peer_ptr;
-    logic [POINTER_BITS-1:0] wr_free_steps;
     logic                    wr_peer_reset_seen;
     logic                    wr_peer_restarted;
 
@@ -223,26 +224,24 @@ module cdc_fifo #(
     // A handshake that the peer starts while this side runs comes from a
     // peer reset, even one too short for the reset synchronizer to catch
     assign wr_peer_restarted = !wr_reset
-                                && (((wr_phase == PHASE_RUN) && wr_peer_phase[0])
-                                 || ((wr_phase == PHASE_RESUME) && (wr_peer_phase == PHASE_STOP)));
+                             && (((wr_phase == PHASE_RUN) && wr_peer_phase[0])
+                              || ((wr_phase == PHASE_RESUME) && (wr_peer_phase == PHASE_STOP)));
 
     // Pointer is zero from CLEAR on and moves only while ready
-    always_comb begin
-        if (wr_phase_next[1]) begin
-            wr_ptr_next = '0;
-        end else if (wr_commit && wr_ready) begin
-            wr_ptr_next = wr_ptr + 1'b1;
-        end else begin
-            wr_ptr_next = wr_ptr;
-        end
-    end
+    assign wr_clear    = wr_phase_next[1];
+    assign wr_step     = wr_commit && wr_ready;
+    assign wr_ptr_step = wr_ptr + 1'b1;
 
     always_ff @(posedge wr_clk) begin
-        wr_phase      <= wr_phase_next;
-        wr_ptr        <= wr_ptr_next;
-        wr_gray       <= binary_to_gray(wr_ptr_next);
-        wr_peer_ptr   <= gray_to_binary(wr_peer_gray);
-        wr_free_steps <= CAPACITY - (wr_ptr_next - wr_peer_ptr);
+        wr_phase    <= wr_phase_next;
+        wr_peer_ptr <= gray_to_binary(wr_peer_gray);
+        if (wr_clear) begin
+            wr_ptr  <= '0;
+            wr_gray <= '0;
+        end else if (wr_step) begin
+            wr_ptr  <= wr_ptr_step;
+            wr_gray <= binary_to_gray(wr_ptr_step);
+        end
     end
 
     // Peer reset flag
@@ -254,7 +253,9 @@ module cdc_fifo #(
         end
     end
 
-    assign wr_free       = wr_ready ? wr_free_steps : '0;
+    // Counts come from registers alone, so the commit and release inputs
+    // only steer the pointer registers
+    assign wr_free       = wr_ready ? CAPACITY - (wr_ptr - wr_peer_ptr) : '0;
     assign wr_peer_reset = wr_peer_in_reset || (wr_peer_reset_seen && !wr_ready);
 
     // ------------------------------------------------------------------
@@ -263,9 +264,10 @@ module cdc_fifo #(
     logic                    rd_reset;
     logic                    rd_peer_in_reset;
     logic [1:0]              rd_phase_next;
-    logic [POINTER_BITS-1:0] rd_ptr_next;
+    logic                    rd_clear;
+    logic                    rd_step;
+    logic [POINTER_BITS-1:0] rd_ptr_step;
     logic [POINTER_BITS-1:0] rd_peer_ptr;
-    logic [POINTER_BITS-1:0] rd_filled_steps;
     logic                    rd_peer_reset_seen;
     logic                    rd_peer_restarted;
 
@@ -277,26 +279,25 @@ module cdc_fifo #(
     assign rd_ready = (rd_phase == PHASE_RUN) && (rd_peer_phase == PHASE_RUN) && !rd_reset && !rd_peer_in_reset;
 
     assign rd_peer_restarted = !rd_reset
-                                && (((rd_phase == PHASE_RUN) && rd_peer_phase[0])
-                                 || ((rd_phase == PHASE_RESUME) && (rd_peer_phase == PHASE_STOP)));
+                             && (((rd_phase == PHASE_RUN) && rd_peer_phase[0])
+                              || ((rd_phase == PHASE_RESUME) && (rd_peer_phase == PHASE_STOP)));
 
-    always_comb begin
-        if (rd_phase_next[1]) begin
-            rd_ptr_next = '0;
-        end else if (rd_release && rd_ready) begin
-            rd_ptr_next = rd_ptr + 1'b1;
-        end else begin
-            rd_ptr_next = rd_ptr;
+    assign rd_clear    = rd_phase_next[1];
+    assign rd_step     = rd_release && rd_ready;
+    assign rd_ptr_step = rd_ptr + 1'b1;
+
+    always_ff @(posedge rd_clk) begin
+        rd_phase    <= rd_phase_next;
+        rd_peer_ptr <= gray_to_binary(rd_peer_gray);
+        if (rd_clear) begin
+            rd_ptr  <= '0;
+            rd_gray <= '0;
+        end else if (rd_step) begin
+            rd_ptr  <= rd_ptr_step;
+            rd_gray <= binary_to_gray(rd_ptr_step);
         end
     end
 
-    always_ff @(posedge rd_clk) begin
-        rd_phase        <= rd_phase_next;
-        rd_ptr          <= rd_ptr_next;
-        rd_gray         <= binary_to_gray(rd_ptr_next);
-        rd_peer_ptr     <= gray_to_binary(rd_peer_gray);
-        rd_filled_steps <= rd_peer_ptr - rd_ptr_next;
-    end
 
     always_ff @(posedge rd_clk) begin
         if (rd_reset) begin
@@ -306,7 +307,7 @@ module cdc_fifo #(
         end
     end
 
-    assign rd_count      = rd_ready ? rd_filled_steps : '0;
+    assign rd_count      = rd_ready ? rd_peer_ptr - rd_ptr : '0;
     assign rd_peer_reset = rd_peer_in_reset || (rd_peer_reset_seen && !rd_ready);
 
 endmodule

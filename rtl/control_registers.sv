@@ -136,25 +136,48 @@ module control_registers (
     // Core event counters
     // ------------------------------------------------------------------
     logic [CORE_COUNTERS-1:0] events;
+    logic [15:0]              count_low  [CORE_COUNTERS];
+    logic [15:0]              count_high [CORE_COUNTERS];
+    logic [CORE_COUNTERS-1:0] count_low_full;
     logic [31:0]              core_count [CORE_COUNTERS];
 
-    assign events = {ev_restart_done,
-                     ev_native_nak,
-                     ev_ack_ignored,
-                     ev_nak_accepted,
-                     ev_timer_expiry,
-                     ev_tx_timer,
-                     ev_tx_selective,
-                     ev_tx_new};
+    // Events are registered first, so that the 32-bit increments start
+    // from a register and not late in the cycle of another unit
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            events <= '0;
+        end else begin
+            events <= {ev_restart_done,
+                       ev_native_nak,
+                       ev_ack_ignored,
+                       ev_nak_accepted,
+                       ev_timer_expiry,
+                       ev_tx_timer,
+                       ev_tx_selective,
+                       ev_tx_new};
+        end
+    end
 
+    // Each counter is split in halves. The upper half counts on a flag
+    // that marks a full lower half, so no carry runs through 32 bits.
     always_ff @(posedge clk) begin
         for (int counter = 0; counter < CORE_COUNTERS; counter++) begin
             if (!rst_n) begin
-                core_count[counter] <= '0;
+                count_low[counter]      <= '0;
+                count_high[counter]     <= '0;
+                count_low_full[counter] <= 1'b0;
             end else if (events[counter]) begin
-                core_count[counter] <= core_count[counter] + 32'd1;
+                count_low[counter]      <= count_low[counter] + 16'd1;
+                count_low_full[counter] <= count_low[counter] == 16'hFFFE;
+                if (count_low_full[counter]) begin
+                    count_high[counter] <= count_high[counter] + 16'd1;
+                end
             end
         end
+    end
+
+    for (genvar counter = 0; counter < CORE_COUNTERS; counter++) begin : g_core_count
+        assign core_count[counter] = {count_high[counter], count_low[counter]};
     end
 
     // ------------------------------------------------------------------
