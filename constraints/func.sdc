@@ -106,13 +106,15 @@ foreach domain {core nrx ltx ring} {
 # Static and asynchronous inputs
 # ----------------------------------------------------------------------
 
-# Each reset asserts asynchronously and is released through the reset
-# synchronizer of its own domain, so it is bounded by one period of that
-# domain and has no hold check.
-set_max_delay   677.9 -ignore_clock_latency -from [get_ports rst_core_n]
-set_max_delay  1000.0 -ignore_clock_latency -from [get_ports rst_nrx_n]
-set_max_delay   888.8 -ignore_clock_latency -from [get_ports rst_ltx_n]
-set_max_delay 10000.0 -ignore_clock_latency -from [get_ports rst_ring_n]
+# Each reset asserts asynchronously, reaches every register of its domain
+# and the handshake outputs that it forces low, and is released through
+# the reset synchronizer of its own domain. A reset is held for three or
+# more periods of its domain, so its assertion is bounded by two periods,
+# and it has no hold check.
+set_max_delay [expr {2 * $period(core)}] -ignore_clock_latency -from [get_ports rst_core_n]
+set_max_delay [expr {2 * $period(nrx)}]  -ignore_clock_latency -from [get_ports rst_nrx_n]
+set_max_delay [expr {2 * $period(ltx)}]  -ignore_clock_latency -from [get_ports rst_ltx_n]
+set_max_delay [expr {2 * $period(ring)}] -ignore_clock_latency -from [get_ports rst_ring_n]
 set_false_path -hold -from [get_ports {rst_core_n rst_nrx_n rst_ltx_n rst_ring_n}]
 
 # scan_en is static in function and reaches the clock gates and scan
