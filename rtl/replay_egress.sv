@@ -4,7 +4,7 @@
 // ----------------------------------------------------------------------
 
 module replay_egress #(
-    parameter int         WINDOW_FLITS = 512,
+    parameter int         WINDOW_FLITS = 256,
     parameter logic [7:0] RING_NODE_ID = 8'h10
 ) (
     input  logic          clk_core,

@@ -1,0 +1,25 @@
+.. ----------------------------------------------------------------------
+.. README.rst
+.. Table of flow runs of replay_egress
+.. ----------------------------------------------------------------------
+
+=========================
+replay_egress flow runs
+=========================
+
+Each row below is one run of the flow at full size, with the stage it
+reached. Slack is at the SS corner in func mode unless the record says
+otherwise. Area is the standard-cell area without macros. A record of
+each run that decided something follows the table.
+
+======  ==========  ============  ==========  =========  ===========  ========  =====  ===========  ==========================
+run     commit      stage         cells       WNS (ps)   TNS (ns)     hold      ovfl   DRC          std-cell area (um2)
+======  ==========  ============  ==========  =========  ===========  ========  =====  ===========  ==========================
+S1      5c0fb95     synthesis     96,658      -1,124     -316.9       n/a       n/a    n/a          13,016
+S2      5c0fb95     synthesis     87,138      -1,250     -649.0       n/a       n/a    n/a          12,020
+======  ==========  ============  ==========  =========  ===========  ========  =====  ===========  ==========================
+
+Records
+=======
+
+- `S1, S2: first synthesis and window size <s1_first_synthesis.rst>`_
