@@ -7,7 +7,8 @@ against the requirements alone, by reviewers who had no part in writing it.
 Each fault was shown with a concrete failing case, and the architecture was
 changed as stated below. No requirement was eased. Findings R1 to R11 come
 from the first review. Cases S1 to S5 come from a second review of the
-revised architecture, which worked the reset of each domain alone.
+revised architecture, which worked the reset of each domain alone. S2b is a
+further failing case of S2, and its fix changed the restart.
 
 1. Findings
 ===========
@@ -87,8 +88,8 @@ severity, the fix, and the run that covers it.
        on a ready two cycles old, so a native NAK is sent twice or lost when
        ready falls.
      - medium
-     - Both ready inputs enable their output stage directly. sib_ack_ready is
-       a register backed by a skid entry.
+     - sib_native_ready enables its output stage directly, and sib_ack_ready
+       is a register.
      - bench run: sibling ready toggled every cycle and held low for long
        stretches.
    * - R7
@@ -156,6 +157,21 @@ severity, the fix, and the run that covers it.
        restart flit is sent once the restart has ended.
      - bench run: core reset with old acknowledgements in flight and a lost
        restart flit. Protocol model of the messages.
+   * - S2b
+     - A restart flit is sent twice before its acknowledgement returns, and
+       flits 0 to 99 follow the first restart acknowledgement. A core reset
+       comes while the second restart acknowledgement is still on the fiber.
+       After the reset it ends the new restart before any restart flit has
+       been sent, and the block sends from sequence 0 while the far end
+       expects 100. The far end rejects every flit, and the link stops once
+       the window is full.
+     - high
+     - The first restart flit after a core reset waits one replay-timer
+       interval, longer than the acknowledgement round trip, and every
+       acknowledgement is ignored meanwhile. restart_ack ends the restart
+       only after a restart flit has been sent since the reset.
+     - bench run: core reset in mid-traffic with a stale restart
+       acknowledgement.
    * - S3
      - The reset of another domain asserts asynchronously into the
        synchronous-reset registers of a running domain, which can then

@@ -45,7 +45,11 @@ released in any order. test_mode may change only while every reset is
 asserted. The registers can be reached over the ring once both rst_ring_n
 and rst_core_n are released. REPLAY_TIMEOUT and SCRATCH return to their
 reset values at every core reset, so software that changed them must write
-them again after one.
+them again after one. The quiet interval of the restart after a core reset
+is one replay-timer interval (replay_egress Interface, section 4.4). A
+smaller value written while the restart is pending shortens that interval,
+so REPLAY_TIMEOUT should be written again only once WINDOW_COUNT shows that
+the restart has ended.
 
 Each domain samples the other domains' resets through two-flop
 synchronizers, in assertion and in release. A reset must therefore stay
@@ -76,8 +80,8 @@ Reset       Effect seen by the neighbours
 rst_core_n  The window is lost and counted in FLITS_LOST_AT_RESET. Those of its
             flits already acknowledged to the native end are not sent again. The
             native end receives a NAK and sends again from the first flit not
-            stored. The far end receives idle beats and a restart flit and must
-            answer it.
+            stored. The far end receives idle beats and, one replay-timer
+            interval after the reset, a restart flit that it must answer.
 rst_nrx_n   The native end receives a NAK and sends again from the first flit not
             stored. The line continues.
 rst_ltx_n   The far end receives a cut flit, idle beats and then a flit in block 0
@@ -119,6 +123,9 @@ The far end must meet the following rules:
 * It sends its acknowledgements in order, so that every acknowledgement made
   before it saw a restart flit reaches the block ahead of the restart
   acknowledgement.
+* Its acknowledgement round trip, from a flit at ltx_data to the
+  acknowledgement at sib_ack_data, is shorter than the quiet interval of the
+  restart at the reset value of REPLAY_TIMEOUT.
 * It finds headers with the alignment rule of replay_egress Interface,
   section 5.4, and counts no block in a cycle with ltx_valid low.
 * It discards a flit that it has already received, because a flit can be

@@ -59,8 +59,8 @@ the functional mode scan_en, scan_in and scan_out are timed with 40% of the
 period of the clock of the domain that they reach (scan_en reaches every
 domain). test_mode is held constant in every mode and is not timed.
 
-Inputs are registered at the port and outputs come from registers. The two
-ready inputs are the exception. Each of them enables its output stage
+Inputs are registered at the port and outputs come from registers. The ready
+input sib_native_ready is the exception. It enables its output stage
 directly, so that a transfer takes place in every cycle in which valid and
 ready are both high. The reset inputs are asserted asynchronously and
 released through a two-stage synchronizer in their own domain (section 8.1).
@@ -81,7 +81,9 @@ between the two halves of a flit. A valid half-flit with nrx_flit_start high
 is the first half of a flit when a first half is expected. The next valid
 half-flit is always its second half, whatever its nrx_flit_start. A valid
 half-flit with nrx_flit_start low when a first half is expected is discarded
-and counts as a drop (missing flit start).
+and is a drop (missing flit start). The pairing of half-flits continues while
+native receive is loading (section 8.3), and a missing flit start then raises
+no drop and is counted nowhere.
 
 Byte k of the flit (k = 0 to 255) is carried in half k / 128 (integer
 division) at nrx_data[8*(k%128)+7 : 8*(k%128)].
@@ -141,16 +143,18 @@ Native receive keeps the next expected native sequence (expected) and a
 recovery flag. Each complete flit gets the first verdict of the following
 list that applies:
 
-1. Native receive is loading after its own reset (section 8.3). The flit is
-   discarded and counted nowhere.
+1. At its write into the ingress crossing or at its verdict, native receive
+   is loading after its own reset (section 8.3), the ingress crossing is not
+   usable or is in the first cycle after it became usable again, or the drop
+   event of a core reset (section 8.2) has not yet been raised. The flit is
+   discarded quietly and counted nowhere.
 2. The flit is uncorrectable (counted in NRX_FEC_UNCORRECTABLE) or fails the
    CRC (counted in NRX_CRC_ERRORS). It is dropped.
 3. SEQUENCED is 0. The flit is a NOP, discarded quietly and counted in
    NRX_NOP_FLITS.
 4. The sequence equals expected. If the ingress crossing has room for the
    whole flit, the flit is committed, expected advances by one and recovery
-   ends. Otherwise the flit is dropped (crossing full). The crossing has no
-   room while it is in a reset handshake.
+   ends. Otherwise the flit is dropped (crossing full).
 5. The sequence is behind expected ((expected - seq) mod 1024 in 1 to 512).
    The flit is a duplicate, discarded quietly and counted in
    NRX_DUPLICATES.
@@ -160,11 +164,21 @@ list that applies:
 
 A drop enters recovery and raises a drop event that carries expected as the
 drop sequence. A drop also raises its event during recovery, so that the
-native NAK is repeated. NRX_DROPS counts every drop (CRC, FEC, crossing full,
-gap, missing flit start, and the reset cases of section 8), and counts no NOP
-and no duplicate. NRX_FEC_CORRECTED counts flits with at least one corrected
-byte. Whether a flit with one corrected interleave and another uncorrectable
-interleave also counts in NRX_FEC_CORRECTED is not yet fixed.
+native NAK is repeated. A missing flit start takes its verdict in pin order
+with the flits around it.
+
+The nrx counters count as follows:
+
+* NRX_DROPS counts each drop event raised (CRC, FEC, crossing full, gap,
+  missing flit start, and the reset cases of section 8). It counts no quiet
+  discard, NOP or duplicate.
+* An uncorrectable flit counts in NRX_FEC_UNCORRECTABLE alone, and not in
+  NRX_CRC_ERRORS or NRX_FEC_CORRECTED, even when another of its interleaves
+  was corrected.
+* NRX_FEC_CORRECTED counts every checked flit with at least one corrected
+  byte and no uncorrectable interleave, whatever its CRC and sequence
+  outcome. A double error that the FEC takes for a single one therefore
+  counts as corrected and as a CRC error.
 
 Drop events reach the core one at a time. An event raised while another is
 unanswered waits in a single queue entry, and a later event replaces the one
@@ -179,9 +193,10 @@ the one in flight.
 
 Both North channels use valid and ready on clk_core. A message is transferred
 in every cycle in which valid and ready are both high. The sender must hold
-valid and the data while ready is low. sib_ack_ready is a register backed by
-one skid entry, and is low only while the core is in reset and while the skid
-entry is full. sib_native_ready enables the output stage directly.
+valid and the data while ready is low. sib_ack_ready is a register and is low
+only while the core is in reset, so a message is taken in every cycle in
+which sib_ack_valid is high. sib_native_ready enables the output stage
+directly.
 
 3.2 Acknowledgement message
 ---------------------------
@@ -211,8 +226,9 @@ sequence s is outstanding when (s - oldest) mod 4096 is less than
 this order:
 
 1. While a restart is pending (section 4.4), every field except restart_ack
-   is ignored. restart_ack = 1 ends the restart and is counted in RESTARTS.
-   restart_ack = 1 when no restart is pending is ignored.
+   is ignored. restart_ack = 1 ends the restart and is counted in RESTARTS,
+   but only once a restart flit has been sent since the reset. Before that it
+   is ignored too. restart_ack = 1 when no restart is pending is ignored.
 2. With ack_valid = 1 and ack_seq outstanding, oldest becomes ack_seq + 1.
    The slots up to ack_seq are freed and their NAK bits cleared. An ack_seq
    that is not outstanding is ignored.
@@ -220,11 +236,20 @@ this order:
    for each set bit i of nak_mask) that is outstanding after step 2 sets its
    NAK bit. A NAKed sequence that is not outstanding is ignored.
 
-ACKS_IGNORED counts each message in which at least one field present
-(ack_valid, nak_valid or restart_ack set) was ignored, wholly or for some of
-its sequences. NAKS_ACCEPTED counts each message that newly set at least one
-NAK bit. A NAK for a sequence whose bit is already set changes nothing and is
-not counted as ignored.
+ACKS_IGNORED counts each message that meets at least one of the following
+conditions:
+
+* A restart is pending and ack_valid or nak_valid is set.
+* No restart is pending and restart_ack is set.
+* ack_valid is set and ack_seq is not outstanding. A repeat of an earlier
+  ack is such a case.
+* A NAKed sequence is not outstanding after step 2.
+
+A message with restart_ack alone is not counted while a restart is pending,
+whether it ends the restart or comes before the first restart flit.
+NAKS_ACCEPTED counts each message that newly set at least one NAK bit. A NAK
+for a sequence whose bit is already set changes nothing and is not counted as
+ignored.
 
 3.4 Native message
 ------------------
@@ -250,8 +275,10 @@ covers a flit that is not stored. The messages follow these rules:
   the sequence named by the last ack or NAK sent. Acks are coalesced, so one
   ack names the latest value.
 * For each drop event the core sends exactly one NAK of the confirmed
-  sequence, as soon as the confirmed sequence equals the drop sequence minus
-  one, that is, once every flit committed before the drop is stored.
+  sequence, as soon as the confirmed sequence has reached the drop sequence
+  minus one or passed it by less than 512, that is, once every flit committed
+  before the drop is stored. A native replay that the native end starts by
+  its own timer can carry the confirmed sequence past that value.
 * A NAK due in the same cycle as an ack is sent first. The ack follows with
   the latest confirmed sequence.
 
@@ -295,24 +322,31 @@ the flits issued of each kind. Restart flits are counted in none of them.
 ----------------
 
 The replay timer counts core cycles while oldest differs from sent_limit. It
-is cleared whenever oldest advances and when it expires. It expires when it
-reaches REPLAY_TIMEOUT, and a REPLAY_TIMEOUT of 0 disables it. On expiry the
-replay pointer is set to oldest, so that the flits from oldest to
+is cleared whenever oldest advances and when it expires. It expires after
+REPLAY_TIMEOUT cycles of counting, and a REPLAY_TIMEOUT of 0 disables it. On
+expiry the replay pointer is set to oldest, so that the flits from oldest to
 sent_limit - 1 are sent again in order, and TIMER_EXPIRIES counts one. An
 ack that passes the replay pointer moves the pointer to the new oldest.
 
 4.4 Restart
 -----------
 
-After power-up and after every core reset a restart is pending. A restart
-flit (kind restart, sequence equal to the next sequence to be sent, which is
-0 because the window is empty, native bytes all 0) is sent as soon as the
-line side has room. It is sent again every REPLAY_TIMEOUT core cycles, or
-every 2048 cycles when REPLAY_TIMEOUT is 0, until a message with
-restart_ack = 1 ends the restart. Until then no sequenced flit is sent and
-every other acknowledgement field is ignored (section 3.3). The block may
-store native flits while the restart is pending. WINDOW_COUNT shows the
-pending restart.
+After power-up and after every core reset a restart is pending. In the
+restart a timer interval is REPLAY_TIMEOUT core cycles, or 2048 cycles when
+REPLAY_TIMEOUT is 0. The block first waits one timer interval, during which
+every acknowledgement message is ignored (section 3.3). At the reset value
+of REPLAY_TIMEOUT this quiet interval lasts about 1.39 us, longer than the
+acknowledgement round trip of 80 m of fiber (replay_egress Specification,
+section 11). A restart acknowledgement of a restart flit sent before the
+reset therefore arrives while acknowledgements are still ignored.
+
+A restart flit (kind restart, sequence equal to the next sequence to be
+sent, which is 0 because the window is empty, native bytes all 0) is then
+sent as soon as the line side has room. It is sent again every timer
+interval until a restart acknowledgement ends the restart (section 3.3).
+Until the restart ends no sequenced flit is sent and every other
+acknowledgement field is ignored. The block may store native flits while the
+restart is pending. WINDOW_COUNT shows the pending restart.
 
 Whether a restart flit sent again carries replay = 1 is not yet fixed. The
 far end must therefore not depend on the replay bit of a restart flit.
@@ -377,7 +411,8 @@ is 0, and such a cycle carries no block.
 
 Flits are packed back to back across beats. A flit can start in any block of
 a beat, and 8 flits fill exactly 17 beats. The block completes a partial beat
-with idle blocks only when fewer than two beats wait in the line crossing.
+with idle blocks only when its own estimate of the line crossing's fill,
+taken on the write side, is below two beats.
 Otherwise the partial beat is kept for the next flit, so idle blocks never
 take line cycles while flits wait.
 
@@ -390,9 +425,11 @@ header is expected means that the rest of that beat is idle, and the next
 header is expected in block 0 of a later beat.
 
 After every reset of the line crossing (rst_ltx_n or rst_core_n, and
-power-up) the flit cut by the reset and its partial beat are discarded. The
-block then sends three idle beats (24 idle blocks) before the next header,
-which starts in block 0 of a beat. The far end, wherever it stood in the cut
+power-up) the flit cut by the reset and its partial beat are discarded.
+Flits issued while the crossing is down are not sent either and stay in the
+window. Once the crossing is usable and no issued flit is in flight, the
+block sends three idle beats (24 idle blocks) before the next header, which
+starts in block 0 of a beat. The far end, wherever it stood in the cut
 flit, has taken its last block within the first 16 idle blocks, so it finds
 an idle block where it expects a header and then follows the rule above.
 
@@ -430,14 +467,19 @@ pass unchanged. Every other frame passes unchanged.
 
 A served read replaces the data bytes with the register value. A served
 write performs the write and forwards the data bytes unchanged. Both set
-done. When the core domain is in reset, or a read has not been answered by
-the time the command byte leaves the node, the node sets done and error,
-sends data bytes of 0 on a read, and performs no write.
+done. The node sets done and error, sends data bytes of 0 on a read, and
+performs no write in the following cases:
+
+* The core domain is in reset.
+* A read has not been answered by the time the command byte leaves the node.
+* A write finds the register access channel still busy with an earlier
+  request.
 
 The command byte leaves the node one ring cycle after the last data byte
 arrives, before a write can be answered. For a write, error therefore shows
-only that the core domain was in reset when the command byte left. A write
-that meets a core reset after that point can be lost without an error.
+only that the core domain was in reset or the channel was busy when the
+command byte left. A write whose request has left the node is lost without
+an error when a core reset starts just after.
 
 6.3 Registers
 -------------
@@ -466,7 +508,7 @@ Addr   Name                    Access Reset        Content
 0x0C   NAKS_ACCEPTED           RO     0            messages that newly set a NAK bit
 0x0D   ACKS_IGNORED            RO     0            messages with an ignored field
 0x0E   NATIVE_NAKS_SENT        RO     0            native NAKs sent
-0x0F   FLITS_LOST_AT_RESET     RO     not reset    flits held in the window at the last core reset, undefined after power-up
+0x0F   FLITS_LOST_AT_RESET     RO     not reset    WINDOW_COUNT[9:0] at the first core clock edge of the last core reset, undefined after power-up
 0x10   NRX_FEC_CORRECTED       RO     0            flits with a corrected byte
 0x11   NRX_FEC_UNCORRECTABLE   RO     0            uncorrectable flits
 0x12   NRX_CRC_ERRORS          RO     0            flits failing the CRC
@@ -476,7 +518,10 @@ Addr   Name                    Access Reset        Content
 0x16   RESTARTS                RO     0            restart handshakes completed
 ====== ======================= ====== ============ =====================================================
 
-A read returns all fields of a register from one core cycle.
+A read returns all fields of a register from one core cycle. A core counter
+is updated one core cycle after its event. The events of NAKS_ACCEPTED and
+ACKS_IGNORED come two core cycles after the message is taken, and every
+other core event comes one cycle after its cause.
 
 7. Test pins
 ============
@@ -495,10 +540,10 @@ stitched in the layout. In the RTL scan_in is not read and scan_out is 0.
 -------------------------
 
 A reset input takes effect inside its domain as soon as it is asserted. The
-handshake outputs sib_ack_ready, sib_native_valid and ring_out_frame are
-forced low at once by the reset of their domain, before any clock edge. All
-other registers are reset at the next edge of their domain clock, which must
-run during the reset. On release the domain's registers leave reset at the
+handshake outputs sib_ack_ready, sib_native_valid and ring_out_frame, and
+ring_out_data with ring_out_frame, are forced low at once by the reset of
+their domain, before any clock edge. All other registers are reset at the
+next edge of their domain clock, which must run during the reset. On release the domain's registers leave reset at the
 third rising edge of its clock after the reset input rises, or the fourth
 when the rise falls within the resolution window of the synchronizer. No port
 accepts a transfer while the logic behind it is in reset.
@@ -524,12 +569,13 @@ after the core leaves reset. Until that event arrives the core sends no
 native message and takes no flit from the ingress crossing. It then takes the
 drop sequence minus one as its confirmed sequence and sends a NAK of it, and
 the native end sends again from the first flit not stored. Flits that arrive
-while the ingress crossing is still in its reset handshake find no room
-(section 2.5).
+while the ingress crossing is still in its reset handshake, or before the
+drop event is raised, are discarded quietly (section 2.5).
 
 The line crossing is cleared, and ltx_valid is low once the beats in it are
 discarded. After the core leaves reset the line side sends three idle beats
-(section 5.4) and then the restart flit (section 4.4).
+(section 5.4), and the restart flit follows after the quiet interval of
+section 4.4.
 
 Ring accesses while the core is in reset are answered with error (section
 6.2).
@@ -567,8 +613,9 @@ expiry. The native side and the acknowledgement path are not affected.
 While rst_ring_n is asserted, ring_out_frame and ring_out_data are 0 and the
 ring input is ignored. Frames that pass the node during the reset are lost
 or cut. The registers keep their values. After release the output stays idle
-for 6 ring cycles, and a frame that arrives in the first cycle after release
-is served.
+for 6 ring cycles. A frame that is already in progress at release is
+forwarded undecoded up to the next idle ring cycle, and a frame that starts
+in the first cycle after release is served.
 
 8.6 Power-up
 ------------
@@ -579,7 +626,8 @@ sequence of 1023. After the
 drop event the native end receives a NAK of 1023, which asks it to start
 from sequence 0. When the core and native receive resets end within a few
 cycles of each other, the drop event can be raised twice and the NAK of 1023
-then comes twice. The line sends three idle beats and then the restart flit.
+then comes twice. The line sends three idle beats, and the restart flit
+follows after the quiet interval of section 4.4.
 
 9. Requests that meet
 =====================
@@ -587,48 +635,59 @@ then comes twice. The line sends three idle beats and then the restart flit.
 The table below gives the outcome wherever two requests can meet on one
 sequence, slot, register or channel.
 
-==================================================== ================================================================
-Case                                                 Outcome
-==================================================== ================================================================
-ack and NAK in one message                           The ack is applied first, and the NAK is checked against the new
-                                                     window.
-NAK for a sequence already acknowledged              The NAK of that sequence is ignored, whether the ack came in the
-                                                     same or an earlier message, and the message counts in
-                                                     ACKS_IGNORED.
-NAK for a sequence whose NAK bit is already set      No change.
-NAK for a flit whose replay has been issued          The bit is set again, and the flit is sent once more.
-NAK bit set for a flit that the timer replay reaches The timer replay sends it and clears the bit. If the selective
-                                                     replay sent it first, it is sent twice.
-ack that frees a flit whose read has started         The flit is sent in full with its stored data. The read holds
-                                                     its bank group for both halves, and the writer cannot reach the
-                                                     slot before the read ends.
-ack of a sequence not yet sent                       Ignored and counted in ACKS_IGNORED.
-timer expiry during a timer replay                   The replay pointer returns to oldest.
-ack that passes the replay pointer                   The pointer moves to the new oldest.
-read and write on one bank group in one cycle        The read goes first and keeps the group for both halves. The
-                                                     writer waits, and the ingress crossing takes up the delay.
-window full                                          The writer stops. Once the ingress crossing is full, the next
-                                                     expected flit is dropped (crossing full).
-restart flit due while other flits wait              The restart flit goes first. No sequenced flit is sent until the
-                                                     restart ends.
-restart_ack when no restart is pending               Ignored and counted in ACKS_IGNORED.
-restart_ack with ack or NAK fields in one message    The restart ends. The other fields are ignored and counted in
-                                                     ACKS_IGNORED.
-drop while another drop event is unanswered          The new event waits in the single queue entry, replacing any
-                                                     event already waiting there.
-native NAK and ack due in one cycle                  The NAK is sent first.
-sib_native_ready low while messages are due          The message in the output stage is held. Later acks are
-                                                     coalesced, and each NAK is sent.
-flit start high where a second half is expected      The half-flit is taken as the second half.
-register write and counter event in one cycle        The write is ignored (read-only), and the event is counted.
-register read and counter event in one cycle         The order is free, and the read returns either value.
-write of REPLAY_TIMEOUT while the timer runs         The new value applies from the next cycle. Whether a value below
-                                                     the running count expires at once is not yet fixed.
-read of an nrx counter during an nrx reset           For a few core cycles the read can return a value that is
-                                                     neither the old count nor 0.
-ring access while the core is in reset               done and error are set, read data is 0, and no write is made.
-ring reset during an access                          The frame is lost or cut. A write may or may not take effect.
-frame for this node with done set                    Passed unchanged.
-frames separated by fewer than 4 idle ring cycles    Not allowed. The outcome is undefined.
-reset of the line crossing in mid-flit               The cut flit and its partial beat are discarded (section 5.4).
-==================================================== ================================================================
+=============================================================== ================================================================
+Case                                                            Outcome
+=============================================================== ================================================================
+ack and NAK in one message                                      The outcome is that of applying the ack first and checking the
+                                                                NAK against the new window.
+NAK for a sequence already acknowledged                         The NAK of that sequence is ignored, whether the ack came in the
+                                                                same or an earlier message, and the message counts in
+                                                                ACKS_IGNORED.
+NAK for a sequence whose NAK bit is already set                 No change.
+NAK for a flit whose replay has been chosen                     The bit is set again, also when the NAK arrives in the cycle in
+                                                                which the replay is chosen, and the flit is sent once more.
+NAK bit set for a flit that the timer replay reaches            The timer replay sends it and clears the bit. If the selective
+                                                                replay sent it first, it is sent twice.
+ack that frees a flit whose read has started                    The flit is sent in full with its stored data. The read holds
+                                                                its bank group for both halves, and the writer cannot reach the
+                                                                slot before the read ends.
+ack of a sequence not yet sent                                  Ignored and counted in ACKS_IGNORED.
+timer expiry during a timer replay                              The replay pointer returns to oldest.
+timer expiry on the edge at which a new flit is issued          The new flit is part of the go-back.
+ack that passes the replay pointer                              The pointer moves to the new oldest.
+read and write on one bank group in one cycle                   The read goes first and keeps the group for both halves. The
+                                                                writer waits, and the ingress crossing takes up the delay.
+window full                                                     The writer stops. Once the ingress crossing is full, the next
+                                                                expected flit is dropped (crossing full).
+restart flit due while other flits wait                         The restart flit goes first. No sequenced flit is sent until the
+                                                                restart ends.
+acknowledgement in the quiet interval after a reset             Ignored (section 4.4). The message counts in ACKS_IGNORED when
+                                                                ack_valid or nak_valid is set.
+restart_ack before the first restart flit after a reset         Ignored, and the restart goes on.
+restart_ack when no restart is pending                          Ignored and counted in ACKS_IGNORED.
+restart_ack with ack or NAK fields in one message               The restart ends if a restart flit has been sent since the
+                                                                reset. The other fields are ignored and counted in ACKS_IGNORED.
+drop while another drop event is unanswered                     The new event waits in the single queue entry, replacing any
+                                                                event already waiting there.
+flit completed during a reset handshake of the ingress crossing Discarded quietly (section 2.5).
+native NAK and ack due in one cycle                             The NAK is sent first.
+sib_native_ready low while messages are due                     The message in the output stage is held. Later acks are
+                                                                coalesced, and each NAK is sent.
+flit start high where a second half is expected                 The half-flit is taken as the second half.
+register write and counter event in one cycle                   The write is ignored (read-only), and the event is counted.
+register read and counter event in one cycle                    The order is free, and the read returns either value.
+write of REPLAY_TIMEOUT while the timer runs                    The new value applies one core cycle later. Whether a value
+                                                                below the running count expires at once is not yet fixed.
+read of an nrx counter during an nrx reset                      For a few core cycles the read can return a value that is
+                                                                neither the old count nor 0.
+ring access while the core is in reset                          done and error are set, read data is 0, and no write is made.
+ring write while the register access channel is busy            done and error are set, and no write is made.
+core reset just after a ring write request has left the node    The write is lost, and no error is set.
+ring reset during an access                                     The frame is lost or cut. A write may or may not take effect.
+frame in progress when rst_ring_n is released                   Forwarded undecoded up to the next idle ring cycle.
+frame for this node with done set                               Passed unchanged.
+frames separated by fewer than 4 idle ring cycles               Not allowed. The outcome is undefined.
+reset of the line crossing in mid-flit                          The cut flit and its partial beat are discarded, and flits
+                                                                issued while the crossing is down stay in the window (section
+                                                                5.4).
+=============================================================== ================================================================

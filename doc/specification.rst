@@ -108,8 +108,10 @@ Module                Instance                       Clock     Function
 ===================== ============================== ========= ==========================================================
 window_control        u_window_control               core      extended sequence, window, acknowledgements, NAK bitmap,
                                                                replay timer, restart, native acks and NAKs
+transmit_scheduler    u_window_control/              core      choice of the next flit to send
+                      u_transmit_scheduler
 replay_buffer         u_replay_buffer                core      16 macros in four bank groups, write port, read port with
-                                                               bank-group mux and read register, transmit scheduler
+                                                               bank-group mux and read register
 native_receive        u_native_receive               nrx       input registers, FEC correction, CRC check, NOP drop,
                                                                verdict, write side of the ingress crossing
 extended_framer       u_extended_framer              core      header with CRC-8, two interleaved RS(136,130) encoders
@@ -126,54 +128,113 @@ reset_sync            u_reset_sync_core, _nrx,       own       reset synchronize
 
 The wrappers replay_ram, crossing_ram, clock_gate and sync_cell hold the
 macros, the integrated clock gate (ICGx1_ASAP7_75t_R with scan_en as its test
-enable) and the two-flop synchronizers.
+enable) and the two-flop synchronizers. Native receive holds fec_syndrome,
+fec_corrector, crc64_check and one gray_event_counter for each nrx counter.
 
 Native receive checks each flit with the FEC and the CRC, corrects it, and
 keeps the next expected native sequence. It commits only that flit, and after
-any drop it discards every flit until the dropped one is sent again. The CRC
-is checked as the remainder of all 256 bytes with the FEC bytes set to zero,
-which gives the same verdict as the defined CRC because the generator has a
-constant term.
+any drop it discards every flit until the dropped one is sent again. The
+correction needs no log tables. It compares S1 with S0 x alpha^j at every byte
+position of the interleave in parallel, and a match marks the byte to
+correct. The CRC is checked as the remainder of all 256 bytes with the FEC
+bytes set to zero, which gives the same verdict as the defined CRC because
+the generator has a constant term. Half-flit framing keeps running while
+native receive is loading.
 
 window_control assigns the extended sequence when both halves of a flit are
 written, keeps the window, processes one acknowledgement message a cycle and
 holds the NAK bitmap (WINDOW_FLITS bits, indexed by sequence mod
 WINDOW_FLITS). It also runs the replay timer and the restart, and it sends
-the native acks and NAKs. The scheduler in replay_buffer chooses a restart, a
-selective replay, a timer replay or a new flit in that order and reads the
-flit in two consecutive cycles, half 0 and then half 1. A read has priority
-over the writer on its bank group, and the writer waits while the ingress
-crossing takes up the delay.
+the native acks and NAKs. The message stage takes one message every core
+cycle and never stalls, so no skid entry is placed behind sib_ack_ready. A
+skid entry there would never fill, and ready is a register that is low only
+in reset.
+
+Within a message the NAKs are checked against the window before the ack is
+applied, and the range that the ack frees is then removed from them. The
+outcome is the same as applying the ack first. When several updates reach
+one NAK bit on the same edge, the ack's clear wins over a NAK's set, and a
+NAK's set wins over the scheduler's clear.
+
+The scheduler chooses a restart, a selective replay, a timer replay or a new
+flit in that order, and replay_buffer reads the flit in two consecutive
+cycles, half 0 and then half 1. A read has priority over the writer on its
+bank group. The writer reads the ingress crossing up to two flits ahead. A
+half that loses its bank group to a replay read, or finds no room in the
+window, is read again later, and its crossing entry stays until it is
+released. The writer state is cleared while the ingress crossing is not
+ready or its peer reset is seen. The read register loads in every cycle and
+passes only the group that was read at the last macro edge, so tx_data is 0
+when nothing was read. This gives the restart flit its zero payload without
+a read.
 
 The framer computes the parity of both RS interleaves over the two
-half-flits as they pass. The gearbox completes a partial beat with idle
-blocks only when the line crossing holds fewer than two beats, so idle blocks
-never take line cycles while flits wait. The gearbox signals room for one
-more flit to the scheduler, counting the flits in flight.
+half-flits as they pass, and hands the extended flit to the gearbox in three
+chunks of up to 8 blocks. The gearbox writes every chunk in the cycle in
+which it arrives and keeps no backlog. Its tx_ready to the scheduler is an
+exact count of credit against the free beats of the line crossing. After a
+flit is issued with 7 blocks already in the partial beat, tx_ready falls for
+two cycles. The gearbox therefore takes at most 8 flits in 18 core cycles,
+which is 17 beats in 18 cycles and more than the 1.125 / 1.475 = 0.76 beat
+per core cycle that the line takes. The gearbox pads a partial beat with idle
+blocks only when its own estimate of the crossing fill is below two beats,
+so idle blocks never take line cycles while flits wait.
+
+line_transmit reads the line crossing in every cycle in which it is not
+empty and releases the entry in the same cycle. Its output registers,
+ltx_data included, reset to 0.
+
+The ring node sends a read request to the core as soon as the address byte
+is in, and its test for a frame of at least 7 bytes reads ring_in_frame
+directly. The register file takes, executes and answers a request over 3
+core cycles. It synchronizes the nrx Gray counters bit by bit and converts
+them to binary on read.
 
 5. Pipeline and latency
 =======================
+
+5.1 NAK path
+------------
 
 A selective NAK at the pins reaches the line crossing in 8 core cycles, one
 fewer than the 9 that the requirement allows. The stages are listed in the
 following table.
 
-====== ===========================================================
+====== ==================================================================
 Edge   Register stage
-====== ===========================================================
+====== ==================================================================
 1      sib_ack_data input register
 2      NAK decoded against the window, bitmap bit set
 3      scheduler choice, bank address and enable registers
 4      macro captures the address
-5      read register holds the half-flit
+5      read register holds half 0
 6      framer output with header
 7      gearbox beat register
 8      line crossing macro write
-====== ===========================================================
+====== ==================================================================
 
 Edge 2 includes the wire from the North edge to the spine, about 170 um, and
 the ninth cycle is kept in reserve for it. The path takes
 8 x 677.9 ps = 5.42 ns against 9 x 677.9 ps = 6.10 ns.
+
+tx_issue is a registered pulse at edge 3. tx_valid is high with half 0 at
+edge 5 and with half 1 at edge 6. The framer's first chunk (the header and
+native bytes 0 to 123) leaves at edge 6 and its second chunk (extended flit
+bytes 128 to 255) at edge 7. The tail block 16 (native bytes 252 to 255 and
+the 12 parity bytes) leaves at edge 8. Because the gearbox keeps no backlog,
+the beat with the header enters the line crossing by edge 8 in every case.
+
+5.2 Native receive
+------------------
+
+Native receive has five stages: the input register, the half banks with the
+FEC syndromes, the correction into the write register, the CRC remainder and
+the verdict. wr_commit follows 5 nrx cycles after the second half of a flit
+is captured. A missing flit start is reported at the verdict stage, 4 cycles
+after it is seen, so that the events stay in pin order.
+
+5.3 Replay read
+---------------
 
 The replay read takes one core cycle from the macro clock edge to the read
 register, across the 4:1 bank-group mux and the macro field. The macro views
@@ -218,6 +279,10 @@ Both macro kinds have an access of 218 ps and a setup and hold of 50 ps at
 every corner, from a view that is typical only. Every figure in this
 document that rests on those arcs is an estimate.
 
+In the project's simulation models a write replaces the whole word, and the
+read output holds its value while the macro is not enabled, where the kit's
+model gives an unknown value.
+
 7. Crossings and resets
 =======================
 
@@ -246,17 +311,22 @@ reset views             every pair      each domain's synchronized reset through
 Each reset input is asserted asynchronously and released through reset_sync
 in its own domain. Every other register resets synchronously, because ASAP7
 scan flops have no asynchronous reset. The handshake outputs sib_ack_ready,
-sib_native_valid and ring_out_frame are the exception. An AND with the
-synchronized reset forces each of them low as soon as its domain's reset
-asserts.
+sib_native_valid and ring_out_frame, and ring_out_data with ring_out_frame,
+are the exception. An AND with the synchronized reset forces each of them
+low as soon as its domain's reset asserts.
 
 Each domain sees another domain's reset only through a sync_cell on that
 domain's reset_sync output, with both assertion and release synchronized. No
 register of a running domain is therefore reset asynchronously by another
-domain. A reset of one domain alone clears that domain and both sides of
-every crossing that it touches. The effects are summarised in the following
-table, and the consequences at the ports are given in replay_egress
-Interface, section 8.
+domain. The synchronizers inside cdc_fifo and the request-toggle
+synchronizer in control_registers have no reset, so each side sees the
+other's real state during its own reset. On a core or ring reset the core's
+toggles of the register access channel are set to the ring's current toggle,
+so that a short core reset does not repeat the last ring write.
+
+A reset of one domain alone clears that domain and both sides of every
+crossing that it touches. The effects are summarised in the following table, and the
+consequences at the ports are given in replay_egress Interface, section 8.
 
 ======== =========================================== ===================================================
 Domain   Cleared                                     Reaction of the other domains
@@ -275,15 +345,29 @@ ring     ring node, register access channel          Registers keep their values
 7.3 Crossing reset
 ------------------
 
-A reset of either side of a cdc_fifo resets both sides. The resetting side
-holds its outgoing Gray pointer unchanged until it sees, through the
-synchronizer, that the other side has stopped using the crossing, and then
-clears it. Each side resumes only when the other side's synchronized Gray
-pointer reads zero and the other side is out of reset. Both sides report not
-ready during this handshake. The peer-reset outputs of the crossing stay
-high from the synchronized assertion until the handshake has completed, and
-native receive and window_control take the other domain's reset state from
-them.
+A reset of either side of a cdc_fifo resets both sides. Besides its Gray
+pointer, each side sends the other a 2-bit phase through sync_cell. The
+phases are coded so that one bit changes at a time, and each side moves
+through them in the order of the following table.
+
+======== ====== ============================================== ================
+Phase    Code   Entered when                                   Gray pointer
+======== ====== ============================================== ================
+RUN      00     the other side is in RESUME or RUN             counts
+STOP     01     own reset, the other side's reset, or the      held unchanged
+                other side in STOP or CLEAR
+CLEAR    11     the other side is in STOP or CLEAR             zero
+RESUME   10     the other side is in CLEAR or RESUME, its      zero
+                Gray pointer reads zero and it is out of reset
+======== ====== ============================================== ================
+
+A side is ready only while both sides are in RUN. While it is not ready,
+wr_free and rd_count read 0, and wr_commit and rd_release are not counted.
+The peer-reset output of each side is the synchronized reset of the other
+side, or a sticky flag that falls when ready rises. The flag is also set
+when the other side starts a handshake, which catches a reset of the other
+side shorter than this side's clock period. Native receive and
+window_control take the other domain's reset state from these outputs.
 
 7.4 Native sequence channels
 ----------------------------
@@ -294,9 +378,15 @@ buffer. Native receive takes it as its confirmed copy and answers, and the
 core's confirmed sequence is the value of the last answered update. The core
 names only that value in native acks and NAKs, so an ack never covers a flit
 that native receive does not know to be stored. On the drop channel native
-receive sends the expected sequence at each drop. The registers of both
-channels are reset at both ends while either domain is in reset, and the
-surviving side restarts the exchange.
+receive sends the expected sequence at each drop, and the core answers the
+event when the NAK for it enters the native output stage. The registers of
+both channels are reset at both ends while either domain is in reset, and
+the surviving side restarts the exchange.
+
+Native receive applies an update only after a hold-off of 4 nrx cycles,
+because a core that enters reset can drop its toggle before the peer reset
+shows in the nrx domain. The channel reset cancels an update that is still
+held off.
 
 After a core reset alone, native receive sets expected to its confirmed copy
 plus one, enters recovery and raises a drop event. The core leaves reset
@@ -307,15 +397,19 @@ value. Native flits lost in the ingress crossing are therefore sent again by
 the native end and stored.
 
 After a native receive reset alone, native receive is loading and discards
-every flit until the core sends an update after the reset has ended. On that
-update it sets its confirmed copy, sets expected to the copy plus one, leaves
-loading, enters recovery and raises a drop event. The core answers with a NAK, and the native end sends again from
-the next flit.
+every flit until the core sends an update after the reset has ended. The
+update always carries the stored sequence, not the confirmed one, and the
+core sends it as soon as the peer reset clears, even when it has not
+changed. This avoids storing a flit twice when an update was cut by the
+reset. On that update native receive sets its confirmed copy, sets expected
+to the copy plus one, leaves loading, enters recovery and raises a drop
+event. The core answers with a NAK, and the native end sends again from the
+next flit.
 
 When both resets overlap, native receive in loading that sees a core reset
 keeps its reset values, leaves loading and raises a drop event. A core
 waiting for a drop event that sees a native receive reset sends an update of
-its reset confirmed value. Both rules can fire, and they agree.
+its reset stored value. Both rules can fire, and they agree.
 
 7.5 Restart and line realignment
 --------------------------------
@@ -329,9 +423,21 @@ acknowledgement is ignored meanwhile. Acknowledgements made before the far
 end saw the restart arrive ahead of the restart acknowledgement, because the
 acknowledgement path keeps its order, and are ignored.
 
+A restart acknowledgement can still be on its way for a restart flit sent
+before the reset. The first restart flit therefore waits one replay-timer
+interval after the reset, which is longer than the acknowledgement round
+trip, and every acknowledgement that arrives meanwhile is ignored. A restart
+acknowledgement ends the restart only after a restart flit has been sent
+since the reset. The rules and the timing are given in replay_egress
+Interface, section 4.4.
+
 After a reset of the line crossing the gearbox discards the cut flit and its
 partial beat, sends idle beats and starts the next flit in block 0 of a beat.
-The rules are given in replay_egress Interface, sections 4.4 and 5.4.
+While the line crossing is down (its peer reset, not ready, or the core
+reset), the gearbox drops the flits that arrive, and they stay in the replay
+buffer. The idle beats are written once the crossing is ready again and no
+issued flit is still in flight. The rules are given in replay_egress
+Interface, section 5.4.
 
 8. Test
 =======
@@ -345,11 +451,13 @@ stitched by placement along the clock-tree leaf clusters, so no lockup latch
 is needed. Chains are stitched in the layout, so scan_in is not read in the
 RTL and scan_out is tied to 0 there.
 
-In test mode (test_mode = 1) each domain's clock mux selects tclk, and
-reset_sync is bypassed so that the tester drives each domain's reset
-directly. Every clock gate takes scan_en as its test enable. In capture the
-tclk branch into each domain's mux is delayed so that the four trees arrive
-together, which keeps cross-domain capture paths within the hold budget.
+Each clock mux is an AO22 cell that gives (tclk and test_mode) or (clk and
+not test_mode). In test mode (test_mode = 1) each domain's clock mux selects
+tclk, and reset_sync is bypassed so that the tester drives each domain's
+reset directly. Every clock gate takes scan_en as its test enable. In
+capture the tclk branch into each domain's mux is delayed so that the four
+trees arrive together, which keeps cross-domain capture paths within the
+hold budget.
 
 9. Floorplan
 ============
