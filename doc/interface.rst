@@ -348,8 +348,7 @@ Until the restart ends no sequenced flit is sent and every other
 acknowledgement field is ignored. The block may store native flits while the
 restart is pending. WINDOW_COUNT shows the pending restart.
 
-Whether a restart flit sent again carries replay = 1 is not yet fixed. The
-far end must therefore not depend on the replay bit of a restart flit.
+A restart flit always carries replay = 0, also when it is sent again.
 
 5. Line transmit (East)
 =======================
@@ -676,8 +675,8 @@ sib_native_ready low while messages are due                     The message in t
 flit start high where a second half is expected                 The half-flit is taken as the second half.
 register write and counter event in one cycle                   The write is ignored (read-only), and the event is counted.
 register read and counter event in one cycle                    The order is free, and the read returns either value.
-write of REPLAY_TIMEOUT while the timer runs                    The new value applies one core cycle later. Whether a value
-                                                                below the running count expires at once is not yet fixed.
+write of REPLAY_TIMEOUT while the timer runs                    The new value applies one core cycle later. A value at or
+                                                                below the running count expires the timer one cycle later.
 read of an nrx counter during an nrx reset                      For a few core cycles the read can return a value that is
                                                                 neither the old count nor 0.
 ring access while the core is in reset                          done and error are set, read data is 0, and no write is made.

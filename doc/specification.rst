@@ -606,14 +606,16 @@ the routed database.
 ==========
 
 The parameter WINDOW_FLITS sets the window and the NAK bitmap. It is a power
-of two, 256 or 512, and 512 by default. At the line rate a window of 512
+of two, 256 or 512, and is set to 256. At the line rate a window of 512
 flits lasts 512 / 529.4 M = 967 ns. Light in fiber takes about 5 ns a metre,
 so the round trip of 80 m takes about 800 ns, and about 167 ns are left for
-both ends' processing. A window of 256 flits lasts 484 ns. The sequence space
+both ends' processing. A window of 256 flits lasts 484 ns, which covers a
+round trip of about 40 m of fiber with the same processing allowance. The sequence space
 of 4096 is eight buffers of 512, so slots and bank groups continue across
 the wrap, and every window is well inside half the sequence space, so the
 modulo comparisons of acknowledgements are unambiguous.
 
 The replay buffer keeps its 16 macros at either window, and only the bitmap
 and the window logic change. WINDOW_FLITS is set after the first synthesis to
-the value that comes nearest to 80,000 cells, and is 512 until then.
+the value that comes nearest to 80,000 cells. That synthesis gave 96,658
+cells at 512 and 87,138 at 256 (runs S1 and S2), so the window is 256 flits.
