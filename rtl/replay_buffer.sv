@@ -41,6 +41,7 @@ module replay_buffer (
 
     localparam int GROUPS = 4;
     localparam int SLICES = 4;
+    localparam int LANES  = 16;
 
     // ------------------------------------------------------------------
     // Crossing reads
@@ -156,7 +157,7 @@ module replay_buffer (
     logic [7:0]        write_addr_q;
     logic [6:0]        read_row_first;
     logic [6:0]        read_row_second;
-    logic [GROUPS-1:0] read_select;
+    logic [GROUPS-1:0] read_select [LANES];
     logic [GROUPS-1:0] bank_ce;
     logic [GROUPS-1:0] bank_we;
     logic [7:0]        bank_addr [GROUPS];
@@ -166,11 +167,15 @@ module replay_buffer (
             read_first_q <= '0;
             read_second  <= '0;
             write_bank   <= '0;
-            read_select  <= '0;
+            for (int l = 0; l < LANES; l++) begin
+                read_select[l] <= '0;
+            end
         end else begin
             read_first_q <= read_first;
             read_second  <= read_first_q;
-            read_select  <= read_first_q | read_second;
+            for (int l = 0; l < LANES; l++) begin
+                read_select[l] <= read_first_q | read_second;
+            end
             for (int g = 0; g < GROUPS; g++) begin
                 write_bank[g] <= write_taken && write_group == 2'(g);
             end
@@ -227,12 +232,14 @@ module replay_buffer (
     // ------------------------------------------------------------------
     // Only the group read at the last macro edge is selected, so the
     // register holds zero otherwise, which is also the restart payload.
+    // The select is kept once per 64-bit lane, so that each copy drives
+    // one lane of the read muxes near its own slice of macros.
     always_ff @(posedge clk) begin
-        for (int S = 0; S < SLICES; S++) begin
-            tx_data[256*S +: 256] <= ({256{read_select[0]}} & bank_rdata[0][S])
-                                   | ({256{read_select[1]}} & bank_rdata[1][S])
-                                   | ({256{read_select[2]}} & bank_rdata[2][S])
-                                   | ({256{read_select[3]}} & bank_rdata[3][S]);
+        for (int l = 0; l < LANES; l++) begin
+            tx_data[64*l +: 64] <= ({64{read_select[l][0]}} & bank_rdata[0][l/4][64*(l%4) +: 64])
+                                 | ({64{read_select[l][1]}} & bank_rdata[1][l/4][64*(l%4) +: 64])
+                                 | ({64{read_select[l][2]}} & bank_rdata[2][l/4][64*(l%4) +: 64])
+                                 | ({64{read_select[l][3]}} & bank_rdata[3][l/4][64*(l%4) +: 64]);
         end
     end
 
