@@ -32,7 +32,6 @@ First sequence              14 (wraps at once)   0, rebased each edge
 Core resets in a run        up to 2              none
 Line depth                  2 flits              not held
 Acknowledgement path depth  2 messages           input register
-Restart numbers             4                    not held
 ==========================  ===================  ===================
 
 2. Message Model
@@ -46,10 +45,16 @@ of the specification. The writer stores a flit whenever the window has room.
 The scheduler sends, in order of priority, a due restart flit, the oldest flit
 with its NAK bit set, the flit at ``replay_ptr`` and the next new flit. The
 replay timer is a rule that may fire at any time while flits are in flight,
-and while a restart is pending it makes the restart flit due again. A core
-reset may happen in any state. It empties the window, declares every flit in
-the window lost, sets every pointer to 0 and starts a restart. Flits already on
-the line and messages already in the sibling path survive it.
+and while a restart is pending it makes the restart flit due again.
+
+A core reset may happen in any state. It empties the window, declares every
+flit in the window lost, sets every pointer to 0 and starts a restart. Flits
+already on the line and messages already in the sibling path survive it. The
+restart begins with the quiet interval, in which no restart flit is sent.
+Every message is ignored while a restart is pending, and a restart_ack ends
+the restart only if a restart flit has been sent since the reset. When the
+quiet interval ends, the first restart flit becomes due, and the timer repeats
+it until a restart_ack is taken. restart_ack carries no restart number.
 
 2.2 Line and Acknowledgement Path
 ---------------------------------
@@ -58,6 +63,10 @@ The line delivers flits in order and may lose or corrupt the flit at its head.
 A corrupted flit is dropped by the far end, which then NAKs its expected
 sequence. The sibling path delivers messages in order and may lose any of
 them. A message sent while the path is full is lost.
+
+At a core reset, every flit on the line and every message in the sibling path
+is marked as sent before the reset. The far end marks every answer to a marked
+flit in the same way, so the mark follows the round trip of each flit.
 
 2.3 Far End
 -----------
@@ -73,11 +82,35 @@ Data flit up to 3 ahead                Held or discarded (both are explored)
 Data flit behind                       Discarded as a duplicate
 After every data flit                  Ack of the last flit delivered in order
 Gap below the highest sequence seen    NAK with base = expected and a mask of the missing flits
-Restart flit                           Expected = its sequence, held flits dropped, restart_ack
-                                       with the restart number of that flit
+Restart flit                           Expected = its sequence, held flits dropped, one
+                                       restart_ack
 =====================================  ==========================================================
 
-2.4 Checks
+2.4 Timing Assumption
+---------------------
+
+The quiet interval is one replay timer interval. ``REPLAY_TIMEOUT`` is set to
+0x800 by the core reset, so the interval is 2048 core cycles (1.39 us). The
+model assumes that this is longer than the round trip of every flit in transit
+at the reset. That round trip runs through the framer, the line crossing, the
+fiber, the far end and the sibling path back to the ``sib_ack`` input
+register. The quiet interval therefore ends, as a rule of the model, only when
+no marked flit is on the line and no marked message is in the sibling path.
+
+The window of 256 flits covers about 40 m of fiber. Twice that length, 80 m,
+takes about 0.8 us there and back, which leaves about 0.59 us (870 core
+cycles) for the logic at both ends. The models do not check these latencies.
+
+The interval follows the value of ``REPLAY_TIMEOUT`` at the time. A value
+written after the reset and before the first restart flit therefore sets the
+quiet interval, and ``REPLAY_TIMEOUT`` must not be written below the round
+trip. A value of 0 gives 2048 cycles while a restart is pending.
+
+Because the line keeps its order, flits sent before the reset reach the far
+end ahead of the new restart flit, and their answers reach the block ahead of
+its restart_ack.
+
+2.5 Checks
 ----------
 
 Each flit carries a ghost identity in storage order. The far end must deliver
@@ -149,45 +182,61 @@ the liveness proof, which runs on one thread after the exploration.
 ================  ==========  ============  ===========  ==========  ======
 Model             States      Rules fired   Exploration  Total time  Result
 ================  ==========  ============  ===========  ==========  ======
-replay_messages   5,428,057   38,328,211    37 s         90 s        pass
-window_pipeline   73,041      2,923,511     13 s         62 s        pass
+replay_messages   4,733,211   33,436,162    32 s         79 s        pass
+window_pipeline   73,041      2,923,511     10 s         60 s        pass
 ================  ==========  ============  ===========  ==========  ======
 
-Both pass only with the two changes below, which the models found.
+The whole run took 2 min 25 s. The message model passes with the quiet
+interval and an untagged restart_ack. The pipeline model passes only with the
+scheduler change of section 4.3.
 
 4.1 Stale restart_ack Ends a Later Restart
 -------------------------------------------
 
-Without a restart number, restart_ack does not say which restart flit it
-answers. A restart_ack for a restart flit sent before a core reset can end the
-restart that follows the reset, while an older data flit with the same
-sequence is still on the line. The message model's counterexample runs as
-follows.
+The restart_ack bit does not say which restart flit it answers. Without the
+quiet interval, a restart_ack for a restart flit sent before a core reset can
+end the restart that follows the reset, while an older data flit with the same
+sequence is still on the line. The shortest counterexample of the variant
+``replay_no_quiet`` (18 rules, found with one thread) runs as follows.
 
-#. A core reset starts a restart. The timer resends the restart flit, so two
-   restart flits (R1 and R2) are on the line.
-#. The far end answers R1. The block ends the restart, stores flit C at
-   sequence 0 and sends it.
-#. The far end answers R2, and that restart_ack waits in the sibling path.
-#. A second core reset declares C lost. The writer stores flit D at sequence 0.
-#. The restart_ack of R2 reaches the block, which ends the new restart before
-   its own restart flit was sent (losing that restart flit on the line has the
-   same effect).
-#. The block sends D as sequence 0. The far end delivers C, which was still on
-   the line, and acks 0.
-#. The block takes ack 0 and frees D, which the far end never received. The far
-   end later drops D as a duplicate. D is lost without being counted in
-   ``FLITS_LOST_AT_RESET``.
+#. A core reset starts a restart, and flit C is stored at sequence 0. The
+   timer sends the restart flit twice (R1 and R2).
+#. The far end answers R1. The block ends the restart and sends C, so R2 and C
+   are on the line.
+#. A second core reset declares C lost, and flit D is stored at sequence 0.
+#. The far end answers R2. The block sends its new restart flit R3, which
+   follows C on the line.
+#. The restart_ack of R2 reaches the block and ends the new restart.
+#. The far end delivers C and acks 0. The block sends D as sequence 0.
+#. The block takes ack 0 and frees D, which the far end has not received. If
+   the line loses D, nothing replays it, and D is lost without being counted
+   in ``FLITS_LOST_AT_RESET``.
 
-The fix held in the model is a restart number in every restart flit, returned
-in restart_ack. The block advances the number at every core reset and ignores
-a restart_ack whose number is not its own. The number must not be cleared by
-the core reset, and it must not repeat while a message of an earlier restart
-can still be on the line or in the sibling path. The model gives each of its
-two resets its own number. The field widths and positions are set in the
-specification.
+The stale restart_ack in this run did not exist at the second reset. R2 was
+still on the line, and the far end answered it afterwards. A quiet interval
+that covers only the messages already in the sibling path is therefore not
+enough. The variant ``replay_quiet_ack_path`` holds such an interval and
+fails with the same run, because its interval ends while R2 and C are still on
+the line. The quiet interval must cover the whole round trip of section 2.4.
 
-4.2 Replay Chosen at the Edge That Frees Its Slot
+The variant ``replay_ack_before_restart`` takes a restart_ack before the first
+restart flit of the restart, so the quiet interval no longer ignores it. The
+restart_ack of R2 then ends the new restart during the quiet interval, before
+R3 is sent, and the run ends as above.
+
+4.2 Restart Number, Not Adopted
+-------------------------------
+
+A restart number in every restart flit, returned in restart_ack, also
+prevents the stale restart_ack. The block would advance the number at every
+core reset and ignore a restart_ack with another number. A message model with
+4 restart numbers passes (5,428,057 states, 86 s). The number was not adopted,
+because it needs new fields in the restart flit and in the ``sib_ack``
+message, and a far end that returns it. The quiet interval needs no change at
+the far end or in the message layouts. It costs the timing assumption of
+section 2.4 and about 1.4 us more downtime after a core reset.
+
+4.3 Replay Chosen at the Edge That Frees Its Slot
 --------------------------------------------------
 
 The scheduler chooses from the registered ``oldest``, bitmap and ``replay_ptr``
@@ -205,10 +254,12 @@ seven edges each were found.
   ``tx_ready`` is high, and the scheduler chooses a selective replay of 0 while
   the decode stage frees it.
 
-The fix held in the model makes the scheduler qualify its candidates with the
-ack being applied at the same edge. The selective search starts at the
-``oldest`` being written, and the timer candidate moves to it when the ack
-passes ``replay_ptr``. The compare runs in parallel with the bitmap search and
+The scheduler of ``window_control`` chooses from the registered window, as
+the variant ``pipeline_no_bypass`` does, and fails these checks. The fix held
+in the model makes the scheduler qualify its candidates with the ack being
+applied at the same edge. The selective search starts at the ``oldest`` being
+written, and the timer candidate moves to it when the ack passes
+``replay_ptr``. The compare runs in parallel with the bitmap search and
 adds no latency.
 
 An ack can still land while a read already issued is under way. The pipeline
@@ -232,8 +283,11 @@ over.
    with the new ``oldest``.
 #. The NAK range check uses ``oldest`` after the ack of the same message and
    the registered ``sent_limit``.
-#. While a restart is pending, a timer expiry makes the restart flit due
-   again, and an accepted restart_ack cancels a restart flit still due.
+#. After a core reset, no restart flit is sent for one timer interval, and
+   every message is ignored while a restart is pending. A restart_ack ends the
+   restart only after a restart flit has been sent since the reset. While a
+   restart is pending, a timer expiry makes the restart flit due again, and an
+   accepted restart_ack cancels a restart flit still due.
 #. The decode stage takes one message every cycle, so the skid entry behind the
    input register is never filled in operation and the pipeline model holds
    the input register only.
@@ -243,18 +297,20 @@ over.
 6. Testbench Cases
 ==================
 
-Each counterexample becomes a testbench case, described below. Cases 1 to 3
-fail without the fixes of section 4. Case 4 comes from the variant without read
+Each counterexample becomes a testbench case, described below. Case 1 fails
+without the quiet interval, and cases 2 and 3 fail with a scheduler that
+chooses from the registered window. Case 4 comes from the variant without read
 priority.
 
-#. Stale restart_ack. Set ``REPLAY_TIMEOUT`` short so that the restart flit is
-   sent twice after ``rst_core_n``. The far end answers both, and the second
-   restart_ack is held in the sibling path. Send one data flit (sequence 0),
-   assert ``rst_core_n`` again, store a new flit at sequence 0, and release
-   the held restart_ack before the new restart flit reaches the far end. The
-   block must stay in restart (``WINDOW_COUNT`` bit 16 set, ``RESTARTS``
-   unchanged, ``ACKS_IGNORED`` counts the message), and the new flit must
-   reach the far end.
+#. Stale restart_ack. After ``rst_core_n``, lower ``REPLAY_TIMEOUT`` once the
+   first restart flit has left, so that a second one follows. The far end
+   answers the first, and the block sends data flit C (sequence 0). Hold the
+   second restart flit and C on the line, assert ``rst_core_n`` again and
+   store a new flit D at sequence 0. Then let the far end take both within
+   the quiet interval. Their restart_ack and ack 0 must be ignored
+   (``ACKS_IGNORED`` counts both, ``WINDOW_COUNT`` bit 16 stays set,
+   ``RESTARTS`` unchanged). The first restart flit must leave 2048 cycles
+   after the reset is released, and D must reach the far end.
 #. Timer replay against an ack. Send flit 0 and deliver it. Make the timer
    expire in the cycle in which ack 0 is taken on ``sib_ack``, with
    ``tx_ready`` high. No replay of sequence 0 may be issued, and
@@ -283,9 +339,10 @@ The models leave out the following, which the testbench covers.
 * The skid entry and ``sib_ack_ready``, ``REPLAY_TIMEOUT`` as a count, and the
   counters.
 * NAK masks in the pipeline model, where each message NAKs one sequence.
-* Runs longer than 6 flits or 2 resets in the message model, and restart
-  numbers that repeat. The model does not give the smallest safe width of the
-  restart number.
+* Runs longer than 6 flits or 2 resets in the message model.
+* The quiet interval as a cycle count and the latencies of the round trip,
+  which the message model takes as the assumption of section 2.4. Power-up is
+  held only as a core reset with nothing in transit.
 * The sizes of the design (sequence space 4096, window 256 or 512, four bank
   groups of 128 slots).
 
@@ -298,13 +355,18 @@ placed in ``build/model``. A model that reports an error, runs past the limit
 or cannot be built fails the target.
 
 ``make -C model negative`` runs variants that must fail with their own
-message, so every class of check is seen to fail once. All seven fail as
-expected, in 14 s for the set. The variants are listed in the following table.
+message, so every class of check is seen to fail once. All nine fail as
+expected, in 19 s for the set. The variants are listed in the following table.
 
 ===============================  ===========================================  ==========================================
 Variant                          Change                                       Failure
 ===============================  ===========================================  ==========================================
-replay_untagged                  restart flits without a number               ack frees a flit never delivered
+replay_no_quiet                  first restart flit without the quiet         ack frees a flit never delivered
+                                 interval
+replay_quiet_ack_path            quiet interval covers the sibling path       ack frees a flit never delivered
+                                 only
+replay_ack_before_restart        restart_ack taken before a restart flit      ack frees a flit never delivered
+                                 was sent
 replay_overfill                  writer stores into a full window             slot reused before the ack passed it
 replay_no_timer                  no replay timer                              deadlock
 replay_no_acks                   far end sends no acks                        liveness, window never drains

@@ -47,14 +47,23 @@ $(BUILD)/%.pass: $(BUILD)/%.verifier
 # Negative runs: each variant must fail with its own message
 # ----------------------------------------------------------------------
 
-NEGATIVE = replay_untagged replay_overfill replay_no_timer replay_no_acks \
+NEGATIVE = replay_no_quiet replay_quiet_ack_path replay_ack_before_restart \
+           replay_overfill replay_no_timer replay_no_acks \
            pipeline_no_bypass pipeline_overfill pipeline_no_read_priority
 
 negative: $(NEGATIVE:%=$(BUILD)/%.fail)
 
-EDIT_replay_untagged            = s/^  RESTART_TAGS : 4;/  RESTART_TAGS : 1;/
-EXPECT_replay_untagged          = ack frees a flit the far end never delivered
-BASE_replay_untagged            = replay_messages
+EDIT_replay_no_quiet            = s/^  restart_quiet := true;/  restart_quiet := false;/
+EXPECT_replay_no_quiet          = ack frees a flit the far end never delivered
+BASE_replay_no_quiet            = replay_messages
+
+EDIT_replay_quiet_ack_path      = s/^      line\[i\]\.before_reset := true;/      line[i].before_reset := false;/
+EXPECT_replay_quiet_ack_path    = ack frees a flit the far end never delivered
+BASE_replay_quiet_ack_path      = replay_messages
+
+EDIT_replay_ack_before_restart  = s/^    if message.restart_ack & restart_sent then$$/    if message.restart_ack then/
+EXPECT_replay_ack_before_restart = ack frees a flit the far end never delivered
+BASE_replay_ack_before_restart  = replay_messages
 
 EDIT_replay_overfill            = s/^  stored_total < MAX_FLITS & window_count() < WINDOW$$/  stored_total < MAX_FLITS \& window_count() <= WINDOW/
 EXPECT_replay_overfill          = slot reused before the ack passed it

@@ -16,11 +16,6 @@ const
   LINE_DEPTH : 2;
   ACK_DEPTH  : 2;
 
-  -- Restart numbers carried by the restart flit and echoed by restart_ack.
-  -- 1 sends restart flits without a number, which loses a flit after a
-  -- second core reset.
-  RESTART_TAGS : 4;
-
 type
   seq_t      : 0..SEQ_SPACE-1;
   distance_t : 0..SEQ_SPACE;
@@ -28,7 +23,6 @@ type
   offset_t   : 1..WINDOW-1;
   flit_id_t  : 0..MAX_FLITS-1;
   total_t    : 0..MAX_FLITS;
-  tag_t      : 0..RESTART_TAGS-1;
   kind_t     : enum { DATA, RESTART };
 
   slot_entry_t : record
@@ -36,21 +30,23 @@ type
     id  : flit_id_t;
   end;
 
+  -- before_reset marks what was in transit at the last core reset, and
+  -- every answer of the far end to such a flit.
   line_flit_t : record
-    kind : kind_t;
-    seq  : seq_t;
-    id   : flit_id_t;
-    tag  : tag_t;
+    kind         : kind_t;
+    seq          : seq_t;
+    id           : flit_id_t;
+    before_reset : boolean;
   end;
 
   ack_message_t : record
-    restart_ack : boolean;
-    tag         : tag_t;
-    ack_valid   : boolean;
-    ack_seq     : seq_t;
-    nak_valid   : boolean;
-    nak_base    : seq_t;
-    nak_mask    : array [offset_t] of boolean;
+    before_reset : boolean;
+    restart_ack  : boolean;
+    ack_valid    : boolean;
+    ack_seq      : seq_t;
+    nak_valid    : boolean;
+    nak_base     : seq_t;
+    nak_mask     : array [offset_t] of boolean;
   end;
 
 -- ----------------------------------------------------------------------
@@ -66,8 +62,9 @@ var
   nak_bits        : array [slot_t] of boolean;
   slots           : array [slot_t] of slot_entry_t;
   restart_pending : boolean;
+  restart_quiet   : boolean;
   restart_due     : boolean;
-  restart_tag     : tag_t;
+  restart_sent    : boolean;
 
   -- line, block to far end
   line       : array [0..LINE_DEPTH-1] of line_flit_t;
@@ -109,6 +106,21 @@ end;
 function window_count() : distance_t;
 begin
   return seq_diff(next_seq, oldest);
+end;
+
+function in_transit_before_reset() : boolean;
+begin
+  for i := 0 to LINE_DEPTH-1 do
+    if i < line_count & line[i].before_reset then
+      return true;
+    end;
+  end;
+  for i := 0 to ACK_DEPTH-1 do
+    if i < ack_count & acks[i].before_reset then
+      return true;
+    end;
+  end;
+  return false;
 end;
 
 function any_nak() : boolean;
@@ -172,7 +184,7 @@ begin
   flit.kind := DATA;
   flit.seq := s;
   flit.id := slots[s % WINDOW].id;
-  undefine flit.tag;
+  flit.before_reset := false;
   line_push(flit);
 end;
 
@@ -181,9 +193,10 @@ var
   advance : distance_t;
   s       : seq_t;
 begin
-  -- restart handshake
+  -- A restart_ack counts only once a restart flit has been sent since the
+  -- reset, so the quiet interval ignores every message.
   if restart_pending then
-    if message.restart_ack & message.tag = restart_tag then
+    if message.restart_ack & restart_sent then
       restart_pending := false;
       restart_due := false;
     end;
@@ -238,7 +251,7 @@ end;
 
 -- Ack of the last flit delivered in order, and a NAK of every gap below
 -- the highest sequence seen ahead of it.
-procedure far_report(seen_ahead : distance_t);
+procedure far_report(seen_ahead : distance_t; before_reset : boolean);
 var
   message : ack_message_t;
   top     : distance_t;
@@ -251,6 +264,7 @@ begin
   end;
 
   undefine message;
+  message.before_reset := before_reset;
   message.restart_ack := false;
   message.ack_valid := true;
   message.ack_seq := seq_add(far_expected, SEQ_SPACE-1);
@@ -273,8 +287,8 @@ begin
     far_expected := flit.seq;
     undefine far_held;
     undefine message;
+    message.before_reset := flit.before_reset;
     message.restart_ack := true;
-    message.tag := flit.tag;
     message.ack_valid := false;
     message.nak_valid := false;
     ack_push(message);
@@ -291,15 +305,15 @@ begin
       undefine far_held[far_expected];
       far_expected := seq_add(far_expected, 1);
     end;
-    far_report(0);
+    far_report(0, flit.before_reset);
   elsif offset < WINDOW then
     if keep then
       far_held[flit.seq] := flit.id;
     end;
-    far_report(offset);
+    far_report(offset, flit.before_reset);
   else
     assert offset >= SEQ_SPACE - WINDOW "flit outside both windows of the far end";
-    far_report(0);
+    far_report(0, flit.before_reset);
   end;
 end;
 
@@ -321,8 +335,9 @@ begin
     nak_bits[i] := false;
   end;
   restart_pending := false;
+  restart_quiet := false;
   restart_due := false;
-  restart_tag := 0;
+  restart_sent := false;
   line_count := 0;
   ack_count := 0;
   far_expected := START_SEQ;
@@ -364,9 +379,10 @@ begin
     flit.kind := RESTART;
     flit.seq := sent_limit;
     undefine flit.id;
-    flit.tag := restart_tag;
+    flit.before_reset := false;
     line_push(flit);
     restart_due := false;
+    restart_sent := true;
   elsif any_nak() then
     done := false;
     for i := 0 to WINDOW-1 do
@@ -386,8 +402,20 @@ begin
   end;
 end;
 
+-- The quiet interval after a core reset is one replay timer interval, which
+-- is longer than the round trip of the line, the far end and the sibling
+-- path. It therefore ends only once every flit in transit at the reset and
+-- every answer to it has been taken or lost.
+rule "quiet interval ends"
+  restart_pending & restart_quiet & !in_transit_before_reset()
+==>
+begin
+  restart_quiet := false;
+  restart_due := true;
+end;
+
 rule "replay timer expires"
-  (restart_pending & !restart_due)
+  (restart_pending & !restart_quiet & !restart_due)
   | (!restart_pending & oldest != sent_limit)
 ==>
 begin
@@ -425,8 +453,21 @@ begin
   replay_ptr := 0;
   resets_done := resets_done + 1;
   restart_pending := true;
-  restart_due := true;
-  restart_tag := resets_done % RESTART_TAGS;
+  restart_quiet := true;
+  restart_due := false;
+  restart_sent := false;
+
+  -- in transit from before the reset
+  for i := 0 to LINE_DEPTH-1 do
+    if i < line_count then
+      line[i].before_reset := true;
+    end;
+  end;
+  for i := 0 to ACK_DEPTH-1 do
+    if i < ack_count then
+      acks[i].before_reset := true;
+    end;
+  end;
 end;
 
 -- ----------------------------------------------------------------------
@@ -457,8 +498,9 @@ rule "line corrupts flit"
 var
   message : ack_message_t;
 begin
-  line_pop();
   undefine message;
+  message.before_reset := line[0].before_reset;
+  line_pop();
   message.restart_ack := false;
   message.ack_valid := true;
   message.ack_seq := seq_add(far_expected, SEQ_SPACE-1);
