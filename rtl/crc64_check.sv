@@ -1,13 +1,15 @@
 // ----------------------------------------------------------------------
 // crc64_check.sv
-// CRC-64 remainder step over one half-flit
+// Two-stage CRC-64 remainder over the halves of a flit
 // ----------------------------------------------------------------------
 
 module crc64_check (
+    input  logic          clk,
+    input  logic          rst_n,
     input  logic [1023:0] data,
+    input  logic          load,
     input  logic          second_half,
-    input  logic [63:0]   remainder_in,
-    output logic [63:0]   remainder_out
+    output logic [63:0]   remainder
 );
 
     // ------------------------------------------------------------------
@@ -56,18 +58,58 @@ module crc64_check (
     localparam logic [63:0][63:0]   SHIFT_ROWS = shift_rows();
 
     // ------------------------------------------------------------------
-    // Step
+    // Quarter remainders
     // ------------------------------------------------------------------
-    // The FEC bytes 250..255 (second half bytes 122..127) count as zero.
-    logic [1023:0] message;
-    logic [63:0]   carried;
+    // Each 256-bit quarter of the half gives its own share of the
+    // remainder, registered before the shares are added. The FEC bytes
+    // 250..255 (second half bytes 122..127) count as zero.
+    logic [1023:0]        message;
+    logic [3:0][63:0]     share;
+    logic [3:0][63:0]     share_q;
+    logic                 share_valid;
+    logic                 share_second;
 
     assign message = second_half ? {48'd0, data[975:0]} : data;
-    assign carried = second_half ? remainder_in : 64'd0;
+
+    always_comb begin
+        for (int q = 0; q < 4; q++) begin
+            for (int o = 0; o < 64; o++) begin
+                share[q][o] = ^(message[256*q +: 256] & DATA_ROWS[o][256*q +: 256]);
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        share_q <= share;
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            share_valid  <= 1'b0;
+            share_second <= 1'b0;
+        end else begin
+            share_valid  <= load;
+            share_second <= second_half;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Half remainder
+    // ------------------------------------------------------------------
+    logic [63:0] carried;
+    logic [63:0] shifted;
+
+    assign carried = share_second ? remainder : 64'd0;
 
     always_comb begin
         for (int o = 0; o < 64; o++) begin
-            remainder_out[o] = ^(message & DATA_ROWS[o]) ^ ^(carried & SHIFT_ROWS[o]);
+            shifted[o] = ^(carried & SHIFT_ROWS[o]);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (share_valid) begin
+            remainder <= share_q[0] ^ share_q[1] ^ share_q[2] ^ share_q[3] ^ shifted;
         end
     end
 

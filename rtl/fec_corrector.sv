@@ -9,8 +9,8 @@ module fec_corrector (
     input  logic [2:0][7:0] s0,
     input  logic [2:0][7:0] s1,
     output logic [1023:0]   corrected,
-    output logic            uncorrectable,
-    output logic            symbol_corrected
+    output logic [2:0]      clean,
+    output logic [2:0]      found
 );
 
     // ------------------------------------------------------------------
@@ -37,8 +37,6 @@ module fec_corrector (
     // Column t of the constant product is alpha^(j+t).
     logic [255:0]    hit;
     logic [2:0]      s0_nonzero;
-    logic [2:0]      clean;
-    logic [2:0]      any_hit;
     logic [7:0]      scaled;
     int              interleave;
     int              position;
@@ -59,17 +57,11 @@ module fec_corrector (
             hit[k] = s0_nonzero[interleave] & (scaled == s1[interleave]);
         end
 
-        any_hit = '0;
+        found = '0;
         for (int k = 0; k < 256; k++) begin
-            any_hit[k%3] = any_hit[k%3] | hit[k];
+            found[k%3] = found[k%3] | hit[k];
         end
     end
-
-    // ------------------------------------------------------------------
-    // Flit status
-    // ------------------------------------------------------------------
-    assign uncorrectable    = |(~clean & ~any_hit);
-    assign symbol_corrected = |any_hit;
 
     // ------------------------------------------------------------------
     // Half correction

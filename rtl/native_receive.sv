@@ -123,8 +123,8 @@ module native_receive (
     logic          correct_second;
     logic [1023:0] correct_in;
     logic [1023:0] corrected_half;
-    logic          fec_uncorrectable;
-    logic          fec_symbol_corrected;
+    logic [2:0]    interleave_clean;
+    logic [2:0]    interleave_found;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -139,60 +139,94 @@ module native_receive (
     assign correct_in = correct_second ? bank_second : bank_first;
 
     fec_corrector u_fec_corrector (
-        .data             (correct_in),
-        .second_half      (correct_second),
-        .s0               (flit_s0),
-        .s1               (flit_s1),
-        .corrected        (corrected_half),
-        .uncorrectable    (fec_uncorrectable),
-        .symbol_corrected (fec_symbol_corrected)
+        .data        (correct_in),
+        .second_half (correct_second),
+        .s0          (flit_s0),
+        .s1          (flit_s1),
+        .corrected   (corrected_half),
+        .clean       (interleave_clean),
+        .found       (interleave_found)
     );
 
     // ------------------------------------------------------------------
-    // Write register and CRC
+    // Flit FEC status
     // ------------------------------------------------------------------
-    logic [1023:0] write_data;
-    logic          write_valid;
-    logic          write_second;
-    logic          flit_uncorrectable;
-    logic          flit_corrected;
-    logic [63:0]   crc_remainder;
-    logic [63:0]   crc_next;
+    // The syndromes hold through both correction cycles, so the status of
+    // the first one is registered and summed up in the second.
+    logic [2:0] status_clean;
+    logic [2:0] status_found;
+    logic       flit_uncorrectable;
+    logic       flit_corrected;
 
-    // Loaded every cycle, because it is read only in the two cycles after
-    // a correction
     always_ff @(posedge clk) begin
-        write_data <= corrected_half;
+        status_clean <= interleave_clean;
+        status_found <= interleave_found;
     end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            write_valid        <= 1'b0;
-            write_second       <= 1'b0;
             flit_uncorrectable <= 1'b0;
             flit_corrected     <= 1'b0;
+        end else if (correct_second) begin
+            flit_uncorrectable <= |(~status_clean & ~status_found);
+            flit_corrected     <= |status_found;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Check register and CRC
+    // ------------------------------------------------------------------
+    // Loaded every cycle, because only the two cycles after a correction
+    // are read
+    logic [1023:0] check_data;
+    logic          check_valid;
+    logic          check_second;
+    logic [63:0]   crc_remainder;
+
+    always_ff @(posedge clk) begin
+        check_data <= corrected_half;
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            check_valid  <= 1'b0;
+            check_second <= 1'b0;
         end else begin
-            write_valid  <= correct_first | correct_second;
-            write_second <= correct_second;
-            if (correct_first) begin
-                flit_uncorrectable <= fec_uncorrectable;
-                flit_corrected     <= fec_symbol_corrected;
-            end
+            check_valid  <= correct_first | correct_second;
+            check_second <= correct_second;
         end
     end
 
     crc64_check u_crc64_check (
-        .data          (write_data),
-        .second_half   (write_second),
-        .remainder_in  (crc_remainder),
-        .remainder_out (crc_next)
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .data        (check_data),
+        .load        (check_valid),
+        .second_half (check_second),
+        .remainder   (crc_remainder)
     );
+
+    // ------------------------------------------------------------------
+    // Write register
+    // ------------------------------------------------------------------
+    // Each half is written to the crossing one cycle after its check
+    // register, so that the remainder of a flit is complete in the cycle
+    // after its second half is written.
+    logic [1023:0] write_data;
+    logic          write_valid;
+    logic          write_second;
+
+    always_ff @(posedge clk) begin
+        write_data <= check_data;
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            crc_remainder <= '0;
-        end else if (write_valid) begin
-            crc_remainder <= crc_next;
+            write_valid  <= 1'b0;
+            write_second <= 1'b0;
+        end else begin
+            write_valid  <= check_valid;
+            write_second <= check_second;
         end
     end
 
@@ -276,7 +310,7 @@ module native_receive (
     // event there is in the order of the halves on the pins.
     logic [9:0] flit_seq;
     logic [9:0] seq_ahead;
-    logic [3:0] missing_delay;
+    logic [4:0] missing_delay;
     logic       verdict_flit;
     logic       verdict_missing;
     logic       verdict_blocked;
@@ -302,7 +336,7 @@ module native_receive (
             verdict_equal         <= 1'b0;
             verdict_behind        <= 1'b0;
         end else begin
-            missing_delay <= {missing_delay[2:0], missing_start & ~loading};
+            missing_delay <= {missing_delay[3:0], missing_start & ~loading};
             verdict_flit  <= write_second_now;
             if (write_second_now) begin
                 verdict_blocked       <= flit_blocked | ~allowed;
@@ -316,7 +350,7 @@ module native_receive (
         end
     end
 
-    assign verdict_missing = missing_delay[3];
+    assign verdict_missing = missing_delay[4];
 
     // ------------------------------------------------------------------
     // Verdict
