@@ -17,29 +17,31 @@ module fec_corrector (
     // Field constants
     // ------------------------------------------------------------------
 
-    function automatic logic [92:0][7:0] alpha_powers();
-        logic [92:0][7:0] powers;
+    function automatic logic [254:0][7:0] alpha_powers();
+        logic [254:0][7:0] powers;
         powers[0] = 8'h01;
-        for (int e = 1; e < 93; e++) begin
+        for (int e = 1; e < 255; e++) begin
             powers[e] = {powers[e-1][6:0], 1'b0} ^ (powers[e-1][7] ? 8'h1D : 8'h00);
         end
         return powers;
     endfunction
 
-    localparam logic [92:0][7:0] ALPHA_POWERS = alpha_powers();
+    localparam logic [254:0][7:0] ALPHA_POWERS = alpha_powers();
 
     // ------------------------------------------------------------------
     // Error position
     // ------------------------------------------------------------------
     // A single error of value e at position j gives s0 = e and
-    // s1 = e * alpha^j. Each flit byte k compares s1 of its interleave
-    // with s0 * alpha^(k div 3), so at most one byte per interleave hits.
-    // Column t of the constant product is alpha^(j+t).
+    // s1 = e * alpha^j. The s1 input comes divided by alpha^43
+    // (interleaves 0 and 1) or alpha^42 (interleave 2), so each flit byte k
+    // compares it with s0 * alpha^(k div 3 - 43) or alpha^(k div 3 - 42).
+    // At most one byte per interleave hits. Column t of the constant
+    // product is alpha^(j+t) with the same offset.
     logic [255:0]    hit;
     logic [2:0]      s0_nonzero;
     logic [7:0]      scaled;
     int              interleave;
-    int              position;
+    int              exponent;
 
     always_comb begin
         for (int i = 0; i < 3; i++) begin
@@ -49,10 +51,10 @@ module fec_corrector (
 
         for (int k = 0; k < 256; k++) begin
             interleave = k % 3;
-            position   = k / 3;
+            exponent   = k / 3 + 255 - (interleave == 2 ? 42 : 43);
             scaled     = 8'h00;
             for (int t = 0; t < 8; t++) begin
-                scaled = scaled ^ ({8{s0[interleave][t]}} & ALPHA_POWERS[position+t]);
+                scaled = scaled ^ ({8{s0[interleave][t]}} & ALPHA_POWERS[(exponent + t) % 255]);
             end
             hit[k] = s0_nonzero[interleave] & (scaled == s1[interleave]);
         end

@@ -5,11 +5,12 @@
 
 module fec_syndrome (
     input  logic [1023:0]   data,
-    input  logic            second_half,
     input  logic [2:0][7:0] partial_s0,
     input  logic [2:0][7:0] partial_s1,
-    output logic [2:0][7:0] s0,
-    output logic [2:0][7:0] s1
+    output logic [2:0][7:0] first_s0,
+    output logic [2:0][7:0] first_s1,
+    output logic [2:0][7:0] flit_s0,
+    output logic [2:0][7:0] flit_s1
 );
 
     // ------------------------------------------------------------------
@@ -65,8 +66,6 @@ module fec_syndrome (
     endfunction
 
     localparam logic [47:0][1023:0] RESIDUE_ROWS = residue_rows();
-    localparam logic [7:0]          ALPHA_42     = alpha_power(42);
-    localparam logic [7:0]          ALPHA_43     = alpha_power(43);
 
     // ------------------------------------------------------------------
     // Residue sums
@@ -88,19 +87,23 @@ module fec_syndrome (
     // ------------------------------------------------------------------
     // Flit byte 128+b of the second half belongs to interleave (b+2) mod 3
     // at position 42 + (b+2) div 3, so its residue sums move one interleave
-    // down and take a factor alpha^42 or alpha^43.
+    // down and would take a factor alpha^42 or alpha^43. The flit S1 is
+    // given divided by that factor instead (alpha^43 for interleaves 0 and
+    // 1, alpha^42 for interleave 2), which puts the multiply on the
+    // registered first-half sums and keeps it off the residue trees.
+    localparam logic [7:0] ALPHA_MINUS_42 = alpha_power(255 - 42);
+    localparam logic [7:0] ALPHA_MINUS_43 = alpha_power(255 - 43);
+
+    assign first_s0 = plain_sum;
+    assign first_s1 = weighted_sum;
+
     always_comb begin
-        if (second_half) begin
-            s0[2] = partial_s0[2] ^ plain_sum[0];
-            s0[0] = partial_s0[0] ^ plain_sum[1];
-            s0[1] = partial_s0[1] ^ plain_sum[2];
-            s1[2] = partial_s1[2] ^ gf_multiply(ALPHA_42, weighted_sum[0]);
-            s1[0] = partial_s1[0] ^ gf_multiply(ALPHA_43, weighted_sum[1]);
-            s1[1] = partial_s1[1] ^ gf_multiply(ALPHA_43, weighted_sum[2]);
-        end else begin
-            s0 = plain_sum;
-            s1 = weighted_sum;
-        end
+        flit_s0[2] = partial_s0[2] ^ plain_sum[0];
+        flit_s0[0] = partial_s0[0] ^ plain_sum[1];
+        flit_s0[1] = partial_s0[1] ^ plain_sum[2];
+        flit_s1[2] = gf_multiply(ALPHA_MINUS_42, partial_s1[2]) ^ weighted_sum[0];
+        flit_s1[0] = gf_multiply(ALPHA_MINUS_43, partial_s1[0]) ^ weighted_sum[1];
+        flit_s1[1] = gf_multiply(ALPHA_MINUS_43, partial_s1[1]) ^ weighted_sum[2];
     end
 
 endmodule

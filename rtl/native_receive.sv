@@ -85,8 +85,10 @@ module native_receive (
     // The first half waits in bank_first until both halves are corrected.
     // A first half arriving right behind a second half overwrites it only
     // after its correction cycle.
-    logic [2:0][7:0] half_s0;
-    logic [2:0][7:0] half_s1;
+    logic [2:0][7:0] first_s0;
+    logic [2:0][7:0] first_s1;
+    logic [2:0][7:0] next_flit_s0;
+    logic [2:0][7:0] next_flit_s1;
     logic [2:0][7:0] partial_s0;
     logic [2:0][7:0] partial_s1;
     logic [2:0][7:0] flit_s0;
@@ -95,23 +97,24 @@ module native_receive (
     logic [1023:0]   bank_second;
 
     fec_syndrome u_fec_syndrome (
-        .data        (in_data),
-        .second_half (expect_second),
-        .partial_s0  (partial_s0),
-        .partial_s1  (partial_s1),
-        .s0          (half_s0),
-        .s1          (half_s1)
+        .data       (in_data),
+        .partial_s0 (partial_s0),
+        .partial_s1 (partial_s1),
+        .first_s0   (first_s0),
+        .first_s1   (first_s1),
+        .flit_s0    (next_flit_s0),
+        .flit_s1    (next_flit_s1)
     );
 
     always_ff @(posedge clk) begin
         if (first_half) begin
-            partial_s0 <= half_s0;
-            partial_s1 <= half_s1;
+            partial_s0 <= first_s0;
+            partial_s1 <= first_s1;
             bank_first <= in_data;
         end
         if (second_half) begin
-            flit_s0     <= half_s0;
-            flit_s1     <= half_s1;
+            flit_s0     <= next_flit_s0;
+            flit_s1     <= next_flit_s1;
             bank_second <= in_data;
         end
     end
