@@ -93,58 +93,95 @@ module replay_buffer (
     logic [8:0]  write_seq;
     logic [1:0]  write_group;
     logic        room_now;
-    logic        write_claimed;
+    logic        write_ready;
+    logic        read_claim;
     logic        write_taken;
-    logic        write_missed;
     logic        flit_done;
 
-    assign write_seq     = next_slot + 9'(fetch_pos[1]);
-    assign write_group   = write_seq[1:0];
-    assign room_now      = write_room[fetch_pos[1]];
-    assign write_claimed = (read_start && read_slot[1:0] == write_group) || read_first_q[write_group];
-    assign write_taken   = fetch_valid && room_now && !write_claimed;
-    assign write_missed  = fetch_valid && !write_taken;
-    assign flit_done     = write_taken && fetch_pos[0];
+    // Only a claim by the read chosen in this cycle comes late, from the
+    // scheduler's search, so it is kept apart from the rest of the test.
+    assign write_seq   = next_slot + 9'(fetch_pos[1]);
+    assign write_group = write_seq[1:0];
+    assign room_now    = write_room[fetch_pos[1]];
+    assign write_ready = fetch_valid && room_now && !read_first_q[write_group];
+    assign read_claim  = read_start && read_slot[1:0] == write_group;
+    assign write_taken = write_ready && !read_claim;
+    assign flit_done   = write_taken && fetch_pos[0];
 
     // Native sequence from flit bytes 236 and 237 (half 1 bytes 108, 109)
     assign flit_written    = flit_done;
     assign flit_native_seq = {rd_data[8*108 +: 2], rd_data[8*109 +: 8]};
 
-    // Next positions for both outcomes of the write, picked by write_taken
-    // at the end because it carries the scheduler's choice.
+    // Next writer state for both outcomes of the claim. The claim picks one
+    // at the flops, behind the writer reset, so its fan-out stays short.
+    logic       writer_reset;
     logic [2:0] fetch_next_kept;
     logic [2:0] fetch_next_done;
     logic [1:0] fetch_pos_kept;
     logic [1:0] fetch_pos_done;
 
+    logic [2:0] fetch_next_held;
+    logic       fetch_valid_held;
+    logic [1:0] fetch_pos_held;
+    logic [5:0] head_step_held;
+    logic [2:0] fetch_next_free;
+    logic       fetch_valid_free;
+    logic [1:0] fetch_pos_free;
+    logic [5:0] head_step_free;
+    logic       release_free;
+
+    assign writer_reset    = !rst_n || rd_peer_reset || !rd_ready;
     assign fetch_next_kept = fetch_next + 3'(read_allowed);
     assign fetch_next_done = fetch_pos[0] ? fetch_next_kept - 3'd2 : fetch_next_kept;
     assign fetch_pos_kept  = fetch_next[1:0];
     assign fetch_pos_done  = fetch_pos[0] ? fetch_next[1:0] - 2'd2 : fetch_next[1:0];
 
-    always_ff @(posedge clk) begin
-        if (!rst_n || rd_peer_reset || !rd_ready) begin
-            fetch_next  <= '0;
-            fetch_valid <= 1'b0;
-            fetch_pos   <= '0;
-            head_step   <= rd_ptr;
-            release_q   <= 1'b0;
-            room_hint   <= '0;
+    always_comb begin
+        // Claimed, so a half that was fetched is read again later
+        if (fetch_valid) begin
+            fetch_next_held  = {1'b0, fetch_pos};
+            fetch_valid_held = 1'b0;
+            fetch_pos_held   = fetch_pos;
         end else begin
-            if (write_missed) begin
-                fetch_next  <= {1'b0, fetch_pos};
-                fetch_valid <= 1'b0;
-            end else begin
-                fetch_next  <= write_taken ? fetch_next_done : fetch_next_kept;
-                fetch_valid <= read_allowed;
-                fetch_pos   <= write_taken ? fetch_pos_done : fetch_pos_kept;
-            end
-            if (flit_done) begin
-                head_step <= head_step + 1'b1;
-            end
-            release_q <= flit_done;
-            room_hint <= write_room;
+            fetch_next_held  = fetch_next_kept;
+            fetch_valid_held = read_allowed;
+            fetch_pos_held   = fetch_pos_kept;
         end
+        head_step_held = head_step;
+
+        // Not claimed, so the write goes ahead when it is ready
+        if (write_ready) begin
+            fetch_next_free  = fetch_next_done;
+            fetch_valid_free = read_allowed;
+            fetch_pos_free   = fetch_pos_done;
+        end else begin
+            fetch_next_free  = fetch_next_held;
+            fetch_valid_free = fetch_valid_held;
+            fetch_pos_free   = fetch_pos_held;
+        end
+        head_step_free = head_step + 6'(write_ready && fetch_pos[0]);
+        release_free   = write_ready && fetch_pos[0];
+
+        if (writer_reset) begin
+            fetch_next_held  = '0;
+            fetch_valid_held = 1'b0;
+            fetch_pos_held   = '0;
+            head_step_held   = rd_ptr;
+            fetch_next_free  = '0;
+            fetch_valid_free = 1'b0;
+            fetch_pos_free   = '0;
+            head_step_free   = rd_ptr;
+            release_free     = 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        fetch_next  <= read_claim ? fetch_next_held : fetch_next_free;
+        fetch_valid <= read_claim ? fetch_valid_held : fetch_valid_free;
+        fetch_pos   <= read_claim ? fetch_pos_held : fetch_pos_free;
+        head_step   <= read_claim ? head_step_held : head_step_free;
+        release_q   <= !read_claim && release_free;
+        room_hint   <= writer_reset ? 2'b00 : write_room;
     end
 
     // ------------------------------------------------------------------

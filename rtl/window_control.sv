@@ -630,22 +630,40 @@ module window_control #(
         end
     end
 
-    // Stored and confirmed native sequences
+    // Stored and confirmed native sequences. The stored sequence is a base
+    // and the candidate of the last half written, so that a write decided
+    // late in the cycle loads one flop instead of ten.
+    logic [9:0] stored_base;
+    logic [9:0] stored_candidate;
+    logic       stored_written;
+
+    assign stored_seq = stored_written ? stored_candidate : stored_base;
+
+    always_ff @(posedge clk) begin
+        stored_candidate <= flit_native_seq;
+        if (!rst_n) begin
+            stored_base    <= NATIVE_LAST;
+            stored_written <= 1'b0;
+        end else begin
+            stored_written <= !wait_drop && flit_written;
+            if (wait_drop && drop_held) begin
+                stored_base <= drop_before;
+            end else begin
+                stored_base <= stored_seq;
+            end
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            stored_seq  <= NATIVE_LAST;
             confirmed_q <= NATIVE_LAST;
             wait_drop   <= 1'b1;
         end else if (wait_drop) begin
             if (drop_held) begin
-                stored_seq  <= drop_before;
                 confirmed_q <= drop_before;
                 wait_drop   <= 1'b0;
             end
         end else begin
-            if (flit_written) begin
-                stored_seq <= flit_native_seq;
-            end
             if (update_answered && !nrx_peer_reset) begin
                 confirmed_q <= update_seq_q;
             end
