@@ -57,15 +57,21 @@ module replay_buffer (
     logic [1:0] room_hint;
     logic       release_q;
 
-    logic [5:0] steps_waiting;
+    logic [5:0] waiting_none;
+    logic [5:0] waiting_one;
     logic       fetch_flit;
+    logic       steps_enough;
     logic       read_allowed;
     logic [4:0] read_step;
 
-    assign steps_waiting = rd_ptr + rd_count - head_step;
+    // More steps waiting than fetch_flit, tested as rd_count against the
+    // two counts that leave zero or one step, since rd_count comes late
+    assign waiting_none  = head_step - rd_ptr;
+    assign waiting_one   = waiting_none + 6'd1;
     assign fetch_flit    = fetch_next[1];
+    assign steps_enough  = rd_count != waiting_none && (!fetch_flit || rd_count != waiting_one);
     assign read_allowed  = write_enable && rd_ready && !rd_peer_reset && !fetch_next[2]
-                        && steps_waiting > 6'(fetch_flit) && room_hint[fetch_flit];
+                        && steps_enough && room_hint[fetch_flit];
     assign read_step     = head_step[4:0] + 5'(fetch_flit);
 
     assign rd_en      = read_allowed;

@@ -101,6 +101,21 @@ module window_control #(
         return result;
     endfunction
 
+    // The same masks from decodes kept in the message register: the hit
+    // chunk takes the bit pattern, the chunks above it are all ones.
+    function automatic logic [WINDOW_FLITS-1:0] expand_mask(
+        input logic [CHUNKS-1:0] chunk_hit,
+        input logic [CHUNKS-1:0] chunk_above,
+        input logic [31:0]       bit_hits
+    );
+        logic [WINDOW_FLITS-1:0] result;
+
+        for (int c = 0; c < CHUNKS; c++) begin
+            result[32*c +: 32] = chunk_hit[c] ? bit_hits : {32{chunk_above[c]}};
+        end
+        return result;
+    endfunction
+
     function automatic logic [PARTS-1:0] part_any(input logic [WINDOW_FLITS-1:0] bits);
         logic [PARTS-1:0] result;
 
@@ -122,7 +137,15 @@ module window_control #(
     logic        message_restart_ack;
     logic        message_nak_valid;
     logic [11:0] message_nak_base;
-    logic [31:0] message_nak_mask;
+    logic [63:0] message_nak_shifted;
+
+    // Index decodes of the message, formed ahead of the input register
+    logic [CHUNKS-1:0] ack_chunk_hit;
+    logic [CHUNKS-1:0] ack_chunk_above;
+    logic [31:0]       ack_bit_above;
+    logic [CHUNKS-1:0] base_chunk_hit;
+    logic [CHUNKS-1:0] base_chunk_above;
+    logic [31:0]       base_bit_from;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -140,7 +163,22 @@ module window_control #(
         message_restart_ack <= sib_ack_data[18];
         message_nak_valid   <= sib_ack_data[19];
         message_nak_base    <= sib_ack_data[31:20];
-        message_nak_mask    <= sib_ack_data[63:32];
+        message_nak_shifted <= {31'b0, sib_ack_data[63:32], 1'b1} << sib_ack_data[24:20];
+    end
+
+    // The NAK mask is shifted and the indices decoded before the message
+    // register, so the bitmap update starts from flops.
+    always_ff @(posedge clk) begin
+        for (int k = 0; k < 32; k++) begin
+            ack_bit_above[k] <= 5'(k) > sib_ack_data[4:0];
+            base_bit_from[k] <= 5'(k) >= sib_ack_data[24:20];
+        end
+        for (int c = 0; c < CHUNKS; c++) begin
+            ack_chunk_hit[c]    <= CHUNK_BITS'(c) == sib_ack_data[INDEX_BITS-1:5];
+            ack_chunk_above[c]  <= CHUNK_BITS'(c) > sib_ack_data[INDEX_BITS-1:5];
+            base_chunk_hit[c]   <= CHUNK_BITS'(c) == sib_ack_data[20+INDEX_BITS-1:25];
+            base_chunk_above[c] <= CHUNK_BITS'(c) > sib_ack_data[20+INDEX_BITS-1:25];
+        end
     end
 
     assign sib_ack_ready = ack_ready_q & rst_n;
@@ -209,7 +247,7 @@ module window_control #(
                                               : (replay_from_oldest && replay_to_ack);
 
     assign ack_index  = message_ack_seq[INDEX_BITS-1:0];
-    assign beyond_ack = index_mask(ack_index, 1'b1, 1'b0);
+    assign beyond_ack = expand_mask(ack_chunk_hit, ack_chunk_above, ack_bit_above);
 
     // Freed range is oldest .. ack_seq, which may wrap the bitmap
     logic [WINDOW_FLITS-1:0] ack_range;
@@ -226,10 +264,7 @@ module window_control #(
     // indices from base upward, a base up to 32 behind keeps those from
     // oldest upward, and any other base keeps nothing.
     logic [INDEX_BITS-1:0]   base_index;
-    logic [CHUNK_BITS-1:0]   base_chunk;
     logic                    nak_enable;
-    logic [32:0]             nak_request;
-    logic [63:0]             nak_shifted;
     logic [WINDOW_FLITS-1:0] nak_placed;
     logic                    base_ahead;
     logic                    base_behind;
@@ -239,9 +274,6 @@ module window_control #(
     logic [WINDOW_FLITS-1:0] nak_set;
 
     assign base_index  = message_nak_base[INDEX_BITS-1:0];
-    assign base_chunk  = base_index[INDEX_BITS-1:5];
-    assign nak_request = {message_nak_mask, 1'b1};
-    assign nak_shifted = {31'b0, nak_request} << base_index[4:0];
 
     // The enable is applied after the shift, since it arrives later than
     // the fields
@@ -250,8 +282,8 @@ module window_control #(
     always_comb begin
         for (int c = 0; c < CHUNKS; c++) begin
             nak_placed[32*c +: 32] = {32{nak_enable}}
-                                   & ((base_chunk == CHUNK_BITS'(c) ? nak_shifted[31:0] : 32'b0)
-                                    | (base_chunk == CHUNK_BITS'(c + CHUNKS - 1) ? nak_shifted[63:32] : 32'b0));
+                                   & ((base_chunk_hit[c] ? message_nak_shifted[31:0] : 32'b0)
+                                    | (base_chunk_hit[(c + CHUNKS - 1) % CHUNKS] ? message_nak_shifted[63:32] : 32'b0));
         end
     end
 
@@ -270,7 +302,7 @@ module window_control #(
                                            : message_nak_base[11:INDEX_BITS] == oldest_q[11:INDEX_BITS];
     assign base_behind = base_low_below ? message_nak_base[11:5] == oldest_q[11:5]
                                         : message_nak_base[11:5] == oldest_block;
-    assign from_base   = index_mask(base_index, 1'b1, 1'b1);
+    assign from_base   = expand_mask(base_chunk_hit, base_chunk_above, base_bit_from);
 
     always_comb begin
         if (base_below_oldest) begin
