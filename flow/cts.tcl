@@ -1,0 +1,230 @@
+# ----------------------------------------------------------------------
+# cts.tcl
+# Clock trees, macro clock pins and setup repair
+# ----------------------------------------------------------------------
+# The tree is built with the SS views alone: with several corners in
+# the session the tree builder balanced for another corner and came out
+# 40 ps longer. Hold repair follows in a session of its own.
+
+source flow/common.tcl
+source flow/timing.tcl
+
+read_views SS
+read_db $build_dir/place.odb
+read_sdc constraints/func.sdc
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+set units [$block getDefUnits]
+set domains {core nrx ltx ring}
+
+# ----------------------------------------------------------------------
+# Macro clock pins off the tree
+# ----------------------------------------------------------------------
+# The tree builder puts SRAMs on a macro tree of their own, clocked well
+# apart from the registers. Their clock pins are taken off before the
+# tree and hung on the register tree afterwards.
+
+foreach domain $domains {
+    set mux_output [[$block findInst u_clock_mux_${domain}.u_mux] findITerm Y]
+    set domain_of([[$mux_output getNet] getName]) $domain
+}
+
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![$inst isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ni {clk wclk rclk}} continue
+        set net_name [[$iterm getNet] getName]
+        if {![info exists domain_of($net_name)]} {
+            error "cts: [$inst getName]/[[$iterm getMTerm] getName] is not on a domain clock ($net_name)"
+        }
+        lappend macro_clock_pins [list $iterm $domain_of($net_name)]
+        $iterm disconnect
+    }
+}
+puts "cts: [llength $macro_clock_pins] macro clock pins taken off the domain clocks"
+
+# ----------------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------------
+# LVT BUFx12 cells keep the core tree, which spans the die, within its
+# insertion limit at SS. Gate clones are barred so that every domain
+# keeps its one clock mux and clock gates.
+
+set before [cell_names]
+clock_tree_synthesis \
+    -buf_list                     {BUFx12_ASAP7_75t_L} \
+    -root_buf                     BUFx16f_ASAP7_75t_L \
+    -sink_clustering_size         32 \
+    -sink_clustering_max_diameter 60 \
+    -max_skew                     40 \
+    -no_gate_clones
+name_new_cells $before cts_all_tree
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------
+# Macro clock pins on the register tree
+# ----------------------------------------------------------------------
+# A macro clock pin loads its net like 25 register pins, so each gets a
+# buffer of its own beside the pin. That buffer joins the input net of
+# the nearest leaf buffer, so it stands at the leaf level and its pin
+# arrives with the registers or a little before them. Advancing the
+# macro clock eases hold at the macro inputs; the advance stays small
+# because skew counts the macro pins too. One round of sizing then
+# moves each pin towards the wanted advance.
+
+set macro_advance 15.0
+set buffer_sizes  {BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
+proc leaf_buffers {domain} {
+    set block [ord::get_db_block]
+    set front [list [[[$block findInst u_clock_mux_${domain}.u_mux] findITerm Y] getNet]]
+    set leaves {}
+    while {[llength $front]} {
+        set later {}
+        foreach net $front {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {![string match cts_all_tree_* [$inst getName]]} continue
+                set output [[$inst findITerm Y] getNet]
+                set registers 0
+                foreach sink [$output getITerms] {
+                    if {[[$sink getMTerm] getName] eq "CLK" && [string match SDF* [[[$sink getInst] getMaster] getName]]} {
+                        incr registers
+                    }
+                }
+                if {$registers} {
+                    lappend leaves $inst
+                }
+                lappend later $output
+            }
+        }
+        set front $later
+    }
+    return $leaves
+}
+
+proc macro_pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+foreach domain $domains {
+    set leaves($domain) [leaf_buffers $domain]
+    puts [format "cts: %s tree alone, registers at %.1f ps at SS" $domain \
+        [mean_register_arrival [domain_registers clk_$domain] ""]]
+}
+
+set before [cell_names]
+set macro_buffers {}
+foreach entry $macro_clock_pins {
+    lassign $entry iterm domain
+    lassign [$iterm getAvgXY] found x y
+    set nearest ""
+    set nearest_distance 1e12
+    foreach leaf $leaves($domain) {
+        lassign [$leaf getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $nearest_distance} {
+            set nearest_distance $distance
+            set nearest $leaf
+        }
+    }
+    $iterm connect [[$nearest findITerm A] getNet]
+    set buffer [insert_buffer -buffer_cell [lindex $buffer_sizes 1] -load_pins [get_pins [macro_pin_name $iterm]] \
+        -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+        -buffer_name macro_clock -net_name macro_clock]
+    lappend macro_buffers [list $iterm $domain]
+}
+name_new_cells $before cts_all_macro_clock
+detailed_placement
+estimate_parasitics -placement
+
+set scene ""
+foreach domain $domains {
+    set register_mean($domain) [mean_register_arrival [domain_registers clk_$domain] $scene]
+}
+foreach entry $macro_buffers {
+    lassign $entry iterm domain
+    set advance [expr {$register_mean($domain) - [rise_arrival [macro_pin_name $iterm] $scene]}]
+    set buffer [[[$iterm getNet] getFirstOutput] getInst]
+    set size [lsearch $buffer_sizes [[$buffer getMaster] getName]]
+    if {$advance < $macro_advance - 8.0 && $size < [llength $buffer_sizes] - 1} {
+        incr size
+    } elseif {$advance > $macro_advance + 8.0 && $size > 0} {
+        incr size -1
+    } else {
+        continue
+    }
+    $buffer swapMaster [[ord::get_db] findMaster [lindex $buffer_sizes $size]]
+}
+detailed_placement
+estimate_parasitics -placement
+
+foreach domain $domains {
+    set advances {}
+    foreach entry $macro_buffers {
+        lassign $entry iterm domain_of_pin
+        if {$domain_of_pin ne $domain} continue
+        lappend advances [expr {$register_mean($domain) - [rise_arrival [macro_pin_name $iterm] $scene]}]
+    }
+    if {[llength $advances]} {
+        puts [format "cts: %s registers at %.1f ps, macro clock pins advanced %.1f to %.1f ps at SS" $domain \
+            $register_mean($domain) [tcl::mathfunc::min {*}$advances] [tcl::mathfunc::max {*}$advances]]
+    }
+}
+
+# ----------------------------------------------------------------------
+# Constraints on the built tree
+# ----------------------------------------------------------------------
+# Port delays count from the mean register arrival, which exists only
+# now, so the mode is read again.
+
+set ::clock_tree_built 1
+read_sdc -mode func constraints/func.sdc
+
+# ----------------------------------------------------------------------
+# Setup repair at SS
+# ----------------------------------------------------------------------
+
+set before [cell_names]
+repair_design
+name_new_cells $before cts_func_design
+
+set before [cell_names]
+repair_timing -setup -setup_margin 0
+name_new_cells $before cts_func_setup
+
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------
+# Reports and checkpoint
+# ----------------------------------------------------------------------
+
+check_placement
+set reports $build_dir/cts_reports
+file mkdir $reports
+foreach clock {clk_core clk_nrx clk_ltx clk_ring} {
+    report_checks -path_delay max -path_group $clock -group_path_count 5 \
+        -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/setup_$clock.rpt
+}
+report_wns -digits 1          > $reports/setup.rpt
+report_tns -digits 1         >> $reports/setup.rpt
+report_design_area           >> $reports/setup.rpt
+
+set macro_pins [dict create]
+foreach domain $domains {
+    dict set macro_pins $domain {}
+}
+foreach entry $macro_clock_pins {
+    lassign $entry iterm domain
+    dict lappend macro_pins $domain [macro_pin_name $iterm]
+}
+report_domain_trees $macro_pins $reports/clock_trees.rpt
+puts "cts: [llength [$block getInsts]] instances"
+
+write_db $build_dir/cts_tree.odb
