@@ -1,0 +1,145 @@
+# ----------------------------------------------------------------------
+# eco.tcl
+# Last timing repair on the routed database
+# ----------------------------------------------------------------------
+
+source flow/common.tcl
+source flow/timing.tcl
+
+read_corners
+read_db $build_dir/route.odb
+set ::clock_tree_built 1
+read_mode func
+source $platform_dir/setRC.tcl
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+set_dont_use $dont_use_cells
+unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+set block   [ord::get_db_block]
+set reports $build_dir/eco_reports
+file mkdir $reports
+set hold_margin 2.0
+
+proc cell_places {} {
+    set places [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    return $places
+}
+
+# ----------------------------------------------------------------------
+# Misses on the extracted layout
+# ----------------------------------------------------------------------
+# Modes join one at a time, as in the hold passes after the tree, so
+# that each new hold cell carries the mode that asked for it.
+
+extract_parasitics -for_timing
+set original [cell_places]
+set fillers_removed 0
+
+proc repair_mode {mode} {
+    global hold_margin fillers_removed
+    set hold [worst_hold $mode]
+    puts [format "eco: %s hold %.1f ps before" $mode $hold]
+    if {$hold >= 0.0} {
+        return
+    }
+    if {!$fillers_removed} {
+        remove_fillers
+        global_route -start_incremental
+        set fillers_removed 1
+    }
+    set before [cell_names]
+    repair_timing -hold -hold_margin $hold_margin
+    name_hold_cells $before $mode
+}
+
+proc worst_hold {mode} {
+    global corners
+    set worst 1e9
+    foreach corner $corners {
+        set slack [worst_slack min [scene_name $mode $corner]]
+        if {$slack ne "" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+repair_mode func
+set setup [worst_slack max [scene_name func SS]]
+puts [format "eco: func setup %.1f ps at SS before" $setup]
+if {$setup < 0.0} {
+    if {!$fillers_removed} {
+        remove_fillers
+        global_route -start_incremental
+        set fillers_removed 1
+    }
+    set before [cell_names]
+    repair_timing -setup -setup_margin 0
+    name_new_cells $before eco_func_setup
+}
+read_mode shift
+repair_mode shift
+read_mode capture
+repair_mode capture
+
+# ----------------------------------------------------------------------
+# Routing of the changed nets
+# ----------------------------------------------------------------------
+# Every net on a cell that is new, resized or moved loses its wires, and
+# the router joins them again within the standing routes.
+
+if {$fillers_removed} {
+    detailed_placement
+    global_route -end_incremental
+
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        if {[dict exists $original $name] && [dict get $original $name] eq $now} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    foreach net [dict values $touched] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "eco: [dict size $touched] nets routed again"
+
+    detailed_route -output_drc $reports/drc.rpt -verbose 1
+    filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+    global_connect
+    check_placement
+} else {
+    puts "eco: nothing to repair, the routed layout stands"
+}
+
+# ----------------------------------------------------------------------
+# Checkpoint, netlist and reports
+# ----------------------------------------------------------------------
+# Extraction drops the router's patches, so the database is written
+# first.
+
+write_db      $build_dir/final.odb
+write_def     $build_dir/final.def
+write_verilog -remove_cells {FILLER* TAPCELL*} $build_dir/final.v
+
+extract_parasitics -for_timing
+report_scenes $reports/summary.rpt
+report_design_area >> $reports/summary.rpt
+foreach mode $modes {
+    foreach corner $corners {
+        report_checks -path_delay min -scenes [scene_name $mode $corner] -group_path_count 5 \
+            -format end -digits 1 > $reports/hold_${mode}_$corner.rpt
+    }
+}
+report_checks -path_delay max -scenes [scene_name func SS] -group_path_count 20 \
+    -format full_clock_expanded -digits 1 > $reports/setup_func_SS.rpt
