@@ -1,0 +1,246 @@
+# ----------------------------------------------------------------------
+# check_route.tcl
+# Routed database held to the flow's exit checks
+# ----------------------------------------------------------------------
+# Prints one line a check and exits 1 if any fails. CHECK_CASE names a
+# script that breaks the database after it is read; it may define
+# case_constraints, run after each mode's constraints, and list the
+# checks it is meant to fail in case_checks, so that only those run.
+# CHECK_PENDING names the list of open items (default signoff/pending).
+# Negative slack passes only where a pending row's key, which has no
+# colon, names its item, such as route_hold_func_FF.
+
+source flow/common.tcl
+source flow/timing.tcl
+
+read_corners
+read_db $build_dir/final.odb
+set block [ord::get_db_block]
+set units [$block getDefUnits]
+
+set failures 0
+proc verdict {check problems {detail ""}} {
+    global failures
+    if {[llength $problems]} {
+        incr failures
+        puts "check: fail $check: [llength $problems] problems, such as [lrange $problems 0 2]"
+    } else {
+        puts "check: pass $check $detail"
+    }
+}
+
+# ----------------------------------------------------------------------
+# Open items
+# ----------------------------------------------------------------------
+
+set pending_file [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
+set pending {}
+if {[file exists $pending_file]} {
+    set channel [open $pending_file]
+    foreach line [split [read $channel] "\n"] {
+        set key [lindex [string trim $line] 0]
+        if {$key eq "" || [string index $key 0] eq "#" || [string first : $key] >= 0} continue
+        lappend pending $key
+    }
+    close $channel
+}
+
+proc is_pending {item} {
+    foreach key $::pending {
+        if {[string match $key $item]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# ----------------------------------------------------------------------
+# Case
+# ----------------------------------------------------------------------
+
+set case_checks {}
+if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
+    source $::env(CHECK_CASE)
+}
+
+proc wanted {check} {
+    expr {![llength $::case_checks] || $check in $::case_checks}
+}
+
+# ----------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------
+# Each macro is fixed, inside the core, on the manufacturing grid and
+# clear of every other macro.
+
+if {[wanted macros]} {
+    set grid [expr {int(round([[ord::get_db_tech] getManufacturingGrid]))}]
+    set core [$block getCoreArea]
+    set macros {}
+    set problems {}
+    foreach inst [$block getInsts] {
+        if {![$inst isBlock]} continue
+        lappend macros $inst
+        set box  [$inst getBBox]
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            lappend problems "$name is [$inst getPlacementStatus]"
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            lappend problems "$name leaves the core"
+        }
+        lassign [$inst getLocation] x y
+        if {$grid > 0 && ($x % $grid || $y % $grid)} {
+            lappend problems "$name is off the grid"
+        }
+    }
+    for {set i 0} {$i < [llength $macros]} {incr i} {
+        set one [[lindex $macros $i] getBBox]
+        for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+            set other [[lindex $macros $j] getBBox]
+            if {[$one xMin] < [$other xMax] && [$other xMin] < [$one xMax] && [$one yMin] < [$other yMax] && [$other yMin] < [$one yMax]} {
+                lappend problems "[[lindex $macros $i] getName] overlaps [[lindex $macros $j] getName]"
+            }
+        }
+    }
+    verdict macros $problems "([llength $macros] macros)"
+}
+
+# ----------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------
+# Every supply pin of every instance is on VDD or VSS, and both nets
+# pass the grid check.
+
+if {[wanted supplies]} {
+    set problems {}
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type ni {POWER GROUND}} continue
+            set net [$iterm getNet]
+            set wanted [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+            if {$net eq "NULL" || [$net getName] ne $wanted} {
+                lappend problems "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    foreach net {VDD VSS} {
+        if {[catch {check_power_grid -net $net} message]} {
+            lappend problems "$net: $message"
+        }
+    }
+    verdict supplies $problems
+}
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+if {[wanted routed]} {
+    set problems {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {[$net getITermCount] + [$net getBTermCount] < 2} continue
+        if {[$net getWire] eq "NULL"} {
+            lappend problems [$net getName]
+        }
+    }
+    set opens [check_wiring]
+    if {$opens} {
+        lappend problems "check_wiring found $opens faults"
+    }
+    verdict routed $problems
+}
+
+if {[wanted router_drc]} {
+    set drc_file $build_dir/check_route_drc.rpt
+    drt::check_drc -output_file $drc_file
+    set channel [open $drc_file]
+    set markers [regexp -all -line {^\s*violation type} [read $channel]]
+    close $channel
+    verdict router_drc [expr {$markers ? [list "$markers markers in $drc_file"] : {}}]
+}
+
+# ----------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------
+# Each mode is read into a log of its own: a warning that an object was
+# not found means a constraint that matches nothing.
+
+proc apply_mode {mode} {
+    read_mode $mode
+    if {[info procs case_constraints] ne ""} {
+        case_constraints $mode
+    }
+}
+
+set ::clock_tree_built 1
+set problems {}
+foreach mode $modes {
+    set log $build_dir/check_route_$mode.sdc.log
+    with_output_to_variable text [list apply_mode $mode]
+    set channel [open $log w]
+    puts $channel $text
+    close $channel
+    foreach line [split $text "\n"] {
+        if {[regexp -nocase {not found|matches nothing|no match} $line]} {
+            lappend problems "$mode: [string trim $line]"
+        }
+    }
+}
+if {[wanted constraints_match]} {
+    verdict constraints_match $problems
+}
+
+source $platform_dir/setRC.tcl
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+extract_parasitics -for_timing
+
+if {[wanted constrained]} {
+    set problems {}
+    foreach mode $modes {
+        set_mode $mode
+        with_output_to_variable text [list check_setup -verbose -unconstrained_endpoints]
+        foreach line [split $text "\n"] {
+            if {[regexp -nocase {unconstrained} $line]} {
+                lappend problems "$mode: [string trim $line]"
+            }
+        }
+    }
+    verdict constrained $problems
+}
+
+# ----------------------------------------------------------------------
+# Slack
+# ----------------------------------------------------------------------
+# Setup in every mode at SS, hold in every mode at every corner.
+
+if {[wanted slack]} {
+    set problems {}
+    set figures {}
+    foreach mode $modes {
+        foreach {side corners_checked} [list setup {SS} hold $corners] {
+            foreach corner $corners_checked {
+                set slack [worst_slack [expr {$side eq "setup" ? "max" : "min"}] [scene_name $mode $corner]]
+                if {$slack eq ""} {
+                    lappend problems "no ${side} figure for $mode $corner"
+                    continue
+                }
+                set item route_${side}_${mode}_$corner
+                lappend figures "$item $slack"
+                if {$slack < 0.0 && ![is_pending $item]} {
+                    lappend problems "$item $slack ps"
+                }
+            }
+        }
+    }
+    verdict slack $problems
+    puts "check: slack (ps) [join $figures {, }]"
+}
+
+if {$failures} {
+    puts "check: $failures checks failed"
+    exit 1
+}
+puts "check: all checks met"
