@@ -1,9 +1,11 @@
 # ----------------------------------------------------------------------
 # Makefile
-# Flow of replay_egress from RTL to placement
+# Flow of replay_egress from RTL to hand-off views
 # ----------------------------------------------------------------------
 
 include tools/tools.mk
+-include mk/checks.mk
+-include mk/measure.mk
 
 DESIGN      ?= replay_egress
 DESIGN_JSON ?= design.json
@@ -18,10 +20,11 @@ RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(
 SDC_FILES = constraints/func.sdc constraints/shift.sdc constraints/capture.sdc \
             constraints/common.tcl constraints/test_ports.tcl constraints/scan_chains.tcl
 
-.PHONY: all synth floorplan pdn place model test signoff-early check-floorplan \
-        check-floorplan-cases clean FORCE
+.PHONY: all synth floorplan pdn place cts route eco gds views lef liberty sdc pins \
+        netlist spef picture model test signoff-early check-floorplan \
+        check-floorplan-cases check-route check-route-cases clean FORCE
 
-all: place
+all: gds views
 
 # ----------------------------------------------------------------------
 # Content stamps
@@ -45,11 +48,22 @@ FLOORPLAN_INPUTS = $(BUILD_DIR)/synth.v flow/floorplan.tcl flow/floorplan_settin
                    flow/common.tcl flow/platform.tcl constraints/scan_chains.tcl
 PDN_INPUTS       = $(BUILD_DIR)/floorplan.odb flow/pdn.tcl flow/common.tcl flow/platform.tcl
 PLACE_INPUTS     = $(BUILD_DIR)/pdn.odb flow/place.tcl flow/scan.tcl flow/common.tcl flow/platform.tcl $(SDC_FILES)
+CTS_INPUTS       = $(BUILD_DIR)/place.odb flow/cts.tcl flow/timing.tcl flow/common.tcl flow/platform.tcl \
+                   $(SDC_FILES)
+HOLD_INPUTS      = $(BUILD_DIR)/cts_tree.odb flow/cts_hold.tcl flow/timing.tcl flow/common.tcl \
+                   flow/platform.tcl $(SDC_FILES)
+ROUTE_INPUTS     = $(BUILD_DIR)/cts.odb flow/route.tcl flow/timing.tcl flow/common.tcl flow/platform.tcl \
+                   $(SDC_FILES)
+ECO_INPUTS       = $(BUILD_DIR)/route.odb flow/eco.tcl flow/timing.tcl flow/common.tcl flow/platform.tcl \
+                   $(SDC_FILES)
 
 synth:     $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
 pdn:       $(BUILD_DIR)/pdn.odb
 place:     $(BUILD_DIR)/place.odb
+cts:       $(BUILD_DIR)/cts.odb
+route:     $(BUILD_DIR)/route.odb
+eco:       $(BUILD_DIR)/final.odb
 
 $(BUILD_DIR)/synth.md5: FORCE
 	$(call stamp,$(SYNTH_INPUTS),$(SYNTHESIS_VERSION) $(THREADS))
@@ -84,9 +98,98 @@ $(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.md5
 
 $(BUILD_DIR)/place.def: $(BUILD_DIR)/place.odb
 
-# Later stages, not written yet: cts (clock trees, hold repair by mode),
-# route, eco, and the hand-off views (GDS, LEF, Liberty per corner, SDC
-# per mode, pin order). They have no targets until their scripts exist.
+# The tree is built in a session with the SS views alone; hold repair
+# follows in a second session that holds every corner and mode.
+$(BUILD_DIR)/cts.md5: $(BUILD_DIR)/place.odb FORCE
+	$(call stamp,$(CTS_INPUTS),$(LAYOUT_VERSION) $(THREADS))
+
+$(BUILD_DIR)/cts_tree.odb: $(BUILD_DIR)/cts.md5
+	$(LAYOUT) flow/cts.tcl > $(BUILD_DIR)/cts.log 2>&1 \
+	    || { tail -20 $(BUILD_DIR)/cts.log; exit 1; }
+	@grep -h "^cts:\|^clock tree:" $(BUILD_DIR)/cts.log
+
+$(BUILD_DIR)/cts_hold.md5: $(BUILD_DIR)/cts_tree.odb FORCE
+	$(call stamp,$(HOLD_INPUTS),$(LAYOUT_VERSION) $(THREADS))
+
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts_hold.md5
+	$(LAYOUT) flow/cts_hold.tcl > $(BUILD_DIR)/cts_hold.log 2>&1 \
+	    || { tail -20 $(BUILD_DIR)/cts_hold.log; exit 1; }
+	@grep -h "^cts:\|^timing:\|^named" $(BUILD_DIR)/cts_hold.log
+
+$(BUILD_DIR)/route.md5: $(BUILD_DIR)/cts.odb FORCE
+	$(call stamp,$(ROUTE_INPUTS),$(LAYOUT_VERSION) $(THREADS))
+
+$(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.md5
+	$(LAYOUT) flow/route.tcl > $(BUILD_DIR)/route.log 2>&1 \
+	    || { tail -20 $(BUILD_DIR)/route.log; exit 1; }
+	@grep -h "^route:" $(BUILD_DIR)/route.log
+	@cat $(BUILD_DIR)/route_reports/summary.rpt
+
+$(BUILD_DIR)/eco.md5: $(BUILD_DIR)/route.odb FORCE
+	$(call stamp,$(ECO_INPUTS),$(LAYOUT_VERSION) $(THREADS))
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/eco.md5
+	$(LAYOUT) flow/eco.tcl > $(BUILD_DIR)/eco.log 2>&1 \
+	    || { tail -20 $(BUILD_DIR)/eco.log; exit 1; }
+	@grep -h "^eco:\|^timing:" $(BUILD_DIR)/eco.log
+
+$(BUILD_DIR)/final.def $(BUILD_DIR)/final.v: $(BUILD_DIR)/final.odb
+
+# ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+# Each view is written in a session of its own, and Liberty and SPEF in
+# one session a corner, so that no corner's figures leak into another's.
+
+VIEWS_DIR = $(BUILD_DIR)/views
+CORNERS   = SS TT FF
+GDS       = $(BUILD_DIR)/final.gds
+SPEFS     = $(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef)
+LIBERTIES = $(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
+MODE_SDCS = $(foreach mode,func shift capture,$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc)
+
+gds:     $(GDS)
+lef:     $(VIEWS_DIR)/$(DESIGN).lef
+liberty: $(LIBERTIES)
+sdc:     $(MODE_SDCS)
+pins:    $(VIEWS_DIR)/$(DESIGN).pins
+netlist: $(VIEWS_DIR)/$(DESIGN).v
+spef:    $(SPEFS)
+views:   gds lef liberty sdc pins netlist spef
+
+$(GDS): $(BUILD_DIR)/final.def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $(DESIGN) $(BUILD_DIR)/final.def $@
+
+$(VIEWS_DIR)/$(DESIGN).lef: $(BUILD_DIR)/final.odb flow/views.tcl
+	VIEW=lef $(LAYOUT) flow/views.tcl > $(BUILD_DIR)/views_lef.log 2>&1 \
+	    || { tail -20 $(BUILD_DIR)/views_lef.log; exit 1; }
+
+$(MODE_SDCS) &: $(BUILD_DIR)/final.odb flow/views.tcl $(SDC_FILES)
+	VIEW=sdc $(LAYOUT) flow/views.tcl > $(BUILD_DIR)/views_sdc.log 2>&1 \
+	    || { tail -20 $(BUILD_DIR)/views_sdc.log; exit 1; }
+
+$(VIEWS_DIR)/$(DESIGN)_func_undriven.sdc: $(VIEWS_DIR)/$(DESIGN)_func.sdc
+	grep -v "^set_driving_cell" $< > $@
+
+$(VIEWS_DIR)/$(DESIGN)_%.spef: $(BUILD_DIR)/final.odb flow/views.tcl
+	VIEW=spef CORNER=$* $(LAYOUT) flow/views.tcl > $(BUILD_DIR)/views_spef_$*.log 2>&1 \
+	    || { tail -20 $(BUILD_DIR)/views_spef_$*.log; exit 1; }
+
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN)_%.spef $(VIEWS_DIR)/$(DESIGN)_func_undriven.sdc
+	VIEW=liberty CORNER=$* $(LAYOUT) flow/views.tcl > $(BUILD_DIR)/views_liberty_$*.log 2>&1 \
+	    || { tail -20 $(BUILD_DIR)/views_liberty_$*.log; exit 1; }
+
+$(VIEWS_DIR)/$(DESIGN).pins: $(BUILD_DIR)/final.odb flow/views.tcl
+	VIEW=pins $(LAYOUT) flow/views.tcl > $(BUILD_DIR)/views_pins.log 2>&1 \
+	    || { tail -20 $(BUILD_DIR)/views_pins.log; exit 1; }
+
+$(VIEWS_DIR)/$(DESIGN).v: $(BUILD_DIR)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The picture in doc/ is committed; it is made again only on request.
+picture: $(GDS) flow/picture.py
+	$(PYTHON_EXE) flow/picture.py $(GDS) doc/layout.png 640
 
 # ----------------------------------------------------------------------
 # Checks
@@ -106,6 +209,21 @@ check-floorplan-cases: $(BUILD_DIR)/place.odb
 	    fi; \
 	done
 
+# The routed database against the flow's exit checks. Every case under
+# tests/cases/route_* breaks one check, so the script must fail on each.
+check-route: $(BUILD_DIR)/final.odb
+	$(LAYOUT) scripts/check_route.tcl > $(BUILD_DIR)/check_route.log 2>&1; status=$$?; \
+	    grep "^check:" $(BUILD_DIR)/check_route.log; exit $$status
+
+check-route-cases: $(BUILD_DIR)/final.odb
+	@for case in tests/cases/route_*.tcl; do \
+	    if CHECK_CASE=$$case $(LAYOUT) scripts/check_route.tcl > $(BUILD_DIR)/check_case.log 2>&1; then \
+	        echo "FAIL: the route check passed on $$case"; exit 1; \
+	    else \
+	        echo "expected failure: $$case"; grep "^check: fail" $(BUILD_DIR)/check_case.log | head -3; \
+	    fi; \
+	done
+
 signoff-early: $(BUILD_DIR)/place.def
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD_DIR)/place.def
 
@@ -113,6 +231,8 @@ test:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
 	$(MAKE) place
 	$(MAKE) signoff-early check-floorplan check-floorplan-cases
+	$(MAKE) eco
+	$(MAKE) check-route check-route-cases
 
 # ----------------------------------------------------------------------
 # Reference model
