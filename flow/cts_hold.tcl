@@ -47,7 +47,8 @@ repair_hold_in func
 # In test every domain runs on tclk through its own mux, and the trees
 # differ in insertion delay. Delay cells on the tclk branch into each
 # mux bring every domain to the latest one, so that cross-domain
-# capture paths see little skew. Shift has the same clock paths, so the
+# capture paths see little skew. At SS an HB4 cell there adds about
+# 80 to 110 ps and an HB1 about 40. Shift has the same clock paths, so the
 # balance is measured there before the shift pass, on the registers of
 # each domain as the func mode found them.
 
@@ -67,8 +68,8 @@ for {set round 0} {$round < 12} {incr round} {
     set before [cell_names]
     foreach domain $domains {
         set lag [expr {$latest - $arrival($domain)}]
-        if {$lag < 13.0} continue
-        set cell [expr {$lag > 45.0 ? "HB4xp67_ASAP7_75t_R" : "HB1xp67_ASAP7_75t_R"}]
+        if {$lag < 20.0} continue
+        set cell [expr {$lag > 120.0 ? "HB4xp67_ASAP7_75t_R" : "HB1xp67_ASAP7_75t_R"}]
         lassign [[$block findInst u_clock_mux_${domain}.u_mux] getLocation] x y
         insert_buffer -buffer_cell $cell -load_pins [get_pins u_clock_mux_${domain}.u_mux/A1] \
             -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
