@@ -32,24 +32,46 @@ proc cell_places {} {
 # Misses on the extracted layout
 # ----------------------------------------------------------------------
 # Modes join one at a time, as in the hold passes after the tree, so
-# that each new hold cell carries the mode that asked for it.
+# that each new hold cell carries the mode that asked for it. Their
+# scenes are made before the extraction, so that one extraction serves
+# every mode, and each mode's constraints come with its pass.
 
+foreach mode {shift capture} {
+    set_mode $mode
+    foreach corner $corners {
+        define_scene [scene_name $mode $corner] -mode $mode -liberty $liberty($corner)
+    }
+}
 extract_parasitics -for_timing
 set original [cell_places]
 set fillers_removed 0
 
+# The first edit takes the fillers out and opens an incremental global
+# route. Repair then times on the global routes, because the new cells'
+# nets have no extracted wires and would read as far too fast.
+proc open_edits {} {
+    global fillers_removed
+    if {$fillers_removed} {
+        return
+    }
+    remove_fillers
+    global_route
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    set fillers_removed 1
+}
+
 proc repair_mode {mode} {
     global hold_margin fillers_removed
+    if {$fillers_removed} {
+        estimate_parasitics -global_routing
+    }
     set hold [worst_hold $mode]
     puts [format "eco: %s hold %.1f ps before" $mode $hold]
     if {$hold >= 0.0} {
         return
     }
-    if {!$fillers_removed} {
-        remove_fillers
-        global_route -start_incremental
-        set fillers_removed 1
-    }
+    open_edits
     set before [cell_names]
     repair_timing -hold -hold_margin $hold_margin
     name_hold_cells $before $mode
@@ -71,18 +93,14 @@ repair_mode func
 set setup [worst_slack max [scene_name func SS]]
 puts [format "eco: func setup %.1f ps at SS before" $setup]
 if {$setup < 0.0} {
-    if {!$fillers_removed} {
-        remove_fillers
-        global_route -start_incremental
-        set fillers_removed 1
-    }
+    open_edits
     set before [cell_names]
     repair_timing -setup -setup_margin 0
     name_new_cells $before eco_func_setup
 }
-read_mode shift
+read_sdc -mode shift constraints/shift.sdc
 repair_mode shift
-read_mode capture
+read_sdc -mode capture constraints/capture.sdc
 repair_mode capture
 
 # ----------------------------------------------------------------------

@@ -169,18 +169,18 @@ if {[wanted router_drc]} {
 # not found means a constraint that matches nothing.
 
 proc apply_mode {mode} {
-    read_mode $mode
+    read_sdc -mode $mode constraints/$mode.sdc
     if {[info procs case_constraints] ne ""} {
         case_constraints $mode
     }
 }
 
-set ::clock_tree_built 1
-set problems {}
-foreach mode $modes {
-    set log $build_dir/check_route_$mode.sdc.log
+# The test modes' scenes are made before the extraction, so that one
+# extraction serves every mode and the port budgets see the wires.
+proc read_checked {mode} {
+    global build_dir problems
     with_output_to_variable text [list apply_mode $mode]
-    set channel [open $log w]
+    set channel [open $build_dir/check_route_$mode.sdc.log w]
     puts $channel $text
     close $channel
     foreach line [split $text "\n"] {
@@ -189,13 +189,25 @@ foreach mode $modes {
         }
     }
 }
-if {[wanted constraints_match]} {
-    verdict constraints_match $problems
-}
 
+set ::clock_tree_built 1
+set problems {}
+read_checked func
+foreach mode {shift capture} {
+    set_mode $mode
+    foreach corner $corners {
+        define_scene [scene_name $mode $corner] -mode $mode -liberty $liberty($corner)
+    }
+}
 source $platform_dir/setRC.tcl
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 extract_parasitics -for_timing
+foreach mode {shift capture} {
+    read_checked $mode
+}
+if {[wanted constraints_match]} {
+    verdict constraints_match $problems
+}
 
 if {[wanted constrained]} {
     set problems {}
