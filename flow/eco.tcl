@@ -18,7 +18,9 @@ unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 set block   [ord::get_db_block]
 set reports $build_dir/eco_reports
 file mkdir $reports
-set hold_margin 2.0
+# Ends that meet hold get no padding here: with a margin, a few misses
+# of 12 ps drew 1,754 cells onto macro inputs that met by less than it.
+set hold_margin 0.0
 
 proc cell_places {} {
     set places [dict create]
@@ -47,8 +49,7 @@ set original [cell_places]
 set fillers_removed 0
 
 # The first edit takes the fillers out and opens an incremental global
-# route. Repair then times on the global routes, because the new cells'
-# nets have no extracted wires and would read as far too fast.
+# route over fresh guides of the routed nets.
 proc open_edits {} {
     global fillers_removed
     if {$fillers_removed} {
@@ -56,16 +57,12 @@ proc open_edits {} {
     }
     remove_fillers
     global_route
-    estimate_parasitics -global_routing
     global_route -start_incremental
     set fillers_removed 1
 }
 
 proc repair_mode {mode} {
     global hold_margin fillers_removed
-    if {$fillers_removed} {
-        estimate_parasitics -global_routing
-    }
     set hold [worst_hold $mode]
     puts [format "eco: %s hold %.1f ps before" $mode $hold]
     if {$hold >= 0.0} {
@@ -73,7 +70,7 @@ proc repair_mode {mode} {
     }
     open_edits
     set before [cell_names]
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $hold_margin -hold_missed_only
     name_hold_cells $before $mode
 }
 
