@@ -18,3 +18,10 @@ SYNTHESIS_VERSION = $(shell gatesyn --version 2>/dev/null)
 
 LAYOUT            = laypnr -exit
 LAYOUT_VERSION    = $(shell laypnr -version 2>/dev/null)
+
+# ----------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------
+# The runner writes the reference and the job, then runs one proof.
+
+EQUIVALENCE         = tools/equivalence.sh
