@@ -21,7 +21,7 @@ SDC_FILES = constraints/func.sdc constraints/shift.sdc constraints/capture.sdc \
             constraints/common.tcl constraints/test_ports.tcl constraints/scan_chains.tcl
 
 .PHONY: all synth floorplan pdn place cts route eco gds views lef liberty sdc pins \
-        netlist spef picture model test signoff-early check-floorplan \
+        netlist spef bumps picture model test signoff-early check-floorplan \
         check-floorplan-cases check-route check-route-cases clean FORCE
 
 all: gds views
@@ -186,6 +186,15 @@ $(VIEWS_DIR)/$(DESIGN).pins: $(BUILD_DIR)/final.odb flow/views.tcl
 $(VIEWS_DIR)/$(DESIGN).v: $(BUILD_DIR)/final.v
 	@mkdir -p $(@D)
 	cp $< $@
+
+# Feed points of the supplies under the bump pads, for the sign-off
+# configuration's [power] sources.
+bumps: $(BUILD_DIR)/power_sources.toml
+
+$(BUILD_DIR)/power_sources.toml: $(BUILD_DIR)/final.odb flow/bumps.tcl
+	$(LAYOUT) flow/bumps.tcl > $(BUILD_DIR)/bumps.log 2>&1 \
+	    || { tail -20 $(BUILD_DIR)/bumps.log; exit 1; }
+	@grep -h "^bumps:" $(BUILD_DIR)/bumps.log
 
 # The picture in doc/ is committed; it is made again only on request.
 picture: $(GDS) flow/picture.py

@@ -3,7 +3,6 @@
 # Layout picture of the streamed block
 # ----------------------------------------------------------------------
 
-import os
 import sys
 
 import klayout.db as db
@@ -14,22 +13,29 @@ def main(arguments):
     if len(arguments) != 3:
         sys.exit("usage: picture.py GDS PNG WIDTH")
     gds_file, png_file, width = arguments[0], arguments[1], int(arguments[2])
-    platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 
     view = lay.LayoutView()
     view.load_layout(gds_file, False)
-    view.load_layer_props(os.path.join(platform, "KLayout", "asap7.lyp"))
     view.max_hier()
 
-    # Signal metal and the macros' outlines; the M8 and M9 straps and the
-    # cells' inner layers would hide the routing.
-    shown = {(20, 0), (30, 0), (40, 0), (50, 0), (60, 0), (70, 0), (100, 0), (235, 0)}
-    layer = view.begin_layers()
-    while not layer.at_end():
-        properties = layer.current()
-        info = view.cellview(0).layout().get_info(properties.layer_index()) if properties.layer_index() >= 0 else None
-        properties.visible = info is not None and (info.layer, info.datatype) in shown
-        layer.next()
+    # Signal wires on M3 and M4, which carry no supply straps, over the
+    # cell and macro outlines; the rails and the straps on M5 to M9 would
+    # hide the routing.
+    shown = [
+        (235, 0, 0x909090, "outline"),
+        (30, 0, 0x3050ff, "M3"),
+        (40, 0, 0xe03030, "M4"),
+    ]
+    view.clear_layers()
+    for layer, datatype, colour, name in shown:
+        properties = lay.LayerProperties()
+        properties.source = f"{layer}/{datatype}@1"
+        properties.name = name
+        properties.fill_color = colour
+        properties.frame_color = colour
+        properties.dither_pattern = 1 if name == "outline" else 0
+        properties.transparent = False
+        view.insert_layer(view.end_layers(), properties)
 
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")

@@ -7,8 +7,10 @@
 # case_constraints, run after each mode's constraints, and list the
 # checks it is meant to fail in case_checks, so that only those run.
 # CHECK_PENDING names the list of open items (default signoff/pending).
-# Negative slack passes only where a pending row's key, which has no
-# colon, names its item, such as route_hold_func_FF.
+# A failing item passes only where a pending row's key, which has no
+# colon, names it: route_CHECK for a whole check, route_constrained_MODE
+# and, for negative slack, route_SIDE_MODE_CORNER such as
+# route_hold_func_FF.
 
 source flow/common.tcl
 source flow/timing.tcl
@@ -17,17 +19,6 @@ read_corners
 read_db $build_dir/final.odb
 set block [ord::get_db_block]
 set units [$block getDefUnits]
-
-set failures 0
-proc verdict {check problems {detail ""}} {
-    global failures
-    if {[llength $problems]} {
-        incr failures
-        puts "check: fail $check: [llength $problems] problems, such as [lrange $problems 0 2]"
-    } else {
-        puts "check: pass $check $detail"
-    }
-}
 
 # ----------------------------------------------------------------------
 # Open items
@@ -52,6 +43,20 @@ proc is_pending {item} {
         }
     }
     return 0
+}
+
+# A check whose item route_CHECK is pending is reported and passes.
+set failures 0
+proc verdict {check problems {detail ""}} {
+    global failures
+    if {![llength $problems]} {
+        puts "check: pass $check $detail"
+    } elseif {[is_pending route_$check]} {
+        puts "check: pending route_$check: [llength $problems] problems, such as [lrange $problems 0 2]"
+    } else {
+        incr failures
+        puts "check: fail $check: [llength $problems] problems, such as [lrange $problems 0 2]"
+    }
 }
 
 # ----------------------------------------------------------------------
@@ -214,11 +219,13 @@ if {[wanted constrained]} {
     foreach mode $modes {
         set_mode $mode
         with_output_to_variable text [list check_setup -verbose -unconstrained_endpoints]
-        foreach line [split $text "\n"] {
-            if {[regexp -nocase {unconstrained} $line]} {
-                lappend problems "$mode: [string trim $line]"
-            }
+        set lines [split [string trim $text] "\n"]
+        if {![regexp -nocase {unconstrained} [lindex $lines 0]]} continue
+        if {[is_pending route_constrained_$mode]} {
+            puts "check: pending route_constrained_$mode: [string trim [lindex $lines 0]]"
+            continue
         }
+        lappend problems "$mode: [string trim [lindex $lines 0]] [lrange $lines 1 3]"
     }
     verdict constrained $problems
 }

@@ -10,4 +10,7 @@ foreach inst [[ord::get_db_block] getInsts] {
         lappend crossing $inst
     }
 }
-[lindex $crossing 0] setLocation {*}[[lindex $crossing 1] getLocation]
+set moved [lindex $crossing 0]
+$moved setPlacementStatus PLACED
+$moved setLocation {*}[[lindex $crossing 1] getLocation]
+$moved setPlacementStatus LOCKED
