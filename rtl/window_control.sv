@@ -435,10 +435,13 @@ module window_control #(
     logic        restart_done;
     logic        restart_sent_q;
 
-    // Last count before expiry, registered from the timeout register
+    // Last count before expiry, registered from the timeout register. The
+    // quiet interval before the first restart flit stays at 2048 cycles
+    // whatever is written to REPLAY_TIMEOUT meanwhile, because it must
+    // outlast the round trip of every flit sent before the reset.
     always_ff @(posedge clk) begin
         timer_enabled <= replay_timeout != '0;
-        if (restart_pending_q && replay_timeout == '0) begin
+        if (!rst_n || (restart_pending_q && (!restart_sent_q || replay_timeout == '0))) begin
             timer_last <= RESTART_LAST;
         end else begin
             timer_last <= replay_timeout - 1'b1;
@@ -462,10 +465,10 @@ module window_control #(
         end
     end
 
-    // The first restart flit waits one full timer interval after reset,
+    // The first restart flit waits one full quiet interval after reset,
     // with every acknowledgement ignored, so that no acknowledgement from
-    // before the reset can end the new restart. The default interval of
-    // 2048 cycles exceeds the round trip of the longest planned fiber.
+    // before the reset can end the new restart. Its 2048 cycles exceed
+    // the round trip of the longest planned fiber.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             restart_pending_q <= 1'b1;
