@@ -1,0 +1,107 @@
+.. ----------------------------------------------------------------------
+.. r1_first_route.rst
+.. First run through routing, ECO, GDS and views
+.. ----------------------------------------------------------------------
+
+===============================================
+R1: first run through routing, ECO and the GDS
+===============================================
+
+The RTL of commit e9b2482 was taken from synthesis to a routed, filled
+database with the flow of commit cef4cd1, at four threads. The same
+database gave the GDS, the hand-off views and the layout picture in
+``doc/layout.png``. All slack figures below are at SS in func mode unless
+a column says otherwise.
+
+1. Stages
+=========
+
+The table below gives each stage's figures as its own reports state them.
+Placement and the tree stage time on estimated wires, the route stage on
+global routes before detailed routing, and the ECO stage on extracted
+wires.
+
+============  ==========  ==========  ==============================================
+stage         WNS (ps)    TNS (ps)    other figures
+============  ==========  ==========  ==============================================
+place         -11.9       -25.9       utilization 68 %
+cts           -32.1       -915.2      772 clock cells (80 of them macro clock buffers)
+cts_hold      -32.5       n/a         4,957 hold cells, 357.6 um2; hold met in all scenes
+route (GR)    -24.9       -318.4      no overflow; -51.0 ps before repair
+route (DR)    -12.4       -40.7       0 router violations after 22 s
+eco           -11.5       n/a         66 hold cells added, 170 nets routed again
+============  ==========  ==========  ==============================================
+
+2. Final figures
+================
+
+The table below gives the figures of ``final.odb``. Hold is the worst
+over the three corners of each mode, on extracted wires.
+
+==========================  ====================  ==========================
+figure                      value                 target
+==========================  ====================  ==========================
+setup, func SS              -11.5 ps              0
+setup, shift SS             -2.3 ps               0
+hold, all modes             0.6 ps (FF)           0
+standard cells              114,622               about 80,000 synthesized
+standard-cell area          16,126 um2
+hold-cell area              351.8 um2 (2.18 %)    7 %
+SLVT share                  0 %                   28 %
+router violations           0                     0
+==========================  ====================  ==========================
+
+The hold cells split by mode and cause as the next table shows, in um2.
+
+========  =======  =======  ========  =======  =======
+mode      macro    shift    capture   func     total
+========  =======  =======  ========  =======  =======
+func      124.0    0        0         123.9    247.9
+shift     8.3      94.8     0         0        103.1
+capture   0        0        0.8       0        0.8
+========  =======  =======  ========  =======  =======
+
+The clock trees, late at SS over every sink including the macro clock
+pins, were measured on the extracted wires as the next table shows.
+
+======  =======  ===============  ===============  ==========
+domain  sinks    first (ps)       last (ps)        skew (ps)
+======  =======  ===============  ===============  ==========
+core    7,689    362.3            424.5            62.2
+nrx     5,810    280.4            308.1            27.8
+ltx     1,087    221.7            250.8            29.1
+ring    154      154.4            155.7            1.3
+======  =======  ===============  ===============  ==========
+
+3. Causes and fixes
+===================
+
+The first hold pass in shift mode drew 17,831 cells. The shift scenes were
+defined after their constraints were read, so the port budgets found no
+register arrivals and every input counted from time zero. The scenes are
+now made before the constraints. The same fault in the ECO stage read shift
+hold 189 ps short.
+
+The first ECO drew 916, then 1,754, hold cells for five to 27 ends that
+missed by up to 11.7 ps. A hold margin of 2 ps padded every macro input
+that met by less. The ECO now repairs only the ends that miss, and drew 66
+cells.
+
+The core tree misses both limits on the routed wires. Its registers in the
+slice channels (``u_replay_buffer.write_data``) arrive last, 62 ps after the
+earliest, while the tree stage estimated 34 ps. Port to root takes 132 ps,
+because the mux sits in the middle of the die, 186 um from ``clk_core``.
+``repair_clock_tree`` on the routed database changed nothing.
+
+4. Open and unchecked
+=====================
+
+- Setup in func mode misses by 11.5 ps on paths into
+  ``u_replay_buffer.head_step`` and in shift mode by 2.3 ps on
+  ``rst_core_n`` to ``sib_ack_ready``, a port-to-port path with 40 % of
+  the tclk period on each side.
+- The func mode leaves 14,380 endpoints unconstrained: the SE pins of the
+  scan registers and the unread inputs ``sib_ack_data[17:13]``.
+- Static IR drop was not run. The feed points of ``make bumps`` are for
+  the sign-off configuration.
+- DRC and LVS of the GDS were not run.
