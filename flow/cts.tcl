@@ -2,9 +2,8 @@
 # cts.tcl
 # Clock trees, macro clock pins and setup repair
 # ----------------------------------------------------------------------
-# The tree is built with the SS views alone: with several corners in
-# the session the tree builder balanced for another corner and came out
-# 40 ps longer. Hold repair follows in a session of its own.
+# The tree is built with the SS views alone, the corner of its limits.
+# Hold repair at every corner follows in a session of its own.
 
 source flow/common.tcl
 source flow/timing.tcl
@@ -50,9 +49,9 @@ puts "cts: [llength $macro_clock_pins] macro clock pins taken off the domain clo
 # ----------------------------------------------------------------------
 # Trees
 # ----------------------------------------------------------------------
-# LVT BUFx12 cells keep the core tree, which spans the die, within its
-# insertion limit at SS. Gate clones are barred so that every domain
-# keeps its one clock mux and clock gates.
+# The core tree spans the die. With LVT BUFx12 cells it came out about
+# 160 ps shorter at SS than with RVT ones. Gate clones are barred so that
+# every domain keeps its one clock mux and clock gates.
 
 set before [cell_names]
 clock_tree_synthesis \
