@@ -592,6 +592,8 @@ module window_control #(
 
     logic       update_answered;
     logic       update_send;
+    logic       drop_waiting;
+    logic [1:0] drop_wait;
     logic       drop_arrived;
     logic [9:0] drop_before;
     /* verilator lint_off UNUSEDSIGNAL */
@@ -607,7 +609,8 @@ module window_control #(
     assign channel_reset   = !rst_n || nrx_peer_reset;
     assign update_answered = update_busy && update_ack_synced == update_toggle_q;
     assign update_send     = !update_busy && (resync_due || stored_seq != confirmed_q);
-    assign drop_arrived    = !drop_held && drop_synced != drop_ack_q;
+    assign drop_waiting    = !drop_held && drop_synced != drop_ack_q;
+    assign drop_arrived    = drop_waiting && drop_wait == 2'd3;
     assign drop_before     = drop_seq_q - 1'b1;
 
     // A native replay started by the PHY itself can carry confirmed past
@@ -642,6 +645,18 @@ module window_control #(
                 drop_held  <= 1'b0;
                 drop_ack_q <= !drop_ack_q;
             end
+        end
+    end
+
+    // A drop is taken only after its toggle has been seen for four cycles.
+    // Native receive clears its toggle as it enters reset, which can show
+    // here before the crossing reports the peer reset, and this wait lets
+    // the peer reset cancel that false drop.
+    always_ff @(posedge clk) begin
+        if (channel_reset || !drop_waiting) begin
+            drop_wait <= '0;
+        end else if (!drop_arrived) begin
+            drop_wait <= drop_wait + 1'b1;
         end
     end
 
