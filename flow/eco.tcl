@@ -130,6 +130,9 @@ if {$fillers_removed} {
     puts "eco: [dict size $touched] nets routed again"
 
     detailed_route -output_drc $reports/drc.rpt -verbose 1
+    set channel [open $reports/drc.rpt]
+    puts "eco: [regexp -all -line {^\s*violation type} [read $channel]] router violations left"
+    close $channel
     filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
     global_connect
     check_placement

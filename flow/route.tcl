@@ -64,7 +64,9 @@ if {$wns < $route_wns_limit} {
 # ASAP7 has no antenna rules, so no diodes are planned.
 
 detailed_route -output_drc $reports/drc.rpt -verbose 1
-set violations [detailed_route -check_only -verbose 0]
+set channel [open $reports/drc.rpt]
+set violations [regexp -all -line {^\s*violation type} [read $channel]]
+close $channel
 puts "route: $violations router violations left"
 
 # ----------------------------------------------------------------------
