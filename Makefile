@@ -236,11 +236,13 @@ check-route-cases: $(BUILD_DIR)/final.odb
 signoff-early: $(BUILD_DIR)/place.def
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD_DIR)/place.def
 
+# CI routes at any slack, so that the route check judges the routed
+# layout and signoff/pending decides which misses may stand.
 test:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
 	$(MAKE) place
 	$(MAKE) signoff-early check-floorplan check-floorplan-cases
-	$(MAKE) eco
+	ROUTE_WNS_LIMIT=-1000000 $(MAKE) eco
 	$(MAKE) check-route check-route-cases
 
 # ----------------------------------------------------------------------

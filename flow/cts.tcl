@@ -20,6 +20,62 @@ set units [$block getDefUnits]
 set domains {core nrx ltx ring}
 
 # ----------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------
+# Placement repair took some port buffers out. Every signal port gets a
+# lone buffer again, and the setup repairs from here on keep buffers.
+
+proc lone_buffer {net} {
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} {
+        return 0
+    }
+    regexp {^(BUF|HB)} [[[[lindex $iterms 0] getInst] getMaster] getName]
+}
+
+set clock_ports {clk_core clk_nrx clk_ltx clk_ring tclk}
+set before [cell_names]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getName] in $clock_ports || [$net getSigType] in {POWER GROUND}} continue
+    if {[$bterm getIoType] eq "INPUT"} {
+        if {[$net getITermCount] == 0 || [lone_buffer $net]} continue
+        insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] \
+            -buffer_name port_input -net_name port_input
+    } elseif {[$bterm getIoType] eq "OUTPUT"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set master [[$driver getInst] getMaster]
+        if {[regexp {^(BUF|HB)} [$master getName]] && [$net getITermCount] == 1} continue
+        insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] \
+            -buffer_name port_output -net_name port_output
+    }
+}
+name_new_cells $before cts_all_port
+
+# ----------------------------------------------------------------------
+# Test mode nets
+# ----------------------------------------------------------------------
+# test_mode and its complement are held by case analysis, so repair
+# leaves their nets alone, and their slew at the clock muxes broke the
+# limit. Their drivers are made strong enough for the whole net.
+
+set strong(BUF) BUFx12f_ASAP7_75t_R
+set strong(INV) INVx8_ASAP7_75t_R
+foreach domain $domains {
+    set mux [$block findInst u_clock_mux_${domain}.u_mux]
+    foreach pin {A2 B2} {
+        set driver [[[$mux findITerm $pin] getNet] getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName] -> kind]} {
+            $inst swapMaster [[ord::get_db] findMaster $strong($kind)]
+        }
+    }
+}
+detailed_placement
+
+# ----------------------------------------------------------------------
 # Macro clock pins off the tree
 # ----------------------------------------------------------------------
 # The tree builder puts SRAMs on a macro tree of their own, clocked well
@@ -194,7 +250,7 @@ repair_design
 name_new_cells $before cts_func_design
 
 set before [cell_names]
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin 0 -skip_buffer_removal
 name_new_cells $before cts_func_setup
 
 detailed_placement

@@ -18,9 +18,10 @@ unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 set block   [ord::get_db_block]
 set reports $build_dir/eco_reports
 file mkdir $reports
-# Ends that meet hold get no padding here: with a margin, a few misses
-# of 12 ps drew 1,754 cells onto macro inputs that met by less than it.
-set hold_margin 0.0
+# Only the ends that miss the margin are repaired. Sign-off read hold
+# about 2 ps worse than this extraction on the test ports; padding every
+# end below a margin drew 1,754 cells onto macro inputs for five misses.
+set hold_margin 3.0
 
 proc cell_places {} {
     set places [dict create]
@@ -92,7 +93,7 @@ puts [format "eco: func setup %.1f ps at SS before" $setup]
 if {$setup < 0.0} {
     open_edits
     set before [cell_names]
-    repair_timing -setup -setup_margin 0
+    repair_timing -setup -setup_margin 0 -skip_buffer_removal
     name_new_cells $before eco_func_setup
 }
 read_sdc -mode shift constraints/shift.sdc
