@@ -9,9 +9,9 @@ R1: first run through routing, ECO and the GDS
 
 The RTL of commit e9b2482 was taken from synthesis to a routed, filled
 database with the flow of commit cef4cd1, at four threads. The same
-database gave the GDS, the hand-off views and the layout picture in
-``doc/layout.png``. All slack figures below are at SS in func mode unless
-a column says otherwise.
+database gave the GDS and the hand-off views. All slack figures below are
+at SS in func mode unless a column says otherwise. Run R2 repeated it on
+later RTL with the fixes of section 3, and section 5 gives its figures.
 
 1. Stages
 =========
@@ -93,6 +93,18 @@ earliest, while the tree stage estimated 34 ps. Port to root takes 132 ps,
 because the mux sits in the middle of the die, 186 um from ``clk_core``.
 ``repair_clock_tree`` on the routed database changed nothing.
 
+A partial sign-off run on R1 (placement, grid, macros, electrical and
+slack) passed the first three. It found 33 ports whose logic had no port
+buffer, as placement and the route stage's setup repair had taken them
+out, and a slew of 355 ps against 320 ps at the clock muxes' test_mode
+inputs, which repair leaves alone under case analysis. Its slack read
+-8.6 ps in func mode at SS and -1.4 ps of hold in shift and capture at
+FF, on ``sib_ack_data[6]``, where this flow read -11.5 ps and +0.6 ps.
+The tree stage now puts back the missing port buffers and sizes up the
+test_mode drivers, the setup repairs keep buffers, and the ECO repairs
+hold misses to a 3 ps margin. The routing, clocks and constrained checks
+of that run were stopped when R2 rewrote the DEF.
+
 4. Open and unchecked
 =====================
 
@@ -105,3 +117,31 @@ because the mux sits in the middle of the die, 186 um from ``clk_core``.
 - Static IR drop was not run. The feed points of ``make bumps`` are for
   the sign-off configuration.
 - DRC and LVS of the GDS were not run.
+
+5. Run R2
+=========
+
+R2 took the RTL of commit 6120745 through the flow of commit cc5df0b, with
+ROUTE_WNS_LIMIT at -80 ps, because setup missed by 53.6 ps after global
+routing and repair. ``doc/layout.png`` is R2's GDS, drawn by
+``flow/picture.py`` with the M3 and M4 wires over the cell outlines. The
+table below compares the two runs at their ends.
+
+===========================  ===========  ===========
+figure                       R1           R2
+===========================  ===========  ===========
+setup, func SS (ps)          -11.5        -36.7
+setup, shift SS (ps)         -2.3         -25.5
+hold, worst (ps)             +0.6         +3.4
+hold cells (um2)             351.8        388.6
+core tree, last (ps)         424.5        465.0
+core tree, skew (ps)         62.2         51.6
+global route                 no overflow  no overflow
+router violations            0            0
+===========================  ===========  ===========
+
+In R2 the core tree pads its early branches with fanout-1 buffers of
+about 25 ps to meet its latest branch. That branch runs into the slice
+channels, where one routed net of 56 fF drives 15 leaf buffers at a slew
+of 73 ps. The tree reaches the seven clock gates of the line gearbox
+163 ps before its last register.
