@@ -149,7 +149,10 @@ module ring_node #(
             for (int stage = 0; stage < STAGES - 1; stage++) begin
                 position_pipe[stage] <= LAST_POSITION;
             end
-            aligned <= 1'b0;
+
+            // The frame marker is still watched during reset, so that a
+            // frame starting at the first edge after release is served
+            aligned <= !ring_in_frame;
         end else begin
             data_pipe[0]     <= ring_in_data;
             frame_pipe[0]    <= ring_in_frame;
