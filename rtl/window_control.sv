@@ -602,6 +602,7 @@ module window_control #(
     logic       drop_reached;
     logic       nak_due;
     logic       ack_due;
+    logic       confirmed_fresh;
     logic       native_load;
     logic       native_nak_sent;
 
@@ -617,7 +618,7 @@ module window_control #(
     // the drop point, so a NAK is also due once confirmed has gone beyond.
     assign drop_margin     = confirmed_q - drop_before;
     assign nak_due         = drop_held && drop_reached;
-    assign ack_due         = !wait_drop && confirmed_q != native_last;
+    assign ack_due         = !wait_drop && confirmed_q != native_last && !(confirmed_fresh && drop_held);
     assign native_load     = !native_valid_q || sib_native_ready;
     assign native_nak_sent = native_load && nak_due;
 
@@ -704,16 +705,22 @@ module window_control #(
         end
     end
 
+    // The NAK of a held drop is due one cycle after confirmed reaches it,
+    // so an ack of a fresh confirmed value waits that cycle while a drop
+    // is held. The NAK then goes first, also right after WAIT_DROP.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            confirmed_q <= NATIVE_LAST;
-            wait_drop   <= 1'b1;
+            confirmed_q     <= NATIVE_LAST;
+            confirmed_fresh <= 1'b0;
+            wait_drop       <= 1'b1;
         end else if (wait_drop) begin
+            confirmed_fresh <= drop_held;
             if (drop_held) begin
                 confirmed_q <= drop_before;
                 wait_drop   <= 1'b0;
             end
         end else begin
+            confirmed_fresh <= update_answered && !nrx_peer_reset;
             if (update_answered && !nrx_peer_reset) begin
                 confirmed_q <= update_seq_q;
             end
