@@ -413,13 +413,18 @@ module native_receive (
             update_wait       <= '0;
         end else if (update_waiting) begin
             update_wait <= update_wait + 2'd1;
+        end else begin
+            update_wait <= '0;
         end
     end
 
+    // The sequence is taken when the toggle is first seen and held through
+    // the wait. A core reset during the wait clears the core's update_seq,
+    // and that reset value must not be applied in place of the update.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             update_hold <= '0;
-        end else if (update_waiting) begin
+        end else if (update_waiting && (update_wait == 2'd0)) begin
             update_hold <= update_seq;
         end
     end

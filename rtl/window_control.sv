@@ -639,9 +639,11 @@ module window_control #(
             end else if (update_answered) begin
                 update_busy <= 1'b0;
             end
-            if (drop_arrived) begin
-                drop_held  <= 1'b1;
+            if (drop_waiting && (drop_wait == 2'd0)) begin
                 drop_seq_q <= drop_seq;
+            end
+            if (drop_arrived) begin
+                drop_held <= 1'b1;
             end else if (native_nak_sent) begin
                 drop_held  <= 1'b0;
                 drop_ack_q <= !drop_ack_q;
@@ -652,7 +654,8 @@ module window_control #(
     // A drop is taken only after its toggle has been seen for four cycles.
     // Native receive clears its toggle as it enters reset, which can show
     // here before the crossing reports the peer reset, and this wait lets
-    // the peer reset cancel that false drop.
+    // the peer reset cancel that false drop. The sequence is taken when the
+    // toggle is first seen, because the same reset also clears drop_seq.
     always_ff @(posedge clk) begin
         if (channel_reset || !drop_waiting) begin
             drop_wait <= '0;
