@@ -140,6 +140,12 @@ global route                 no overflow  no overflow
 router violations            0            0
 ===========================  ===========  ===========
 
+A partial sign-off run on R2 passed electrical (19 of 19 items, so the
+port buffers and the test_mode slew are mended) and 68 of 69 slack items.
+Hold is met in every mode at every corner, by 0.5 ps in shift and capture
+at FF. Setup in func mode at SS misses by 34.0 ps at 72 endpoints, the
+worst from ``sib_ack_data[20]`` to ``u_window_control.message_nak_shifted``.
+
 In R2 the core tree pads its early branches with fanout-1 buffers of
 about 25 ps to meet its latest branch. That branch runs into the slice
 channels, where one routed net of 56 fF drives 15 leaf buffers at a slew
