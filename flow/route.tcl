@@ -43,7 +43,7 @@ report_tns -digits 1 >> $reports/global_route.rpt
 set before [cell_names]
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin 0 -skip_buffer_removal
 detailed_placement
 global_route -end_incremental
 name_new_cells $before route_func_setup
