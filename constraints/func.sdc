@@ -34,6 +34,10 @@ set_clock_uncertainty -hold    8.0 [all_clocks]
 # and the synchronized resets; it changes only under reset.
 set_case_analysis 0 [get_ports test_mode]
 
+# scan_en is low whenever the functional clocks run. It rises only in
+# the shift mode, and the capture mode times it as a free input.
+set_case_analysis 0 [get_ports scan_en]
+
 source [file join $constraints_dir common.tcl]
 source /opt/signoff/sdc.tcl
 
@@ -66,6 +70,11 @@ set_input_delay  {*}$outside -max 240.0 $north_inputs
 set_input_delay  {*}$outside -min   0.0 $north_inputs
 set_output_delay {*}$outside -max 240.0 $north_outputs
 set_output_delay {*}$outside -min   0.0 $north_outputs
+
+# sib_ack_data[17:13] are reserved and read by no logic, so they have no
+# path to time, and the timer counts each as an open end. They are held
+# at 0, which reaches nothing.
+set_case_analysis 0 [get_ports {sib_ack_data[13] sib_ack_data[14] sib_ack_data[15] sib_ack_data[16] sib_ack_data[17]}]
 
 # ----------------------------------------------------------------------
 # clk_ring: South, register ring
@@ -116,12 +125,6 @@ set_max_delay [expr {2 * $period(nrx)}]  -ignore_clock_latency -from [get_ports 
 set_max_delay [expr {2 * $period(ltx)}]  -ignore_clock_latency -from [get_ports rst_ltx_n]
 set_max_delay [expr {2 * $period(ring)}] -ignore_clock_latency -from [get_ports rst_ring_n]
 set_false_path -hold -from [get_ports {rst_core_n rst_nrx_n rst_ltx_n rst_ring_n}]
-
-# scan_en is static in function and reaches the clock gates and scan
-# registers of all four domains, so it is bounded by the shortest period
-# in place of a budget on any one clock, and has no hold check.
-set_max_delay 677.9 -ignore_clock_latency -from [get_ports scan_en]
-set_false_path -hold -from [get_ports scan_en]
 
 # ----------------------------------------------------------------------
 # Clock domain crossings

@@ -28,6 +28,11 @@ set_case_analysis 1 [get_ports test_mode]
 # clock gates' test enables are timed.
 set_case_analysis 1 [get_ports scan_en]
 
+# The tester holds every reset released for the whole shift, so the
+# reset bypass paths to the handshake outputs do not switch. The resets
+# are free in the func and capture modes.
+set_case_analysis 1 [get_ports {rst_core_n rst_nrx_n rst_ltx_n rst_ring_n}]
+
 source [file join $constraints_dir common.tcl]
 source /opt/signoff/sdc.tcl
 

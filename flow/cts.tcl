@@ -11,6 +11,9 @@ source flow/timing.tcl
 read_views SS
 read_db $build_dir/place.odb
 read_sdc constraints/func.sdc
+# scan_en is held low in the func mode, and repair leaves the nets of
+# held ports alone. It is freed here so that its net gets buffered.
+unset_case_analysis [get_ports scan_en]
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
@@ -240,6 +243,7 @@ foreach domain $domains {
 
 set ::clock_tree_built 1
 read_sdc -mode func constraints/func.sdc
+unset_case_analysis [get_ports scan_en]
 
 # ----------------------------------------------------------------------
 # Setup repair at SS

@@ -9,6 +9,9 @@ source flow/scan.tcl
 read_views SS
 read_db $build_dir/pdn.odb
 read_sdc constraints/func.sdc
+# scan_en is held low in the func mode, and repair leaves the nets of
+# held ports alone. It is freed here so that its net gets buffered.
+unset_case_analysis [get_ports scan_en]
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 

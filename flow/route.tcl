@@ -10,6 +10,9 @@ read_views SS
 read_db $build_dir/cts.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+# scan_en is held low in the func mode, and repair leaves the nets of
+# held ports alone. It is freed here so that its net gets buffered.
+unset_case_analysis [get_ports scan_en]
 source $platform_dir/setRC.tcl
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 set_dont_use $dont_use_cells
