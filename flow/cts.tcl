@@ -109,13 +109,27 @@ puts "cts: [llength $macro_clock_pins] macro clock pins taken off the domain clo
 # Trees
 # ----------------------------------------------------------------------
 # The core tree spans the die. With LVT BUFx12 cells it came out about
-# 160 ps shorter at SS than with RVT ones. Gate clones are barred so that
-# every domain keeps its one clock mux and clock gates.
+# 160 ps shorter at SS than with RVT ones, and SLVT cells shorten it
+# again. SLVT stays barred for every other step. Gate clones are barred
+# so that every domain keeps its one clock mux and clock gates.
+
+set clock_cells [lmap cell {BUFx12 BUFx16f BUFx24 BUFx6f BUFx12f} { string cat ${cell}_ASAP7_75t_$clock_flavour }]
+unset_dont_use $clock_cells
+
+# Clock muxes and clock gates take their SLVT twins
+set clock_gates [lmap inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set inst
+}]
+foreach inst [concat [lmap domain $domains { $block findInst u_clock_mux_${domain}.u_mux }] $clock_gates] {
+    regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] _ASAP7_75t_$clock_flavour twin
+    $inst swapMaster [[ord::get_db] findMaster $twin]
+}
 
 set before [cell_names]
 clock_tree_synthesis \
-    -buf_list                     {BUFx12_ASAP7_75t_L} \
-    -root_buf                     BUFx16f_ASAP7_75t_L \
+    -buf_list                     [list BUFx12_ASAP7_75t_$clock_flavour] \
+    -root_buf                     BUFx16f_ASAP7_75t_$clock_flavour \
     -sink_clustering_size         32 \
     -sink_clustering_max_diameter 60 \
     -max_skew                     40 \
@@ -135,7 +149,7 @@ estimate_parasitics -placement
 # moves each pin towards the wanted advance.
 
 set macro_advance 15.0
-set buffer_sizes  {BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set buffer_sizes  [lmap cell {BUFx6f BUFx12f BUFx16f BUFx24} { string cat ${cell}_ASAP7_75t_$clock_flavour }]
 
 proc leaf_buffers {domain} {
     set block [ord::get_db_block]
@@ -221,6 +235,7 @@ foreach entry $macro_buffers {
 }
 detailed_placement
 estimate_parasitics -placement
+set_dont_use $clock_cells
 
 foreach domain $domains {
     set advances {}

@@ -11,9 +11,13 @@ set lef_dir      $platform_dir/lef
 # ----------------------------------------------------------------------
 # Threshold flavours
 # ----------------------------------------------------------------------
-# The first flavour gives the registers and clock buffers.
+# The first flavour gives the registers. The clock tree alone takes the
+# SLVT cells, which are barred from synthesis and repair, so that the
+# share of SLVT stays with the clock cells.
 
-set vt_flavours {R L}
+set vt_flavours    {R L}
+set clock_flavour  SL
+set view_flavours  [concat $vt_flavours $clock_flavour]
 
 # ----------------------------------------------------------------------
 # Liberty by corner
@@ -23,7 +27,7 @@ set macro_masters {fakeram7_256x256 fakeregfile_64x64}
 
 foreach corner {SS TT FF} {
     set liberty($corner) {}
-    foreach vt $vt_flavours {
+    foreach vt $view_flavours {
         foreach {group issue} {SEQ 220123 INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120} {
             lappend liberty($corner) \
                 {*}[glob $library_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_${issue}.lib*]
@@ -41,7 +45,7 @@ foreach corner {SS TT FF} {
 
 set tech_lef  $lef_dir/asap7_tech_1x_201209.lef
 set cell_lefs {}
-foreach vt $vt_flavours {
+foreach vt $view_flavours {
     lappend cell_lefs $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 set macro_lefs [lmap master $macro_masters { string cat $lef_dir/$master.lef }]
@@ -52,7 +56,7 @@ set macro_lefs [lmap master $macro_masters { string cat $lef_dir/$master.lef }]
 # DFFHQx4 has no scan twin, so every register must map to DFFHQN.
 # The kit's weak xp and x1p cells crowd the pins of the lower layers.
 
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* *_ASAP7_75t_SL}
 
 set site          asap7sc7p5t
 set tap_master    TAPCELL_ASAP7_75t_R
