@@ -134,7 +134,7 @@ if {$fillers_removed} {
     set channel [open $reports/drc.rpt]
     puts "eco: [regexp -all -line {^\s*violation type} [read $channel]] router violations left"
     close $channel
-    filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+    filler_placement $filler_masters
     global_connect
     check_placement
 } else {

@@ -58,6 +58,13 @@ set macro_lefs [lmap master $macro_masters { string cat $lef_dir/$master.lef }]
 
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* *_ASAP7_75t_SL}
 
+# Filler cells of every flavour, because a row beside an SLVT clock cell
+# takes only SLVT fill.
+set filler_masters {}
+foreach vt $view_flavours {
+    lappend filler_masters FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
+}
+
 set site          asap7sc7p5t
 set tap_master    TAPCELL_ASAP7_75t_R
 set tie_high      {TIEHIx1_ASAP7_75t_R H}

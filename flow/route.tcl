@@ -77,7 +77,7 @@ puts "route: $violations router violations left"
 # ----------------------------------------------------------------------
 # The filler cells carry only the rails, so they go in after routing.
 
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+filler_placement $filler_masters
 global_connect
 check_placement
 
