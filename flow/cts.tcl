@@ -112,6 +112,8 @@ puts "cts: [llength $macro_clock_pins] macro clock pins taken off the domain clo
 # 160 ps shorter at SS than with RVT ones, and SLVT cells shorten it
 # again. SLVT stays barred for every other step. Gate clones are barred
 # so that every domain keeps its one clock mux and clock gates.
+# Leaf clusters of 40 um keep the leaf nets in the slice channels short,
+# and the larger buffers let the upper levels be sized by their load.
 
 set clock_cells [lmap cell {BUFx12 BUFx16f BUFx24 BUFx6f BUFx12f} { string cat ${cell}_ASAP7_75t_$clock_flavour }]
 unset_dont_use $clock_cells
@@ -128,10 +130,10 @@ foreach inst [concat [lmap domain $domains { $block findInst u_clock_mux_${domai
 
 set before [cell_names]
 clock_tree_synthesis \
-    -buf_list                     [list BUFx12_ASAP7_75t_$clock_flavour] \
+    -buf_list                     [lrange $clock_cells 0 2] \
     -root_buf                     BUFx16f_ASAP7_75t_$clock_flavour \
     -sink_clustering_size         32 \
-    -sink_clustering_max_diameter 60 \
+    -sink_clustering_max_diameter 40 \
     -max_skew                     40 \
     -no_gate_clones
 name_new_cells $before cts_all_tree
