@@ -21,7 +21,7 @@ SDC_FILES = constraints/func.sdc constraints/shift.sdc constraints/capture.sdc \
             constraints/common.tcl constraints/test_ports.tcl constraints/scan_chains.tcl
 
 .PHONY: all synth floorplan pdn place cts route eco gds views lef liberty sdc pins \
-        netlist spef bumps picture model test signoff-early check-floorplan \
+        netlist spef bumps picture model test signoff-early signoff-ir check-floorplan \
         check-floorplan-cases check-route check-route-cases clean FORCE
 
 all: gds views
@@ -195,6 +195,16 @@ $(BUILD_DIR)/power_sources.toml: $(BUILD_DIR)/final.odb flow/bumps.tcl
 	$(LAYOUT) flow/bumps.tcl > $(BUILD_DIR)/bumps.log 2>&1 \
 	    || { tail -20 $(BUILD_DIR)/bumps.log; exit 1; }
 	@grep -h "^bumps:" $(BUILD_DIR)/bumps.log
+
+# Static drop with the bump feed points as [power] sources, from a copy
+# of the sign-off configuration, so that the committed one stays as it is.
+IR_CONFIG = $(BUILD_DIR)/signoff_ir.toml
+IR_OUT    = build/signoff/$(DESIGN).ir
+
+signoff-ir: $(BUILD_DIR)/power_sources.toml
+	{ cat $(CONFIG); echo; cat $(BUILD_DIR)/power_sources.toml; } > $(IR_CONFIG)
+	$(SIGNOFF) validate $(IR_CONFIG)
+	$(SIGNOFF) run $(IR_CONFIG) --only power,ir --out $(IR_OUT)
 
 # The picture in doc/ is committed; it is made again only on request.
 picture: $(GDS) flow/picture.py
