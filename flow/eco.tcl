@@ -99,6 +99,21 @@ if {$setup < 0.0} {
 read_sdc -mode shift constraints/shift.sdc
 repair_mode shift
 read_sdc -mode capture constraints/capture.sdc
+
+# The earlier stages repair setup in func alone, so a port-to-port path
+# of a test mode, such as a reset through its bypass to a handshake
+# output, can reach the layout long. It is repaired here, before the
+# last hold pass.
+foreach mode {shift capture} {
+    set setup [worst_slack max [scene_name $mode SS]]
+    puts [format "eco: %s setup %.1f ps at SS before" $mode $setup]
+    if {$setup < 0.0} {
+        open_edits
+        set before [cell_names]
+        repair_timing -setup -setup_margin 0 -skip_buffer_removal
+        name_new_cells $before eco_${mode}_setup
+    }
+}
 repair_mode capture
 
 # ----------------------------------------------------------------------
