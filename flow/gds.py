@@ -25,12 +25,13 @@ def main(arguments):
     # The LEF paths are given in full, because the technology file counts
     # them from the DEF's folder and vias would be lost without a warning.
 
+    flavours = ("R", "L", "SL")
     lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
-    for flavour in ("R", "L"):
+    for flavour in flavours:
         lef_files.append(os.path.join(platform, "lef", f"asap7sc7p5t_28_{flavour}_1x_220121a.lef"))
     for macro in ("fakeram7_256x256", "fakeregfile_64x64"):
         lef_files.append(os.path.join(platform, "lef", f"{macro}.lef"))
-    gds_files = [os.path.join(platform, "gds", f"asap7sc7p5t_28_{flavour}_220121a.gds") for flavour in ("R", "L")]
+    gds_files = [os.path.join(platform, "gds", f"asap7sc7p5t_28_{flavour}_220121a.gds") for flavour in flavours]
 
     technology = db.Technology()
     technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
