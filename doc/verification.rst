@@ -1,0 +1,231 @@
+=========================
+replay_egress verification
+=========================
+
+1. Testbench
+============
+
+The top-level testbench ``replay_egress_tb`` drives the design at its four functional
+clocks (clk_core 677.9 ps, clk_nrx 1000 ps, clk_ltx 888.8 ps, clk_ring 10 ns) and checks
+it at its ports and registers only. The test clock stays low and ``test_mode`` is 0. The
+core period is taken from the ``+period_ns`` argument when it is given. Inputs change
+100 ps after the clock edge and outputs are sampled at the edge, so no result depends on
+the order of events inside an edge.
+
+The bench is built from four agents around one reference model.
+
+* A native end sends half-flits at full rate or at a set share of cycles, keeps its own
+  retry buffer, frees it on native acks, replays from the named sequence plus one on a
+  native NAK, and replays everything unacknowledged when its own timer expires. It can
+  insert NOP flits, flits with correctable or uncorrectable FEC errors, CRC failures, a
+  half without a flit start, a gap and a duplicate.
+* A far end parses ``ltx_data`` into blocks and extended flits by the alignment rule,
+  checks the RS parity, the header and its CRC-8, delivers flits in order, answers with
+  cumulative acks and selective NAKs after 60 ns, and answers every restart flit with
+  ``restart_ack``. It can lose a set share of first transmissions, lose chosen flits, hold
+  its answers, and delay its restart answer.
+* The sibling ports carry the far end's messages to ``sib_ack_data`` in order, and take
+  native messages from ``sib_native_data`` with ``sib_native_ready`` held high, toggled
+  every cycle, or held low for 40 to 400 cycles at a time.
+* A ring master sends frames on ``ring_in_*`` and matches each frame on ``ring_out_*``.
+
+Every flit that the native end sends carries its 64-bit global index in bytes 0 to 7,
+and the rest of its content follows from that index and the seed. Every extended flit on
+the line therefore names the native flit that it must carry, and the bench compares all
+256 bytes.
+
+2. Reference model
+==================
+
+The model is written in SystemVerilog from the specification alone and has no part in
+common with the RTL. It has the following parts.
+
+* Codes: GF(2^8) with polynomial 0x11D, CRC-64 (ECMA-182, checked against the published
+  value 0x6C40DF5F0B497347), the three-interleave FEC encoder and single-symbol decoder,
+  the RS(136,130) encoder and syndrome check, and CRC-8 (checked against 0xF4). A self
+  test at time zero fails the run when any of them is wrong.
+* Native receive: the verdict rules (loading, uncorrectable, CRC failure, NOP, commit,
+  crossing full, duplicate, gap), the counters and the drop events. The bench runs it on
+  every flit it sends and predicts each native NAK and the native counters.
+* Window: acknowledgement processing with the restart rule, the cumulative ack, the NAK
+  bitmap, the replay timer and the scheduler order. The bench runs it on every message
+  taken at ``sib_ack_*`` and predicts ``NAKS_ACCEPTED`` and ``ACKS_IGNORED``.
+* Gearbox and line: packing of 17-block flits into 8-block beats with the padding rule,
+  and the far end's parser with the alignment rule.
+
+3. Checks in every run
+======================
+
+The checks below run throughout every run. A run passes when none of them fails and the
+run drains, that is every native flit sent has been acknowledged, delivered and the
+window is empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - Delivery
+     - Every native flit is delivered to the far end exactly once and in order, with all
+       256 bytes equal to the flit as sent before any error was added.
+   * - Native acknowledgement
+     - An ack advances, a NAK never falls behind the last ack, neither names a flit that
+       was never sent, and every acknowledged flit is delivered. Reserved bits are zero.
+   * - New flits
+     - A new flit has the next extended sequence, carries the next native flit, and lies
+       within ``WINDOW_FLITS`` of the oldest unacknowledged flit.
+   * - Replays
+     - A replay carries the same native flit as its first transmission, lies between the
+       oldest unacknowledged flit and the next new flit, and follows a NAK of that
+       sequence or a possible timer expiry.
+   * - Restart
+     - Restart flits carry no payload and name the next sequence to send, are resent no
+       sooner than the replay timeout, and stop after the restart is acknowledged. No
+       data flit goes out before ``restart_ack`` is taken.
+   * - Line format
+     - RS parity and header CRC-8 of every flit are correct, an idle block where a header
+       is expected is followed by idle blocks to the end of the beat, and ``ltx_data`` is
+       zero while ``ltx_valid`` is low.
+   * - Line cut
+     - After a reset of the line crossing at most one damaged flit is seen, its tail is
+       idle, and the next header starts at block 0 after at least 24 idle blocks.
+   * - Resets
+     - ``sib_ack_ready`` and ``sib_native_valid`` are low at every edge while
+       ``rst_core_n`` is asserted, ``ring_out_*`` are low while ``rst_ring_n`` is
+       asserted, and ``ltx_valid`` is low while ``rst_ltx_n`` is asserted.
+   * - Unknown values
+     - No output is unknown after its domain's reset. This check acts in the four-state
+       simulator only.
+   * - Ring
+     - Every frame comes back seven sampling edges later (six ring cycles of delay) with
+       its length, destination, address and carried command bits unchanged. A served
+       frame has done set and a write frame keeps its data.
+   * - Watchdog
+     - A run that has not finished after 40 us (workload, registers) or 60 us of
+       simulated time fails.
+
+4. Runs
+=======
+
+Each run is chosen with ``+test=NAME``, and ``+seed=N`` changes the random choices
+(default 1). The table below lists the runs, what each adds to the checks above and which
+design review finding or reset case it covers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Content and checks
+     - Covers
+   * - ``workload``
+     - Native flits at full rate for 12 us. The far end loses 5.88% of first
+       transmissions (29.4 M of 500 M flits a second), so replays take 5.55% of the line
+       and the line is just saturated. The extended sequence wraps past 4096 and the
+       native sequence past 1024. Counters are checked against the line after draining.
+     - R7, R11, sequence wrap
+   * - ``native_errors``
+     - Single-symbol errors in one, two and three interleaves (one of them in the FEC
+       bytes), uncorrectable flits, CRC failures, NOPs, a missing flit start, a gap and a
+       duplicate, then the same at 70% rate with NOP fill, and two CRC failures back to
+       back. Each native NAK must name at least the flit before the drop, and every nrx
+       counter and ``NATIVE_NAKS_SENT`` must match the model.
+     - R1
+   * - ``selective_naks``
+     - With the far end holding its answers: a single NAK, a NAK with a mask, NAKs
+       beyond the window and across its end, a stale ack and NAK, an ack beyond the
+       window, ``restart_ack`` with no restart pending, an ack and NAK in one message, and
+       a duplicate NAK while a 33-flit burst is being replayed. The number of replays and
+       both counters are checked after each step.
+     - NAK rules
+   * - ``timer_replay``
+     - Replay timeout 400 cycles, acks held while selective replays are pending, so the
+       timer expires during them. Then timeout 0 with acks held past 2048 cycles, which
+       must give no expiry.
+     - timer rules
+   * - ``window_full``
+     - Acks held while the native end sends at full rate. ``WINDOW_COUNT`` must read
+       ``WINDOW_FLITS``, the line must carry exactly that many flits, the native side must
+       drop, and after the acks resume nothing is lost or duplicated.
+     - R1
+   * - ``reset_core``
+     - Four core resets in mid-traffic: asserted between edges while an ack is being
+       offered, with an ack offered in the first cycle after release; with a late
+       restart answer so that the restart flit is resent and old acks arrive during the
+       restart; with the window and the ingress crossing full; and just before a clock
+       edge of clk_nrx and of clk_ltx. The first restart flit must follow each release
+       within 200 ns. The NAK after each reset must not fall behind the last native ack
+       and must name no flit beyond those held at the reset (``FLITS_LOST_AT_RESET``),
+       which must read ``WINDOW_FLITS`` when the window was full. ``RESTARTS`` and
+       ``ACKS_IGNORED`` are checked.
+     - R3, R5, cases 1, 2, 3, 5
+   * - ``reset_nrx``
+     - Four nrx resets under replay traffic, two of them after the design has taken the
+       first half of a flit and two just before a clk_core or clk_ltx edge, each with a
+       flit start in the first cycle after release. Native traffic must resume from the
+       last confirmed flit with nothing lost or duplicated.
+     - R2, cases 3, 4
+   * - ``reset_ltx``
+     - Four line resets, two in mid-flit and two just before a clk_core or clk_nrx edge.
+       The far end must realign, and the cut flits must come back by NAK or timer.
+     - case 5, case 3
+   * - ``reset_ring``
+     - A ring reset with a frame in flight just before a clk_core edge, a write frame in
+       the first ring cycle after release (served whole and written, or not served and
+       not written), then a core reset while the ring works: accesses must return done
+       and error, with read data 0.
+     - case 3, ring reset
+   * - ``sibling_ready``
+     - ``sib_native_ready`` toggled every cycle, then held low for long stretches, with
+       CRC failures, gaps and uncorrectable flits and random gaps in ``sib_ack_valid``.
+       Each drop must give exactly one NAK.
+     - R6
+   * - ``registers``
+     - Reset values with the restart still pending, writes to every address of 0x00 to
+       0x17 and 0xFF (only ``SCRATCH`` and ``REPLAY_TIMEOUT`` change), write and read
+       patterns, frames for another node, frames already done, short frames, frames at
+       the minimum gap, then traffic and all counters.
+     - register map
+
+``FLITS_LOST_AT_RESET`` is undefined until the first core reset, so the register run
+reads it only in the reset runs.
+
+5. Figures
+==========
+
+The workload prints two figures, which are measured from 1.5 us after native traffic
+starts until it stops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Definition
+     - Goal
+   * - ``line_busy_pct``
+     - Share of line cycles, among those in which at least four flits wait to be sent,
+       that carry a beat with no idle block. Waiting flits are those the native acks show
+       as stored and not yet seen on the line, plus NAKed flits not yet resent.
+     - 100
+   * - ``native_accept_pct``
+     - Share of good native flits, offered for the first time while the window holds
+       fewer than ``WINDOW_FLITS`` minus 64 flits and no drop is being recovered, that are
+       covered by a native ack with no NAK below them.
+     - 100
+
+6. Limits
+=========
+
+The bench checks what the ports show, so some rules are checked as bounds rather than
+exactly.
+
+* Replays that follow a timer expiry are accepted whenever the oldest flit has not
+  advanced for the replay timeout, so a replay that comes too early by less than the line
+  latency (250 ns) is not caught.
+* After a line reset the counters of NAKs and replays are checked as lower bounds,
+  because a cut replay is counted by the design and never seen.
+* A native NAK may name any flit from the one before the drop to the last one committed,
+  because flits committed after the drop may reach the core first.
+* After a core reset, flits that the far end had delivered and the design had not yet
+  confirmed to the native end may be delivered twice. The bench counts them and does not
+  fail.
+* Unknown values are checked only where the simulator has four states.
