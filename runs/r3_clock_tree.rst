@@ -152,23 +152,24 @@ The worst func paths at SS end at ``u_replay_buffer.head_step[2]``
 5. Static drop
 ==============
 
-The power and ir checks of sign-off ran on the routed database of R2,
-from a copy of the configuration with the bump feed points of
+The power and ir checks of sign-off ran on the routed databases of R2
+and R3, from a copy of the configuration with the bump feed points of
 ``make bumps`` as ``[power]`` sources (``make signoff-ir`` writes that
-copy). The sources were read (144 points on VDD, 168 on VSS). Power was
-535.5 mW at TT, 435.2 mW of it in the macros. The table below gives the
-drop.
+copy and runs them). The sources were read (144 points on VDD, 168 on
+VSS). Power was 534.6 mW at TT in R3, 434.7 mW of it in the macros. The
+table below gives the drop.
 
-======  ==========  ==========  ==========
-rail    drop (%)    drop (mV)   limit (%)
-======  ==========  ==========  ==========
-VDD     5.43        38.0        2.0
-VSS     5.43        38.0        2.0
-======  ==========  ==========  ==========
+======  ===========  ===========  ===========  ==========
+rail    R2 (%)       R3 (%)       R3 (mV)      limit (%)
+======  ===========  ===========  ===========  ==========
+VDD     5.43         5.39         37.8         2.0
+VSS     5.43         5.44         38.1         2.0
+======  ===========  ===========  ===========  ==========
 
-The drop is spread over the core. The mean over the cell pins is
-14.3 mV on VDD and 12.4 mV on VSS, and the worst points lie at SRAM
-macros, so the grid and the macro power both need study.
+The drop is spread over the core. In R3 the mean over the cell pins is
+14.3 mV on VDD and 12.5 mV on VSS, 41 % of the VDD pins drop more than
+2 %, and the worst points lie at SRAM macros, so the grid and the macro
+power both need study.
 
 6. Open and unchecked
 =====================
