@@ -176,7 +176,7 @@ power both need study.
 
 - Func setup at SS is met by 0.01 ps on the flow's extraction. Sign-off
   read R1 3 ps better, but may read this run worse.
-- Static drop is 5.43 % on each rail against 2 %.
+- Static drop is 5.39 % on VDD and 5.44 % on VSS against 2 %.
 - No whole sign-off run was made on R3: slack, clocks, electrical,
   routing, DRC, LVS, equivalence and the gate-level runs were not run.
 - The port-to-mux trunk of the core tree was not changed.
