@@ -21,7 +21,7 @@ SDC_FILES = constraints/func.sdc constraints/shift.sdc constraints/capture.sdc \
             constraints/common.tcl constraints/test_ports.tcl constraints/scan_chains.tcl
 
 .PHONY: all synth floorplan pdn place cts route eco gds views lef liberty sdc pins \
-        netlist spef bumps picture model test signoff-early signoff-ir check-floorplan \
+        netlist spef macro-views bumps picture model test signoff-early signoff-ir check-floorplan \
         check-floorplan-cases check-route check-route-cases clean FORCE
 
 all: gds views
@@ -187,6 +187,17 @@ $(VIEWS_DIR)/$(DESIGN).v: $(BUILD_DIR)/final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
+# SRAM Liberty views for sign-off without the kit's power figures, so
+# that each macro draws only the power that the configuration adds.
+MACRO_MASTERS = fakeram7_256x256 fakeregfile_64x64
+MACRO_VIEWS   = $(foreach master,$(MACRO_MASTERS),$(BUILD_DIR)/macros/$(master).lib)
+
+macro-views: $(MACRO_VIEWS)
+
+$(MACRO_VIEWS) &: flow/macro_views.py
+	python3 flow/macro_views.py $(BUILD_DIR)/macros \
+	    $(foreach master,$(MACRO_MASTERS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(master).lib)
+
 # Feed points of the supplies under the bump pads, for the sign-off
 # configuration's [power] sources.
 bumps: $(BUILD_DIR)/power_sources.toml
@@ -201,7 +212,7 @@ $(BUILD_DIR)/power_sources.toml: $(BUILD_DIR)/final.odb flow/bumps.tcl
 IR_CONFIG = $(BUILD_DIR)/signoff_ir.toml
 IR_OUT    = build/signoff/$(DESIGN).ir
 
-signoff-ir: $(BUILD_DIR)/power_sources.toml
+signoff-ir: $(BUILD_DIR)/power_sources.toml $(MACRO_VIEWS)
 	{ cat $(CONFIG); echo; cat $(BUILD_DIR)/power_sources.toml; } > $(IR_CONFIG)
 	$(SIGNOFF) validate $(IR_CONFIG)
 	$(SIGNOFF) run $(IR_CONFIG) --only power,ir --out $(IR_OUT)
@@ -243,12 +254,12 @@ check-route-cases: $(BUILD_DIR)/final.odb
 	    fi; \
 	done
 
-signoff-early: $(BUILD_DIR)/place.def
+signoff-early: $(BUILD_DIR)/place.def $(MACRO_VIEWS)
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD_DIR)/place.def
 
 # CI routes at any slack, so that the route check judges the routed
 # layout and signoff/pending decides which misses may stand.
-test:
+test: $(MACRO_VIEWS)
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
 	$(MAKE) place
 	$(MAKE) signoff-early check-floorplan check-floorplan-cases
