@@ -7,6 +7,10 @@
 # each bump's 16 um pad covers a few M9 straps of its rail. The feed is
 # a point on each such strap at the pad's middle and near both of its
 # edges, written as the power sources of the sign-off configuration.
+#
+# The pitch stays at 50 um, the coarser of the usual flip-chip figures.
+# What drop is left lies in the rows and the mesh below M8, which a
+# denser array of bumps would not reach.
 
 source flow/common.tcl
 
