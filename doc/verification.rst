@@ -77,11 +77,15 @@ window is empty.
    * - Replays
      - A replay carries the same native flit as its first transmission, lies between the
        oldest unacknowledged flit and the next new flit, and follows a NAK of that
-       sequence or a possible timer expiry.
+       sequence or a possible timer expiry. A NAK taken less than the line latency before
+       the ack that freed the flit still allows one replay, because its read may already
+       have started.
    * - Restart
      - Restart flits carry no payload and name the next sequence to send, are resent no
        sooner than the replay timeout, and stop after the restart is acknowledged. No
-       data flit goes out before ``restart_ack`` is taken.
+       data flit goes out before ``restart_ack`` is taken, and a ``restart_ack`` counts
+       only once a restart flit has been sent since the reset. The first restart flit
+       after power-up and after every core reset leaves as section 3.1 gives.
    * - Line format
      - RS parity and header CRC-8 of every flit are correct, an idle block where a header
        is expected is followed by idle blocks to the end of the beat, and ``ltx_data`` is
@@ -103,6 +107,33 @@ window is empty.
    * - Watchdog
      - A run that has not finished after 40 us (workload, registers) or 60 us of
        simulated time fails.
+
+3.1 First restart flit
+----------------------
+
+After power-up and after every core reset the block waits one timer interval, 2048 core
+cycles at the reset value of ``REPLAY_TIMEOUT``, and then sends the restart flit as soon
+as the line has room. The bench measures from the rise of ``rst_core_n`` to the line
+cycle that carries the header beat of the first restart flit. That beat must not leave
+before the timer interval has passed, and must leave within the bound derived in the
+following table. A smaller ``REPLAY_TIMEOUT`` written during the interval sets its length
+(replay_egress Interface, sections 4.4 and 9), so the bench then takes the written value
+as the interval. The write must land well before the count reaches the new value,
+otherwise the run fails as undecided.
+
+=================================================================== =========== ==========
+Step after the rise of ``rst_core_n``                               Core cycles Line cycles
+=================================================================== =========== ==========
+core registers leave reset at the third or fourth edge              4
+timer interval                                                      2048
+count convention of the interval and issue slot of the scheduler    3
+scheduler choice to the line crossing write of the header beat      5
+write pointer into clk_ltx through sync_cell, with the phase                    3
+read, line_transmit output register and sampling by the bench                   3
+bound after the interval                                            12          6
+=================================================================== =========== ==========
+
+At the functional clocks the bound is 1388.3 + 8.1 + 5.3 = 1401.8 ns after the release.
 
 4. Runs
 =======
@@ -135,29 +166,53 @@ design review finding or reset case it covers.
        beyond the window and across its end, a stale ack and NAK, an ack beyond the
        window, ``restart_ack`` with no restart pending, an ack and NAK in one message, and
        a duplicate NAK while a 33-flit burst is being replayed. The number of replays and
-       both counters are checked after each step.
-     - NAK rules
+       both counters are checked after each step. Then one flit at a time is NAKed and
+       acknowledged in separate messages, with the ack taken one cycle before the NAK and
+       one, two and three cycles after it. A NAK after the ack gives no replay. An ack two
+       or more cycles after the NAK lands after the replay was chosen, so the flit goes
+       out once more in full. An ack one cycle after the NAK lands at the edge of the
+       choice, and the flit may go out once more. Each such replay must be discarded by
+       the far end as a duplicate and counted in ``TX_SELECTIVE_REPLAYS``.
+     - NAK rules, model case 3
    * - ``timer_replay``
      - Replay timeout 400 cycles, acks held while selective replays are pending, so the
        timer expires during them. Then timeout 0 with acks held past 2048 cycles, which
-       must give no expiry.
-     - timer rules
+       must give no expiry. Then timeout 200 with two flits in flight, the ack of the
+       first clearing the timer at a known cycle and the ack of the second taken on eight
+       consecutive cycles around the expiry, one per attempt. The attempts must span the
+       expiry, no replay may come without an expiry, a replay chosen two or more cycles
+       before its ack lands must go out, and every replay must be counted in
+       ``TX_TIMER_REPLAYS`` and discarded by the far end as a duplicate.
+     - timer rules, model case 2
    * - ``window_full``
      - Acks held while the native end sends at full rate. ``WINDOW_COUNT`` must read
        ``WINDOW_FLITS``, the line must carry exactly that many flits, the native side must
-       drop, and after the acks resume nothing is lost or duplicated.
-     - R1
+       drop, and after the acks resume nothing is lost or duplicated. Then the window is
+       held full with timeout 900, and the ack of the oldest flit is taken on eight
+       consecutive cycles around its timer replay, so that in one attempt it lands at the
+       half 0 read while the writer has the next flit for the same bank group. The
+       attempts must span the expiry, and every replayed and new flit must carry its own
+       data.
+     - R1, model case 4
    * - ``reset_core``
      - Four core resets in mid-traffic: asserted between edges while an ack is being
        offered, with an ack offered in the first cycle after release; with a late
        restart answer so that the restart flit is resent and old acks arrive during the
        restart; with the window and the ingress crossing full; and just before a clock
-       edge of clk_nrx and of clk_ltx. The first restart flit must follow each release
-       within 200 ns. The NAK after each reset must not fall behind the last native ack
-       and must name no flit beyond those held at the reset (``FLITS_LOST_AT_RESET``),
-       which must read ``WINDOW_FLITS`` when the window was full. ``RESTARTS`` and
-       ``ACKS_IGNORED`` are checked.
-     - R3, R5, cases 1, 2, 3, 5
+       edge of clk_nrx and of clk_ltx. The NAK after each reset must not fall behind the
+       last native ack and must name no flit beyond those held at the reset
+       (``FLITS_LOST_AT_RESET``), which must read ``WINDOW_FLITS`` when the window was
+       full. ``RESTARTS`` and ``ACKS_IGNORED`` are checked. Then two more core resets for
+       the stale ``restart_ack``. After the first, a timeout of 400 sends the restart
+       flit again before the first answer, that answer ends the restart and one data flit
+       follows. The far end holds the second restart flit and the data flit on the line
+       while the second reset is made and one new flit is stored, and takes them 300 ns
+       after the release. Their ``restart_ack`` and ack must be ignored, so
+       ``WINDOW_COUNT`` reads the restart pending with one flit, ``RESTARTS`` reads 0 and
+       ``ACKS_IGNORED`` 1 (a message with ``restart_ack`` alone is not counted). The
+       restart then ends on the answer to its own restart flit, ``FLITS_LOST_AT_RESET``
+       reads 1, and the new flit reaches the far end.
+     - R3, R5, S2b, cases 1, 2, 3, 5, model case 1
    * - ``reset_nrx``
      - Four nrx resets under replay traffic, two of them after the design has taken the
        first half of a flit and two just before a clk_core or clk_ltx edge, each with a
@@ -172,7 +227,9 @@ design review finding or reset case it covers.
      - A ring reset with a frame in flight just before a clk_core edge, a write frame in
        the first ring cycle after release (served whole and written, or not served and
        not written), then a core reset while the ring works: accesses must return done
-       and error, with read data 0.
+       and error, with read data 0. ``REPLAY_TIMEOUT`` is written to 800 within 200 ns of
+       that release, and the first restart flit must follow one interval of 800 cycles
+       (section 3.1).
      - case 3, ring reset
    * - ``sibling_ready``
      - ``sib_native_ready`` toggled every cycle, then held low for long stretches, with
@@ -188,6 +245,12 @@ design review finding or reset case it covers.
 
 ``FLITS_LOST_AT_RESET`` is undefined until the first core reset, so the register run
 reads it only in the reset runs.
+
+The counterexamples of replay_egress Replay Protocol Models, section 6, are phases of
+these runs. Where that document and replay_egress Interface differ, the bench follows the
+Interface. ``ACKS_IGNORED`` counts only the ack of the stale pair, and a flit acknowledged
+at the edge at which its replay is chosen may go out once more, as a flit whose read has
+started does (Interface, section 9).
 
 5. Figures
 ==========
@@ -229,3 +292,9 @@ exactly.
   confirmed to the native end may be delivered twice. The bench counts them and does not
   fail.
 * Unknown values are checked only where the simulator has four states.
+* The bench cannot see the edge at which the replay timer expires, so the races of an ack
+  with a timer replay are swept over consecutive core cycles, and only the attempts two
+  or more cycles past the first expiry must show the replay. The selective race is timed
+  exactly, because a NAK and an ack pass the same pipeline.
+* A ring write lands at an unknown core cycle, so a ``REPLAY_TIMEOUT`` written in the
+  quiet interval is judged only when it lands well before the count reaches it.

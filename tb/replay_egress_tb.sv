@@ -29,6 +29,10 @@ module replay_egress_tb;
   localparam real        CUT_GRACE_CORE = 12.0;
   localparam real        CUT_GRACE_LTX  = 2.0;
 
+  // first restart flit after the quiet interval, counted to its header beat at ltx_data
+  localparam int         RESTART_CORE_SLACK = 12;
+  localparam int         RESTART_LTX_SLACK  = 6;
+
   // inputs change this long after the edge, clear of the design's clock muxes
   localparam real        DRIVE_DELAY    = 0.1;
 
@@ -77,7 +81,15 @@ module replay_egress_tb;
   typedef struct {
     ack_message_t message;
     real          due;
+    longint       cycle;
   } queued_message_t;
+
+  typedef struct {
+    bit           restart;
+    logic [11:0]  seq;
+    longint       index;
+    bit           replay;
+  } far_action_t;
 
   typedef struct {
     logic [7:0] bytes [$];
@@ -188,6 +200,7 @@ module replay_egress_tb;
   bit                  sender_mod_pending;
   inject_t             sender_mod;
   longint              sender_nop_count;
+  longint              sender_stop_at;
   int unsigned         sender_timer_replays;
 
   // native acknowledgements
@@ -211,7 +224,9 @@ module replay_egress_tb;
   bit                  epoch_base_known;
   longint              epoch_first_new;
   real                 core_release_time;
-  bit                  restart_latency_check;
+  bit                  quiet_write_seen;
+  int                  quiet_write_cycles;
+  real                 quiet_write_end;
   longint              reset_native_oldest;
   longint              reset_sender_acked;
   longint              reset_nak_index;
@@ -231,6 +246,8 @@ module replay_egress_tb;
   int unsigned         messages_taken;
   int                  ack_valid_rate;
   real                 progress_times [$];
+  real                 nak_seen_time [0:4095];
+  longint              core_cycle;
   real                 oldest_times [$];
   logic [11:0]         oldest_history [$];
 
@@ -245,6 +262,7 @@ module replay_egress_tb;
   int unsigned         line_replays;
   int unsigned         line_restart_flits;
   int unsigned         line_corrupt_flits;
+  real                 replay_seen_time [0:4095];
   real                 restart_ack_time;
   real                 last_restart_flit_time;
   real                 go_back_until;
@@ -269,6 +287,9 @@ module replay_egress_tb;
   bit                  far_drop_next [0:4095];
   real                 far_restart_delay;
   int unsigned         far_drops;
+  int unsigned         far_duplicates;
+  bit                  far_line_hold;
+  far_action_t         far_held [$];
 
   // line figure
   bit                  busy_measure;
@@ -390,6 +411,7 @@ module replay_egress_tb;
     sender_second_pending = 1'b0;
     sender_mod_pending = 1'b0;
     sender_nop_count = 0;
+    sender_stop_at = -1;
     sender_timer_replays = 0;
   endfunction
 
@@ -493,7 +515,8 @@ module replay_egress_tb;
         index = sender_send_ptr;
         sender_send_ptr++;
         have = 1'b1;
-      end else if (sender_traffic && sender_outstanding() < SENDER_LIMIT) begin
+      end else if (sender_traffic && sender_outstanding() < SENDER_LIMIT
+                   && (sender_stop_at < 0 || sender_next_new < sender_stop_at)) begin
         index = sender_next_new;
         if (sender_mod_pending && sender_mod == INJECT_GAP) begin
           sender_mod_pending = 1'b0;
@@ -701,6 +724,18 @@ module replay_egress_tb;
     queued_message_t entry;
     entry.message = message;
     entry.due = $realtime + delay;
+    entry.cycle = 0;
+    message_queue.push_back(entry);
+  endfunction
+
+  // taken at the core edge that brings core_cycle to cycle
+  function automatic void push_timed(ack_message_t message, longint cycle);
+    queued_message_t entry;
+    if (cycle < core_cycle + 2)
+      fail($sformatf("timed message for cycle %0d pushed at cycle %0d", cycle, core_cycle));
+    entry.message = message;
+    entry.due = $realtime;
+    entry.cycle = cycle;
     message_queue.push_back(entry);
   endfunction
 
@@ -712,12 +747,18 @@ module replay_egress_tb;
 
   function automatic void take_message(ack_message_t message);
     logic [11:0] old_oldest;
+    int unsigned restarts_before;
     old_oldest = acks_model.oldest;
     messages_taken++;
     if (trace)
       note($sformatf("message taken: ack %0d %0d nak %0d base %0d mask %08h restart_ack %0d", message.ack_valid,
                      message.ack_seq, message.nak_valid, message.nak_base, message.nak_mask, message.restart_ack));
+    restarts_before = acks_model.restarts;
     acks_model.take_message(message);
+    if (message.nak_valid)
+      for (int i = -1; i < 32; i++)
+        if ((i < 0 || message.nak_mask[i]) && acks_model.nak_bits[acks_model.slot(message.nak_base + 12'(i + 1))])
+          nak_seen_time[message.nak_base + 12'(i + 1)] = $realtime;
     if (acks_model.oldest != old_oldest) begin
       acks_model_acked_total += int'(12'(acks_model.oldest - old_oldest));
       record_progress($realtime);
@@ -728,7 +769,7 @@ module replay_egress_tb;
         void'(oldest_history.pop_front());
       end
     end
-    if (message.restart_ack)
+    if (acks_model.restarts != restarts_before)
       restart_ack_time = $realtime;
   endfunction
 
@@ -743,6 +784,7 @@ module replay_egress_tb;
   always @(posedge clk_core) begin
     logic        valid;
     logic [63:0] data;
+    core_cycle++;
     if (sib_ack_valid === 1'b1 && sib_ack_ready === 1'b1) begin
       take_message(message_queue[0].message);
       void'(message_queue.pop_front());
@@ -752,9 +794,18 @@ module replay_egress_tb;
     if (rst_core_n !== 1'b1 && sib_native_valid !== 1'b0)
       fail("sib_native_valid is high at a clock edge while rst_core_n is asserted");
 
-    if (message_queue.size() > 0 && message_queue[0].due <= $realtime
-        && (ack_valid_rate >= 100 || sib_ack_valid || random_word() % 100 < ack_valid_rate)) begin
-      valid = 1'b1;
+    valid = 1'b0;
+    if (message_queue.size() > 0 && message_queue[0].cycle > 0) begin
+      if (message_queue[0].cycle <= core_cycle) begin
+        fail($sformatf("timed message for cycle %0d still queued at cycle %0d", message_queue[0].cycle, core_cycle));
+        void'(message_queue.pop_front());
+      end else begin
+        valid = message_queue[0].cycle == core_cycle + 1;
+      end
+    end else if (message_queue.size() > 0 && message_queue[0].due <= $realtime) begin
+      valid = ack_valid_rate >= 100 || sib_ack_valid || random_word() % 100 < ack_valid_rate;
+    end
+    if (valid) begin
       data = message_queue[0].message;
     end else begin
       valid = 1'b0;
@@ -843,8 +894,8 @@ module replay_egress_tb;
         fail("restart flit carries a payload");
       if (line_epoch_pending) begin
         line_new_epoch();
-        if (restart_latency_check && $realtime - core_release_time > 200.0)
-          fail($sformatf("first restart flit %0.1f ns after the core reset ended", $realtime - core_release_time));
+        acks_model.restart_flit_sent = 1'b1;
+        check_quiet_interval(parsed.start_time);
       end
       if (seq != line_sent_limit)
         fail($sformatf("restart flit names %0d, next to send is %0d", seq, line_sent_limit));
@@ -855,7 +906,7 @@ module replay_egress_tb;
         fail($sformatf("restart flit resent after %0.1f ns", $realtime - last_restart_flit_time));
       line_restart_flits++;
       last_restart_flit_time = $realtime;
-      far_end_restart(seq);
+      far_end_take(1'b1, seq, 0, 1'b0);
       return;
     end
 
@@ -897,21 +948,49 @@ module replay_egress_tb;
       line_mark_sent(seq, index);
     end else begin
       line_replays++;
+      replay_seen_time[seq] = $realtime;
       if (native_of_ext[seq] != index)
         fail($sformatf("replay of %0d carries native %0d, first sent with native %0d", seq, index,
                        native_of_ext[seq]));
       if (!line_epoch_pending) begin
         if (12'(seq - lagged_oldest()) >= 12'(line_sent_limit - lagged_oldest()))
           fail($sformatf("replay of %0d outside the window %0d..%0d", seq, lagged_oldest(), line_sent_limit));
+        // a NAKed flit may still go out when its ack lands as the replay is chosen or read
         if (acks_model.nak_bits[acks_model.slot(seq)])
           acks_model.nak_bits[acks_model.slot(seq)] = 1'b0;
+        else if ($realtime - nak_seen_time[seq] < LINE_LATENCY)
+          nak_seen_time[seq] = -1.0e9;
         else if ($realtime < go_back_until || timer_plausible())
           go_back_until = $realtime + real'(acks_model.count()) * 2.5 + LINE_LATENCY;
         else
           fail($sformatf("replay of %0d without a NAK or a timer expiry", seq));
       end
     end
-    far_end_data(seq, index, replay);
+    far_end_take(1'b0, seq, index, replay);
+  endfunction
+
+  // the first restart flit leaves one timer interval after the reset, as soon as the line has room
+  function automatic void check_quiet_interval(real header_time);
+    int  interval;
+    real elapsed;
+    real earliest;
+    real latest;
+
+    interval = 2048;
+    if (quiet_write_seen) begin
+      interval = (quiet_write_cycles == 0) ? 2048 : quiet_write_cycles;
+      if (real'(interval) * core_period < quiet_write_end - core_release_time + 20.0) begin
+        fail($sformatf("REPLAY_TIMEOUT of %0d written too late in the quiet interval to judge", interval));
+        return;
+      end
+    end
+    elapsed = header_time - core_release_time;
+    earliest = real'(interval) * core_period;
+    latest = real'(interval + RESTART_CORE_SLACK) * core_period + real'(RESTART_LTX_SLACK) * LTX_PERIOD;
+    note($sformatf("first restart flit %0.1f ns after the core reset ended, interval %0d cycles", elapsed, interval));
+    if (elapsed < earliest || elapsed > latest)
+      fail($sformatf("first restart flit %0.1f ns after the core reset ended, expected %0.1f to %0.1f ns",
+                     elapsed, earliest, latest));
   endfunction
 
   function automatic void line_mark_sent(logic [11:0] seq, longint index);
@@ -937,6 +1016,41 @@ module replay_egress_tb;
     return 1'b1;
   endfunction
 
+  // flits held on the line reach the far end later, in order
+  function automatic void far_end_take(bit restart, logic [11:0] seq, longint index, bit replay);
+    far_action_t action;
+    if (far_line_hold) begin
+      action.restart = restart;
+      action.seq = seq;
+      action.index = index;
+      action.replay = replay;
+      far_held.push_back(action);
+    end else if (restart) begin
+      far_end_restart(seq);
+    end else begin
+      far_end_data(seq, index, replay);
+    end
+  endfunction
+
+  // held flits were sent before the last core reset, so their delivery continues the old epoch
+  function automatic void far_release_line(int count);
+    far_action_t action;
+    bit          epoch_start;
+    for (int i = 0; i < count && far_held.size() > 0; i++) begin
+      action = far_held.pop_front();
+      if (action.restart) begin
+        far_end_restart(action.seq);
+      end else begin
+        epoch_start = delivery_epoch_start;
+        delivery_epoch_start = 1'b0;
+        far_end_data(action.seq, action.index, action.replay);
+        delivery_epoch_start = epoch_start;
+      end
+    end
+    if (far_held.size() == 0)
+      far_line_hold = 1'b0;
+  endfunction
+
   function automatic void far_end_restart(logic [11:0] seq);
     far_expected = seq;
     foreach (far_have[i]) begin
@@ -955,8 +1069,10 @@ module replay_egress_tb;
     bit          have_base;
 
     distance = seq - far_expected;
-    if (distance >= 12'd2048)
+    if (distance >= 12'd2048) begin
+      far_duplicates++;
       return;
+    end
     // random losses hit first transmissions only, so the NAK load follows the native rate
     if (far_drop_next[seq] || (!replay && far_drop_percent > 0.0 && random_percent(far_drop_percent))) begin
       far_drop_next[seq] = 1'b0;
@@ -1212,8 +1328,14 @@ module replay_egress_tb;
     ring_access(1'b1, address, value, result, error);
     if (error)
       fail($sformatf("ring write of 0x%02h flagged an error", address));
-    if (address == REG_REPLAY_TIMEOUT)
+    if (address == REG_REPLAY_TIMEOUT) begin
       replay_timeout_cycles = int'(value[15:0]);
+      if (line_epoch_pending && rst_core_n === 1'b1) begin
+        quiet_write_seen = 1'b1;
+        quiet_write_cycles = int'(value[15:0]);
+        quiet_write_end = $realtime;
+      end
+    end
   endtask
 
   task automatic expect_register(input logic [7:0] address, input logic [31:0] expected,
@@ -1264,6 +1386,7 @@ module replay_egress_tb;
     acks_model.core_reset();
     acks_model.replay_timeout = 2048;
     replay_timeout_cycles = 2048;
+    quiet_write_seen = 1'b0;
     acks_model_acked_total = 0;
     epoch_base_known = 1'b0;
     epoch_first_new = -1;
@@ -1397,6 +1520,52 @@ module replay_egress_tb;
     if (!native_model_quiet())
       fail("native drop not recovered");
   endtask
+
+  // lets the native end store exactly count more flits
+  task automatic send_new_flits(input int count, input real limit_ns);
+    logic [11:0] target;
+    real         start;
+    target = line_sent_limit + 12'(count);
+    sender_stop_at = sender_next_new + count;
+    sender_traffic = 1'b1;
+    start = $realtime;
+    while (line_sent_limit != target && $realtime - start < limit_ns)
+      @(posedge clk_core);
+    if (line_sent_limit != target)
+      fail($sformatf("new flits up to %0d not on the line, at %0d", target - 12'd1, line_sent_limit));
+  endtask
+
+  task automatic wait_messages_taken(input real limit_ns);
+    real start;
+    start = $realtime;
+    while (message_queue.size() > 0 && $realtime - start < limit_ns)
+      @(posedge clk_core);
+    if (message_queue.size() > 0)
+      fail("acknowledgement messages not taken");
+  endtask
+
+  // no replay before the expiry, and a replay once the ack lands two edges or more after it
+  function automatic void judge_expiry_sweep(string name, int first_offset, bit expired [$], bit replayed [$]);
+    int first_expired;
+    first_expired = -1;
+    foreach (expired[i])
+      if (expired[i] && first_expired < 0)
+        first_expired = i;
+    if (first_expired <= 0 || first_expired + 2 >= expired.size()) begin
+      fail($sformatf("%s: the sweep does not span the timer expiry (first at attempt %0d of %0d)", name,
+                     first_expired, expired.size()));
+      return;
+    end
+    for (int i = first_expired + 1; i < expired.size(); i++)
+      if (!expired[i])
+        fail($sformatf("%s: no expiry with the ack at offset %0d, after one at offset %0d", name,
+                       first_offset + i, first_offset + first_expired));
+    for (int i = first_expired + 2; i < expired.size(); i++)
+      if (!replayed[i])
+        fail($sformatf("%s: the replay chosen before the ack at offset %0d was not sent", name, first_offset + i));
+    note($sformatf("%s: first expiry at offset %0d, replay of the freed flit %0d and %0d at the two offsets from there",
+                   name, first_offset + first_expired, replayed[first_expired], replayed[first_expired + 1]));
+  endfunction
 
   // window and counters after a drained run without resets since power-up
   // line cuts hide replays and make far-end NAK verdicts depend on timing, so those are bounds
@@ -1622,8 +1791,70 @@ module replay_egress_tb;
     far_drop_percent = 3.0;
     wait_native(300, 3000.0);
     far_drop_percent = 0.0;
+    selective_ack_race();
     drain(4000.0);
     check_quiet_registers(1, 1'b1);
+  endtask
+
+  // a NAK and then the ack of the same flit, the ack taken delay cycles after the NAK
+  task automatic selective_ack_race();
+    int           delays [4] = '{-1, 1, 2, 3};
+    logic [31:0]  selective;
+    logic [31:0]  selective_after;
+    int unsigned  replays_before;
+    int unsigned  duplicates_before;
+    int unsigned  replays;
+    logic [11:0]  flit;
+    longint       start;
+    ack_message_t nak;
+    ack_message_t ack;
+
+    drain(4000.0);
+    far_hold = 1'b1;
+    ring_read(REG_TX_SELECTIVE, selective);
+    foreach (delays[i]) begin
+      replays_before = line_replays;
+      duplicates_before = far_duplicates;
+      flit = line_sent_limit;
+      send_new_flits(1, 1000.0);
+      sender_traffic = 1'b0;
+
+      nak = ack_message(1'b0, 12'd0, 1'b1, flit, 32'd0, 1'b0);
+      ack = ack_message(1'b1, flit, 1'b0, 12'd0, 32'd0, 1'b0);
+      start = core_cycle + 3;
+      if (delays[i] < 0) begin
+        push_timed(ack, start);
+        push_timed(nak, start - delays[i]);
+      end else begin
+        push_timed(nak, start);
+        push_timed(ack, start + delays[i]);
+      end
+      wait_messages_taken(1000.0);
+      wait_ns(100.0);
+
+      ring_read(REG_TX_SELECTIVE, selective_after);
+      replays = line_replays - replays_before;
+      note($sformatf("ack %0d cycles after the NAK of %0d: %0d replays", delays[i], flit, replays));
+      // the NAK bit is set at the edge after the NAK is taken, and the scheduler chooses at the next
+      if (delays[i] < 0 && replays != 0)
+        fail($sformatf("NAK of acknowledged flit %0d replayed", flit));
+      if (delays[i] >= 2 && replays != 1)
+        fail($sformatf("ack %0d cycles after the NAK of %0d: %0d replays, the one chosen before the ack expected",
+                       delays[i], flit, replays));
+      if (replays > 1)
+        fail($sformatf("ack %0d cycles after the NAK of %0d: %0d replays", delays[i], flit, replays));
+      if (selective_after - selective != replays)
+        fail($sformatf("TX_SELECTIVE_REPLAYS counts %0d, the line carried %0d replays", selective_after - selective,
+                       replays));
+      if (far_duplicates - duplicates_before != replays)
+        fail($sformatf("far end discarded %0d of %0d replays as duplicates", far_duplicates - duplicates_before,
+                       replays));
+      selective = selective_after;
+    end
+    expect_counters(acks_model.naks_accepted, acks_model.acks_ignored, "NAK and ack of one flit");
+    sender_stop_at = -1;
+    sender_traffic = 1'b1;
+    far_release();
   endtask
 
   task automatic run_timer_replay();
@@ -1669,6 +1900,8 @@ module replay_egress_tb;
       fail("timer expired while disabled");
     far_release();
     sender_traffic = 1'b1;
+    wait_native(50, 2000.0);
+    timer_ack_race();
     ring_write(REG_REPLAY_TIMEOUT, 32'h0000_0800);
     acks_model.replay_timeout = 2048;
     drain(4000.0);
@@ -1676,6 +1909,68 @@ module replay_egress_tb;
     ring_read(REG_TX_TIMER, timer_replays);
     if (timer_replays == 0)
       fail("no timer replays counted");
+  endtask
+
+  // the timer expires on the edge at which the ack of the same flit is taken
+  task automatic timer_ack_race();
+    localparam int TIMEOUT      = 200;
+    localparam int FIRST_OFFSET = -3;
+    logic [31:0] expiries;
+    logic [31:0] timer_replays;
+    logic [31:0] expiries_after;
+    logic [31:0] timer_after;
+    int unsigned replays_before;
+    int unsigned duplicates_before;
+    int unsigned replays;
+    logic [11:0] first;
+    longint      anchor;
+    bit          expired [$];
+    bit          replayed [$];
+
+    drain(4000.0);
+    far_hold = 1'b1;
+    ring_write(REG_REPLAY_TIMEOUT, TIMEOUT);
+    acks_model.replay_timeout = TIMEOUT;
+    ring_read(REG_TIMER_EXPIRIES, expiries);
+    ring_read(REG_TX_TIMER, timer_replays);
+    for (int offset = FIRST_OFFSET; offset <= FIRST_OFFSET + 7; offset++) begin
+      replays_before = line_replays;
+      duplicates_before = far_duplicates;
+      first = line_sent_limit;
+      send_new_flits(2, 1000.0);
+      sender_traffic = 1'b0;
+
+      // the ack of the first flit clears the timer at its decode edge, one after it is taken
+      anchor = core_cycle + 3;
+      push_timed(ack_message(1'b1, first, 1'b0, 12'd0, 32'd0, 1'b0), anchor);
+      push_timed(ack_message(1'b1, first + 12'd1, 1'b0, 12'd0, 32'd0, 1'b0), anchor + 1 + TIMEOUT + offset);
+      wait_messages_taken(1000.0);
+      wait_ns(100.0);
+
+      ring_read(REG_TIMER_EXPIRIES, expiries_after);
+      ring_read(REG_TX_TIMER, timer_after);
+      replays = line_replays - replays_before;
+      if (expiries_after - expiries > 1)
+        fail($sformatf("timer race offset %0d: %0d expiries", offset, expiries_after - expiries));
+      if (expiries_after == expiries && replays != 0)
+        fail($sformatf("timer race offset %0d: %0d replays without an expiry", offset, replays));
+      if (replays > 1)
+        fail($sformatf("timer race offset %0d: %0d replays of one flit", offset, replays));
+      if (timer_after - timer_replays != replays)
+        fail($sformatf("timer race offset %0d: TX_TIMER_REPLAYS counts %0d, the line carried %0d", offset,
+                       timer_after - timer_replays, replays));
+      if (far_duplicates - duplicates_before != replays)
+        fail($sformatf("timer race offset %0d: far end discarded %0d of %0d replays as duplicates", offset,
+                       far_duplicates - duplicates_before, replays));
+      expired.push_back(expiries_after != expiries);
+      replayed.push_back(replays != 0);
+      expiries = expiries_after;
+      timer_replays = timer_after;
+    end
+    judge_expiry_sweep("timer race", FIRST_OFFSET, expired, replayed);
+    sender_stop_at = -1;
+    sender_traffic = 1'b1;
+    far_release();
   endtask
 
   task automatic run_window_full();
@@ -1702,9 +1997,69 @@ module replay_egress_tb;
       fail($sformatf("NATIVE_STATUS %0d, last native ack %0d", value[9:0], sender_acked[9:0]));
     far_release();
     wait_native(1200, 6000.0);
+    replay_read_ack_race();
     sender_timeout = 3000.0;
     drain(5000.0);
     check_quiet_registers(native_naks_seen, 1'b0);
+  endtask
+
+  // with the window full, the ack of the oldest flit lands while its timer replay is read
+  task automatic replay_read_ack_race();
+    // longer than a go-back of the whole window, so the scheduler is free at each expiry
+    localparam int TIMEOUT      = 900;
+    localparam int FIRST_OFFSET = -4;
+    logic [31:0] expiries;
+    logic [31:0] expiries_after;
+    int unsigned replays_before;
+    logic [11:0] oldest;
+    longint      anchor;
+    real         attempt_start;
+    real         start;
+    bit          expired [$];
+    bit          replayed [$];
+
+    far_hold = 1'b1;
+    ring_write(REG_REPLAY_TIMEOUT, TIMEOUT);
+    acks_model.replay_timeout = TIMEOUT;
+    start = $realtime;
+    while (int'(12'(line_sent_limit - acks_model.oldest)) != WINDOW_FLITS && $realtime - start < 3000.0)
+      #10.0;
+    if (int'(12'(line_sent_limit - acks_model.oldest)) != WINDOW_FLITS)
+      fail($sformatf("window not full for the replay read race, %0d flits", 12'(line_sent_limit - acks_model.oldest)));
+
+    // clear the timer and let any go-back end before the first attempt
+    anchor = core_cycle + 3;
+    push_timed(ack_message(1'b1, acks_model.oldest, 1'b0, 12'd0, 32'd0, 1'b0), anchor);
+    ring_read(REG_TIMER_EXPIRIES, expiries);
+    while (core_cycle < anchor + 600)
+      @(posedge clk_core);
+
+    for (int offset = FIRST_OFFSET; offset <= FIRST_OFFSET + 7; offset++) begin
+      // the ack of the oldest flit clears the timer, and the next expiry replays the new oldest
+      oldest = acks_model.oldest;
+      replays_before = line_replays;
+      attempt_start = $realtime;
+      anchor = core_cycle + 3;
+      push_timed(ack_message(1'b1, oldest, 1'b0, 12'd0, 32'd0, 1'b0), anchor);
+      push_timed(ack_message(1'b1, oldest + 12'd1, 1'b0, 12'd0, 32'd0, 1'b0), anchor + 2 + TIMEOUT + offset);
+      wait_messages_taken(1000.0);
+      wait_ns(100.0);
+
+      // the next expiry is a full timeout away, after this read
+      ring_read(REG_TIMER_EXPIRIES, expiries_after);
+      if (expiries_after - expiries > 1)
+        fail($sformatf("replay read race offset %0d: %0d expiries", offset, expiries_after - expiries));
+      if (expiries_after == expiries && line_replays != replays_before)
+        fail($sformatf("replay read race offset %0d: %0d replays without an expiry", offset,
+                       line_replays - replays_before));
+      expired.push_back(expiries_after != expiries);
+      replayed.push_back(replay_seen_time[oldest + 12'd1] > attempt_start);
+      expiries = expiries_after;
+    end
+    judge_expiry_sweep("replay read race", FIRST_OFFSET, expired, replayed);
+    expect_register(REG_WINDOW_COUNT, WINDOW_FLITS, 32'h0000_03FF, "WINDOW_COUNT after the replay read race");
+    ring_write(REG_REPLAY_TIMEOUT, 32'h0000_0800);
+    acks_model.replay_timeout = 2048;
   endtask
 
   // the ack port is busy when the reset falls between two edges
@@ -1799,12 +2154,78 @@ module replay_egress_tb;
     after_core_reset(1'b0);
     wait_native(200, 4000.0);
     far_drop_percent = 0.0;
+
+    stale_restart_ack();
     drain(5000.0);
-    if (line_cuts_realigned < 4)
-      fail($sformatf("line realigned %0d times after four core resets", line_cuts_realigned));
+    if (line_cuts_realigned < 6)
+      fail($sformatf("line realigned %0d times after six core resets", line_cuts_realigned));
     expect_counters(acks_model.naks_accepted, acks_model.acks_ignored, "after core resets");
     note($sformatf("cut flits %0d, native flits lost %0d, delivered twice %0d", line_cut_flits,
                    cross_reset_lost, cross_reset_duplicates));
+  endtask
+
+  // the answer to a restart flit sent before a core reset reaches the block in the quiet interval after it
+  task automatic stale_restart_ack();
+    longint lost_native;
+    longint first_native;
+    real    start;
+
+    drain(5000.0);
+    sender_stop_at = sender_next_new;
+    sender_traffic = 1'b1;
+
+    // first reset: a lowered timeout sends the restart flit again before the first answer returns
+    far_restart_delay = 300.0;
+    core_reset_assert();
+    #(35.0);
+    release_between_edges(0);
+    start = $realtime;
+    while (line_epoch_pending && $realtime - start < 3000.0)
+      @(posedge clk_core);
+    far_line_hold = 1'b1;
+    far_restart_delay = 0.0;
+    ring_write(REG_REPLAY_TIMEOUT, 32'd400);
+    lost_native = sender_next_new;
+    sender_stop_at = lost_native + 1;
+    after_core_reset(1'b0);
+    start = $realtime;
+    while (line_new_flits == 0 && $realtime - start < 2000.0)
+      @(posedge clk_core);
+    if (line_restart_flits < 2 || line_new_flits == 0)
+      fail($sformatf("%0d restart flits and %0d data flits held on the line before the second reset",
+                     line_restart_flits, line_new_flits));
+    wait_ns(20.0);
+    if (sender_acked != lost_native)
+      fail($sformatf("native flit %0d not acknowledged before the second reset", lost_native));
+
+    // second reset with the second restart flit and the data flit still on the line
+    core_reset_assert();
+    #(35.0);
+    release_between_edges(0);
+    first_native = lost_native + 1;
+    sender_stop_at = first_native + 1;
+    wait_ns(300.0);
+    far_release_line(1);
+    wait_ns(150.0);
+    far_release_line(far_held.size());
+    wait_messages_taken(500.0);
+    wait_ns(20.0);
+    if (acks_model.acks_ignored != 1)
+      fail($sformatf("%0d acknowledgements ignored by the model in the quiet interval, the ack of the held flit expected",
+                     acks_model.acks_ignored));
+    expect_register(REG_WINDOW_COUNT, 32'h0001_0001, 32'h0001_03FF, "WINDOW_COUNT after a stale restart_ack");
+    expect_register(REG_RESTARTS, 32'd0, '1, "RESTARTS after a stale restart_ack");
+    expect_register(REG_ACKS_IGNORED, acks_model.acks_ignored, '1, "ACKS_IGNORED after a stale restart_ack");
+
+    // the new restart ends only with the answer to its own restart flit, and the new flit is delivered
+    after_core_reset(1'b0);
+    expect_register(REG_FLITS_LOST, 32'd1, 32'h0000_03FF, "FLITS_LOST_AT_RESET with one flit held");
+    start = $realtime;
+    while (delivered_max < first_native && $realtime - start < 2000.0)
+      #10.0;
+    if (delivered_max < first_native)
+      fail($sformatf("native flit %0d stored in the quiet interval never delivered", first_native));
+    sender_stop_at = -1;
   endtask
 
   task automatic nrx_reset(input int clock, input real lead, input real hold_ns);
@@ -1957,6 +2378,10 @@ module replay_egress_tb;
     if (!error || value != 32'd0)
       fail($sformatf("read during core reset: error %0d, data 0x%08h", error, value));
     release_between_edges(0);
+
+    // a smaller REPLAY_TIMEOUT written early in the quiet interval sets its length
+    wait_ns(20.0);
+    ring_write(REG_REPLAY_TIMEOUT, 32'd800);
     after_core_reset(1'b0);
     ring_read(REG_SCRATCH, value);
     if (value != 32'd0)
@@ -2161,6 +2586,13 @@ module replay_egress_tb;
     far_expected = '0;
     far_ack_due = 1'b0;
     far_drops = 0;
+    far_duplicates = 0;
+    far_line_hold = 1'b0;
+    core_cycle = 0;
+    foreach (nak_seen_time[i])
+      nak_seen_time[i] = -1.0e9;
+    foreach (replay_seen_time[i])
+      replay_seen_time[i] = -1.0e9;
     foreach (far_drop_next[i])
       far_drop_next[i] = 1'b0;
     foreach (far_nak_time[i])
@@ -2184,7 +2616,6 @@ module replay_egress_tb;
       "registers":      watchdog_ns = 40000.0;
       default:          watchdog_ns = 60000.0;
     endcase
-    restart_latency_check = test_name == "reset_core";
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
     if (test_name == "reset_core" || test_name == "reset_nrx" || test_name == "reset_ring"
         || test_name == "window_full")

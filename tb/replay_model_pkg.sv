@@ -195,6 +195,7 @@ package replay_model_pkg;
     bit          replay_active;
     bit          nak_bits [0:511];
     bit          restart_pending;
+    bit          restart_flit_sent;
     int          restart_wait;
     int          timer;
     int          replay_timeout;
@@ -221,6 +222,7 @@ package replay_model_pkg;
       foreach (nak_bits[i])
         nak_bits[i] = 1'b0;
       restart_pending = 1'b1;
+      restart_flit_sent = 1'b0;
       restart_wait = -1;
       timer = 0;
       replay_timeout = 2048;
@@ -261,8 +263,9 @@ package replay_model_pkg;
       logic [11:0] freed;
 
       ignored = 1'b0;
+      // a restart_ack counts only once a restart flit has left since the reset
       if (restart_pending) begin
-        if (message.restart_ack) begin
+        if (message.restart_ack && restart_flit_sent) begin
           restart_pending = 1'b0;
           restarts++;
         end
@@ -346,6 +349,7 @@ package replay_model_pkg;
         if (!restart_due())
           return CHOICE_NONE;
         restart_wait = 0;
+        restart_flit_sent = 1'b1;
         return CHOICE_RESTART;
       end
 
@@ -430,6 +434,7 @@ package replay_model_pkg;
 
   typedef struct {
     extended_flit_t flit;
+    real            start_time;
     bit             good;
     int             start_block;
     int             idle_run;
@@ -442,6 +447,7 @@ package replay_model_pkg;
     int             idle_run;
     int             start_idle_run;
     int             start_block;
+    real            start_time;
     int             tail_idle;
     int             beats;
     int             idle_blocks;
@@ -482,6 +488,7 @@ package replay_model_pkg;
         end else begin
           if (blocks_held == 0) begin
             start_block = b;
+            start_time = $realtime;
             start_idle_run = idle_run;
             tail_idle = 0;
           end
@@ -491,6 +498,7 @@ package replay_model_pkg;
           tail_idle = (block == '0) ? tail_idle + 1 : 0;
           if (blocks_held == FLIT_BLOCKS) begin
             parsed.flit = collecting;
+            parsed.start_time = start_time;
             parsed.good = rs_check(collecting) && header_good(collecting);
             parsed.start_block = start_block;
             parsed.idle_run = start_idle_run;
