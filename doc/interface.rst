@@ -519,7 +519,7 @@ Addr   Name                    Access Reset        Content
 
 A read returns all fields of a register from one core cycle. A core counter
 is updated one core cycle after its event. The events of NAKS_ACCEPTED and
-ACKS_IGNORED come two core cycles after the message is taken, and every
+ACKS_IGNORED come three core cycles after the message is taken, and every
 other core event comes one cycle after its cause.
 
 7. Test pins

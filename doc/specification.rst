@@ -196,33 +196,35 @@ them to binary on read.
 5.1 NAK path
 ------------
 
-A selective NAK at the pins reaches the line crossing in 8 core cycles, one
-fewer than the 9 that the requirement allows. The stages are listed in the
-following table.
+A selective NAK at the pins reaches the line crossing in 9 core cycles, the
+most that the requirement allows. The stages are listed in the following
+table.
 
 ====== ==================================================================
 Edge   Register stage
 ====== ==================================================================
-1      sib_ack_data input register
-2      NAK decoded against the window, bitmap bit set
-3      scheduler choice, bank address and enable registers
-4      macro captures the address
-5      read register holds half 0
-6      framer output with header
-7      gearbox beat register
-8      line crossing macro write
+1      sib_ack_data input register at the North edge
+2      NAK mask shifted and indices decoded, message register at the spine
+3      NAK checked against the window, bitmap bit set
+4      scheduler choice, bank address and enable registers
+5      macro captures the address
+6      read register holds half 0
+7      framer output with header
+8      gearbox beat register
+9      line crossing macro write
 ====== ==================================================================
 
-Edge 2 includes the wire from the North edge to the spine, about 170 um, and
-the ninth cycle is kept in reserve for it. The path takes
-8 x 677.9 ps = 5.42 ns against 9 x 677.9 ps = 6.10 ns.
+The wire from the North edge to the spine, about 170 um, has a cycle of its
+own at edge 2, which is the ninth cycle that the requirement allows. After
+the input delay of 240 ps, one cycle is too short for that wire and the mask
+shift together. The path takes 9 x 677.9 ps = 6.10 ns.
 
-tx_issue is a registered pulse at edge 3. tx_valid is high with half 0 at
-edge 5 and with half 1 at edge 6. The framer's first chunk (the header and
-native bytes 0 to 123) leaves at edge 6 and its second chunk (extended flit
-bytes 128 to 255) at edge 7. The tail block 16 (native bytes 252 to 255 and
-the 12 parity bytes) leaves at edge 8. Because the gearbox keeps no backlog,
-the beat with the header enters the line crossing by edge 8 in every case.
+tx_issue is a registered pulse at edge 4. tx_valid is high with half 0 at
+edge 6 and with half 1 at edge 7. The framer's first chunk (the header and
+native bytes 0 to 123) leaves at edge 7 and its second chunk (extended flit
+bytes 128 to 255) at edge 8. The tail block 16 (native bytes 252 to 255 and
+the 12 parity bytes) leaves at edge 9. Because the gearbox keeps no backlog,
+the beat with the header enters the line crossing by edge 9 in every case.
 
 5.2 Native receive
 ------------------

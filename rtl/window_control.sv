@@ -126,11 +126,34 @@ module window_control #(
     endfunction
 
     // ------------------------------------------------------------------
-    // Sibling acknowledgement input register
+    // Sibling acknowledgement input registers
     // ------------------------------------------------------------------
-    // A message is processed in the cycle after it is taken and the stage
-    // never stalls, so ready is low only in reset and needs no skid entry.
+    // The pins are registered as they are at the North edge, and the mask
+    // shift and index decodes are formed on the way down to the spine, one
+    // cycle later. A message is processed in the cycle after that and the
+    // stages never stall, so ready is low only in reset and needs no skid
+    // entry.
     logic        ack_ready_q;
+    logic        pins_valid;
+    logic [12:0] pins_ack;
+    logic [45:0] pins_nak;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            ack_ready_q <= 1'b0;
+            pins_valid  <= 1'b0;
+        end else begin
+            ack_ready_q <= 1'b1;
+            pins_valid  <= sib_ack_valid && ack_ready_q;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        pins_ack <= sib_ack_data[12:0];
+        pins_nak <= sib_ack_data[63:18];
+    end
+
+    // Message register
     logic        message_valid;
     logic [11:0] message_ack_seq;
     logic        message_ack_valid;
@@ -139,7 +162,6 @@ module window_control #(
     logic [11:0] message_nak_base;
     logic [63:0] message_nak_shifted;
 
-    // Index decodes of the message, formed ahead of the input register
     logic [CHUNKS-1:0] ack_chunk_hit;
     logic [CHUNKS-1:0] ack_chunk_above;
     logic [31:0]       ack_bit_above;
@@ -149,35 +171,32 @@ module window_control #(
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            ack_ready_q   <= 1'b0;
             message_valid <= 1'b0;
         end else begin
-            ack_ready_q   <= 1'b1;
-            message_valid <= sib_ack_valid && ack_ready_q;
+            message_valid <= pins_valid;
         end
     end
 
     always_ff @(posedge clk) begin
-        message_ack_seq     <= sib_ack_data[11:0];
-        message_ack_valid   <= sib_ack_data[12];
-        message_restart_ack <= sib_ack_data[18];
-        message_nak_valid   <= sib_ack_data[19];
-        message_nak_base    <= sib_ack_data[31:20];
-        message_nak_shifted <= {31'b0, sib_ack_data[63:32], 1'b1} << sib_ack_data[24:20];
+        message_ack_seq     <= pins_ack[11:0];
+        message_ack_valid   <= pins_ack[12];
+        message_restart_ack <= pins_nak[0];
+        message_nak_valid   <= pins_nak[1];
+        message_nak_base    <= pins_nak[13:2];
+        message_nak_shifted <= {31'b0, pins_nak[45:14], 1'b1} << pins_nak[6:2];
     end
 
-    // The NAK mask is shifted and the indices decoded before the message
-    // register, so the bitmap update starts from flops.
+    // Index decodes, so the bitmap update starts from flops
     always_ff @(posedge clk) begin
         for (int k = 0; k < 32; k++) begin
-            ack_bit_above[k] <= 5'(k) > sib_ack_data[4:0];
-            base_bit_from[k] <= 5'(k) >= sib_ack_data[24:20];
+            ack_bit_above[k] <= 5'(k) > pins_ack[4:0];
+            base_bit_from[k] <= 5'(k) >= pins_nak[6:2];
         end
         for (int c = 0; c < CHUNKS; c++) begin
-            ack_chunk_hit[c]    <= CHUNK_BITS'(c) == sib_ack_data[INDEX_BITS-1:5];
-            ack_chunk_above[c]  <= CHUNK_BITS'(c) > sib_ack_data[INDEX_BITS-1:5];
-            base_chunk_hit[c]   <= CHUNK_BITS'(c) == sib_ack_data[20+INDEX_BITS-1:25];
-            base_chunk_above[c] <= CHUNK_BITS'(c) > sib_ack_data[20+INDEX_BITS-1:25];
+            ack_chunk_hit[c]    <= CHUNK_BITS'(c) == pins_ack[INDEX_BITS-1:5];
+            ack_chunk_above[c]  <= CHUNK_BITS'(c) > pins_ack[INDEX_BITS-1:5];
+            base_chunk_hit[c]   <= CHUNK_BITS'(c) == pins_nak[2+INDEX_BITS-1:7];
+            base_chunk_above[c] <= CHUNK_BITS'(c) > pins_nak[2+INDEX_BITS-1:7];
         end
     end
 
