@@ -446,7 +446,6 @@ module window_control #(
     // ------------------------------------------------------------------
     logic        flits_unacked;
     logic        timer_active;
-    logic [15:0] timer_last;
     logic        timer_enabled;
     logic        timer_reached;
     logic        timer_expiry;
@@ -454,33 +453,61 @@ module window_control #(
     logic        restart_done;
     logic        restart_sent_q;
 
-    // Last count before expiry, registered from the timeout register. The
-    // quiet interval before the first restart flit stays at 2048 cycles
-    // whatever is written to REPLAY_TIMEOUT meanwhile, because it must
-    // outlast the round trip of every flit sent before the reset.
+    // The quiet interval before the first restart flit stays at 2048
+    // cycles whatever is written to REPLAY_TIMEOUT meanwhile, because it
+    // must outlast the round trip of every flit sent before the reset.
+    logic        restart_quiet;
+    logic [15:0] timer_count_up;
+    logic [16:0] timer_count_two;
+    logic        timer_reached_up;
+    logic        timer_reached_zero;
+    logic        timer_clear;
+
+    assign restart_quiet = restart_pending_q && (!restart_sent_q || replay_timeout == '0);
+
     always_ff @(posedge clk) begin
         timer_enabled <= replay_timeout != '0;
-        if (!rst_n || (restart_pending_q && (!restart_sent_q || replay_timeout == '0))) begin
-            timer_last <= RESTART_LAST;
-        end else begin
-            timer_last <= replay_timeout - 1'b1;
-        end
     end
 
     assign flits_unacked = oldest_q != sent_limit_q;
     assign timer_active  = restart_pending_q ? !restart_due_q : flits_unacked;
-    assign timer_reached = timer_count >= timer_last;
     assign timer_expiry  = !restart_pending_q && flits_unacked && timer_enabled && timer_reached;
     assign restart_again = restart_pending_q && !restart_due_q && timer_reached;
     assign restart_done  = message_valid && message_restart_ack && restart_pending_q && restart_sent_q;
+    assign timer_clear   = !timer_active || ack_taken || timer_expiry || restart_again;
+
+    // The expiry drives the pointers and clears the count, so the compare
+    // with the last count before expiry (2047 in the quiet interval, else
+    // REPLAY_TIMEOUT - 1) is made on the next count and registered. It is
+    // tested as count + 2 >= REPLAY_TIMEOUT to avoid a decrement, and a
+    // count of 0xFFFF, whose next count wraps, is tested apart.
+    assign timer_count_up  = timer_count + 1'b1;
+    assign timer_count_two = {1'b0, timer_count} + 17'd2;
+
+    always_comb begin
+        if (restart_quiet) begin
+            timer_reached_up   = timer_count_up >= RESTART_LAST;
+            timer_reached_zero = 1'b0;
+        end else if (replay_timeout == '0) begin
+            timer_reached_up   = timer_count_up == 16'hFFFF;
+            timer_reached_zero = 1'b0;
+        end else begin
+            timer_reached_up   = (timer_count == 16'hFFFF) ? replay_timeout == 16'd1
+                                                           : timer_count_two >= {1'b0, replay_timeout};
+            timer_reached_zero = replay_timeout == 16'd1;
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            timer_count <= '0;
-        end else if (!timer_active || ack_taken || timer_expiry || restart_again) begin
-            timer_count <= '0;
+            timer_count   <= '0;
+            timer_reached <= 1'b0;
+        end else if (timer_clear) begin
+            timer_count   <= '0;
+            timer_reached <= timer_reached_zero;
         end else begin
-            timer_count <= timer_count + 1'b1;
+            timer_count   <= timer_count_up;
+            timer_reached <= timer_reached_up;
         end
     end
 
