@@ -195,7 +195,10 @@ module replay_buffer (
     // ------------------------------------------------------------------
     // Reads and the write keep separate registers and meet in a mux in
     // front of the macro pins, so the scheduler's choice reaches a
-    // register without passing the group decode.
+    // register without passing the group decode. The write registers
+    // leave out the claim: a claimed write meets its group's read at the
+    // macro edge, where the read takes the group and masks the write
+    // enable.
     logic [GROUPS-1:0] write_bank;
     logic [7:0]        write_addr_q;
     logic [6:0]        read_row_first;
@@ -220,7 +223,7 @@ module replay_buffer (
                 read_select[l] <= read_first_q | read_second;
             end
             for (int g = 0; g < GROUPS; g++) begin
-                write_bank[g] <= write_taken && write_group == 2'(g);
+                write_bank[g] <= write_ready && write_group == 2'(g);
             end
         end
     end
@@ -234,7 +237,7 @@ module replay_buffer (
     always_comb begin
         for (int g = 0; g < GROUPS; g++) begin
             bank_ce[g] = read_first_q[g] || read_second[g] || write_bank[g];
-            bank_we[g] = write_bank[g];
+            bank_we[g] = write_bank[g] && !read_first_q[g];
             if (read_first_q[g]) begin
                 bank_addr[g] = {read_row_first, 1'b0};
             end else if (read_second[g]) begin
