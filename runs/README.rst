@@ -20,6 +20,7 @@ S2      5c0fb95     synthesis     87,138      -1,250     -649.0       n/a       
 R1      e9b2482     ECO, routed   114,622     -11.5      -0.04        +0.6      0      0            16,126
 R2      6120745     ECO, routed   114,816     -36.7      -1.56        +3.4      0      0            16,221
 R3      a42ea7e     ECO, routed   114,073     +0.0       0.00         +3.1      0      0            16,079
+R4      a42ea7e     ECO, routed   114,039     +7.7       0.00         +3.2      0      0            16,105
 ======  ==========  ============  ==========  =========  ===========  ========  =====  ===========  ==========================
 
 Records
@@ -28,3 +29,4 @@ Records
 - `S1, S2: first synthesis and window size <s1_first_synthesis.rst>`_
 - `R1, R2: first runs through routing, ECO and the GDS <r1_first_route.rst>`_
 - `R3: SLVT clock trees and mode constraints <r3_clock_tree.rst>`_
+- `R4: macro power and the power grid <r4_power_grid.rst>`_
