@@ -156,11 +156,10 @@ from 6.3 mW to 0.1 mW, as the kit's views gave each macro 0.13 mW.
   database.
 - The drc check of sign-off failed on R4 with 182 markers of M4.S.2
   (M4 spacing of 40 nm) in its sample of 213 windows, all at the pin
-  edges of the replay macros. On the first 62 windows of the same
-  sample, the GDS of R3 gave 256 such markers and R4 294, so the class
-  predates this grid and is open. The via classes that stock blocks
-  share grew with the denser grid (V7.M8.AUX.2 from 11,892 to 36,183 in
-  those windows) and are not judged.
+  edges of the replay macros. The GDS of R3 gave 146 such markers in
+  the same windows, so the class predates this grid and is open. The
+  via classes that stock blocks share grew with the denser grid (from
+  153,275 to 256,228 markers) and are not judged.
 - Power and drop rest on the fake SRAM views and the specification's
   macro figures, and are estimates.
 - No whole sign-off run was made on R4: slack, clocks, electrical,
