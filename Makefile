@@ -198,8 +198,9 @@ $(MACRO_VIEWS) &: flow/macro_views.py
 	python3 flow/macro_views.py $(BUILD_DIR)/macros \
 	    $(foreach master,$(MACRO_MASTERS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(master).lib)
 
-# Feed points of the supplies under the bump pads, for the sign-off
-# configuration's [power] sources.
+# Feed points of the supplies under the bump pads. The committed
+# signoff/power_sources.toml was made by this target; make it again and
+# commit it when the outline or the top straps move.
 bumps: $(BUILD_DIR)/power_sources.toml
 
 $(BUILD_DIR)/power_sources.toml: $(BUILD_DIR)/final.odb flow/bumps.tcl
@@ -207,15 +208,11 @@ $(BUILD_DIR)/power_sources.toml: $(BUILD_DIR)/final.odb flow/bumps.tcl
 	    || { tail -20 $(BUILD_DIR)/bumps.log; exit 1; }
 	@grep -h "^bumps:" $(BUILD_DIR)/bumps.log
 
-# Static drop with the bump feed points as [power] sources, from a copy
-# of the sign-off configuration, so that the committed one stays as it is.
-IR_CONFIG = $(BUILD_DIR)/signoff_ir.toml
-IR_OUT    = build/signoff/$(DESIGN).ir
+# Static drop alone, between layouts.
+IR_OUT = build/signoff/$(DESIGN).ir
 
-signoff-ir: $(BUILD_DIR)/power_sources.toml $(MACRO_VIEWS)
-	{ cat $(CONFIG); echo; cat $(BUILD_DIR)/power_sources.toml; } > $(IR_CONFIG)
-	$(SIGNOFF) validate $(IR_CONFIG)
-	$(SIGNOFF) run $(IR_CONFIG) --only power,ir --out $(IR_OUT)
+signoff-ir: $(MACRO_VIEWS)
+	$(SIGNOFF) run $(CONFIG) --only power,ir --out $(IR_OUT)
 
 # The picture in doc/ is committed; it is made again only on request.
 picture: $(GDS) flow/picture.py
