@@ -46,10 +46,10 @@ asserted. The registers can be reached over the ring once both rst_ring_n
 and rst_core_n are released. REPLAY_TIMEOUT and SCRATCH return to their
 reset values at every core reset, so software that changed them must write
 them again after one. The quiet interval of the restart after a core reset
-is one replay-timer interval (replay_egress Interface, section 4.4). A
-smaller value written while the restart is pending shortens that interval,
-so REPLAY_TIMEOUT should be written again only once WINDOW_COUNT shows that
-the restart has ended.
+is 2048 core cycles whatever REPLAY_TIMEOUT holds (replay_egress Interface,
+section 4.4), so REPLAY_TIMEOUT may be written at any time after the reset.
+A smaller value sets how often the restart flit is repeated once the quiet
+interval has passed.
 
 Each domain samples the other domains' resets through two-flop
 synchronizers, in assertion and in release. A reset must therefore stay
@@ -125,7 +125,7 @@ The far end must meet the following rules:
   acknowledgement.
 * Its acknowledgement round trip, from a flit at ltx_data to the
   acknowledgement at sib_ack_data, is shorter than the quiet interval of the
-  restart at the reset value of REPLAY_TIMEOUT.
+  restart, 2048 core cycles.
 * It finds headers with the alignment rule of replay_egress Interface,
   section 5.4, and counts no block in a cycle with ltx_valid low.
 * It discards a flit that it has already received, because a flit can be

@@ -331,11 +331,11 @@ ack that passes the replay pointer moves the pointer to the new oldest.
 4.4 Restart
 -----------
 
-After power-up and after every core reset a restart is pending. In the
-restart a timer interval is REPLAY_TIMEOUT core cycles, or 2048 cycles when
-REPLAY_TIMEOUT is 0. The block first waits one timer interval, during which
-every acknowledgement message is ignored (section 3.3). At the reset value
-of REPLAY_TIMEOUT this quiet interval lasts about 1.39 us, longer than the
+After power-up and after every core reset a restart is pending. The block
+first waits a quiet interval of exactly 2048 core cycles after the reset,
+during which every acknowledgement message is ignored (section 3.3). The
+quiet interval does not depend on REPLAY_TIMEOUT, so a value written during
+it neither shortens nor lengthens it. It lasts about 1.39 us, longer than the
 acknowledgement round trip of 80 m of fiber (replay_egress Specification,
 section 11). A restart acknowledgement of a restart flit sent before the
 reset therefore arrives while acknowledgements are still ignored.
@@ -343,7 +343,9 @@ reset therefore arrives while acknowledgements are still ignored.
 A restart flit (kind restart, sequence equal to the next sequence to be
 sent, which is 0 because the window is empty, native bytes all 0) is then
 sent as soon as the line side has room. It is sent again every timer
-interval until a restart acknowledgement ends the restart (section 3.3).
+interval, which is REPLAY_TIMEOUT core cycles or 2048 cycles when
+REPLAY_TIMEOUT is 0, until a restart acknowledgement ends the restart
+(section 3.3).
 Until the restart ends no sequenced flit is sent and every other
 acknowledgement field is ignored. The block may store native flits while the
 restart is pending. WINDOW_COUNT shows the pending restart.

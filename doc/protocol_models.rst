@@ -101,10 +101,9 @@ The window of 256 flits covers about 40 m of fiber. Twice that length, 80 m,
 takes about 0.8 us there and back, which leaves about 0.59 us (870 core
 cycles) for the logic at both ends. The models do not check these latencies.
 
-The interval follows the value of ``REPLAY_TIMEOUT`` at the time. A value
-written after the reset and before the first restart flit therefore sets the
-quiet interval, and ``REPLAY_TIMEOUT`` must not be written below the round
-trip. A value of 0 gives 2048 cycles while a restart is pending.
+The quiet interval is 2048 core cycles whatever ``REPLAY_TIMEOUT`` holds, so
+a value written after the reset cannot shorten it below the round trip.
+Later repeats of the restart flit follow ``REPLAY_TIMEOUT``.
 
 Because the line keeps its order, flits sent before the reset reach the far
 end ahead of the new restart flit, and their answers reach the block ahead of

@@ -426,9 +426,11 @@ end saw the restart arrive ahead of the restart acknowledgement, because the
 acknowledgement path keeps its order, and are ignored.
 
 A restart acknowledgement can still be on its way for a restart flit sent
-before the reset. The first restart flit therefore waits one replay-timer
-interval after the reset, which is longer than the acknowledgement round
-trip, and every acknowledgement that arrives meanwhile is ignored. A restart
+before the reset. The first restart flit therefore waits a quiet interval
+of 2048 core cycles after the reset, which is longer than the
+acknowledgement round trip and does not follow later writes of
+REPLAY_TIMEOUT, and every acknowledgement that arrives meanwhile is
+ignored. A restart
 acknowledgement ends the restart only after a restart flit has been sent
 since the reset. The rules and the timing are given in replay_egress
 Interface, section 4.4.
