@@ -4,8 +4,6 @@
 # ----------------------------------------------------------------------
 
 include tools/tools.mk
--include mk/checks.mk
--include mk/measure.mk
 
 DESIGN      ?= replay_egress
 DESIGN_JSON ?= design.json
@@ -16,13 +14,28 @@ CONFIG      ?= signoff/$(DESIGN).toml
 
 export DESIGN BUILD_DIR THREADS
 
+# ----------------------------------------------------------------------
+# Own checks and measurements
+# ----------------------------------------------------------------------
+# The equivalence proof takes the last database of the flow.
+
+EQUIVALENCE_DB = $(BUILD_DIR)/final.odb
+MEASURE_STAGE  = final
+PLACED_DB      = $(BUILD_DIR)/place.odb
+
+include mk/checks.mk
+include mk/measure.mk
+include mk/equivalence.mk
+
+.DEFAULT_GOAL := all
+
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 SDC_FILES = constraints/func.sdc constraints/shift.sdc constraints/capture.sdc \
             constraints/common.tcl constraints/test_ports.tcl constraints/scan_chains.tcl
 
 .PHONY: all synth floorplan pdn place cts route eco gds views lef liberty sdc pins \
         netlist spef macro-views bumps picture model test signoff-early signoff-ir check-floorplan \
-        check-floorplan-cases check-route check-route-cases clean FORCE
+        check-floorplan-cases check-route check-route-cases signoff clean FORCE
 
 all: gds views
 
@@ -257,11 +270,18 @@ signoff-early: $(BUILD_DIR)/place.def $(MACRO_VIEWS)
 # CI routes at any slack, so that the route check judges the routed
 # layout and signoff/pending decides which misses may stand.
 test: $(MACRO_VIEWS)
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants
 	$(MAKE) place
-	$(MAKE) signoff-early check-floorplan check-floorplan-cases
+	$(MAKE) signoff-early check-floorplan check-floorplan-cases scan-shift
 	ROUTE_WNS_LIMIT=-1000000 $(MAKE) eco
 	$(MAKE) check-route check-route-cases
+	$(MAKE) equivalence
+
+# The whole sign-off of the routed block, then the project's own
+# measurements and checks on the same databases.
+signoff: gds $(MACRO_VIEWS)
+	$(SIGNOFF) run $(CONFIG)
+	$(MAKE) measure dft-checks equivalence
 
 # ----------------------------------------------------------------------
 # Reference model

@@ -123,8 +123,9 @@ severity, the fix, and the run that covers it.
        decode stage did not count that wire.
      - medium
      - The upper slice blocks are mirrored in X, which brings every control
-       pin within about 90 um of the spine. The wire from the North pins is
-       counted in edge 2 of the NAK path, with the ninth cycle in reserve.
+       pin within about 90 um of the spine. The North pins are registered at
+       the edge and the wire to the spine takes the next stage, which uses
+       the ninth cycle that the requirement allows.
      - placed run: worst setup paths from sib_ack_data and to the macro
        control pins.
    * - R11

@@ -130,8 +130,9 @@ One rule is one core clock edge. Its inputs are chosen freely in every cycle.
 These are the message placed in the input register, whether the ingress
 crossing offers a flit, ``tx_ready``, the timer expiry and the loss of the
 flit that the read completes. The registers and the edge at which each is
-loaded are listed in the following table (edge numbers follow the NAK latency
-table).
+loaded are listed in the following table. The model merges the design's
+pin register and message register into its edge 1, so its edge n is edge
+n + 1 of the NAK latency table of the specification.
 
 ======  ==================================================================
 Edge    Register and action
