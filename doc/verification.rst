@@ -1,6 +1,6 @@
-=========================
+==========================
 replay_egress verification
-=========================
+==========================
 
 1. Testbench
 ============
@@ -10,7 +10,8 @@ clocks (clk_core 677.9 ps, clk_nrx 1000 ps, clk_ltx 888.8 ps, clk_ring 10 ns) an
 it at its ports and registers only. The test clock stays low and ``test_mode`` is 0. The
 core period is taken from the ``+period_ns`` argument when it is given. Inputs change
 100 ps after the clock edge and outputs are sampled at the edge, so no result depends on
-the order of events inside an edge.
+the order of events inside an edge. Every core and ring reset is held for at least 35 ns,
+above the minimum of 30 ns in replay_egress Integration Notes, section 2.1.
 
 The bench is built from four agents around one reference model.
 
@@ -82,10 +83,11 @@ window is empty.
        have started.
    * - Restart
      - Restart flits carry no payload and name the next sequence to send, are resent no
-       sooner than the replay timeout, and stop after the restart is acknowledged. No
-       data flit goes out before ``restart_ack`` is taken, and a ``restart_ack`` counts
-       only once a restart flit has been sent since the reset. The first restart flit
-       after power-up and after every core reset leaves as section 3.1 gives.
+       sooner than the replay timeout (section 3.2), and stop after the restart is
+       acknowledged. No data flit goes out before ``restart_ack`` is taken, and a
+       ``restart_ack`` counts only once a restart flit has been sent since the reset. The
+       first restart flit after power-up and after every core reset leaves as section 3.1
+       gives.
    * - Line format
      - RS parity and header CRC-8 of every flit are correct, an idle block where a header
        is expected is followed by idle blocks to the end of the beat, and ``ltx_data`` is
@@ -111,21 +113,18 @@ window is empty.
 3.1 First restart flit
 ----------------------
 
-After power-up and after every core reset the block waits one timer interval, 2048 core
-cycles at the reset value of ``REPLAY_TIMEOUT``, and then sends the restart flit as soon
-as the line has room. The bench measures from the rise of ``rst_core_n`` to the line
-cycle that carries the header beat of the first restart flit. That beat must not leave
-before the timer interval has passed, and must leave within the bound derived in the
-following table. A smaller ``REPLAY_TIMEOUT`` written during the interval sets its length
-(replay_egress Interface, sections 4.4 and 9), so the bench then takes the written value
-as the interval. The write must land well before the count reaches the new value,
-otherwise the run fails as undecided.
+After power-up and after every core reset the block waits a quiet interval of exactly 2048
+core cycles, whatever ``REPLAY_TIMEOUT`` holds or is written during it, and then sends the
+restart flit as soon as the line has room. The bench measures from the rise of
+``rst_core_n`` to the line cycle that carries the header beat of the first restart flit.
+That beat must not leave before the quiet interval has passed, and must leave within the
+bound derived in the following table.
 
 =================================================================== =========== ==========
 Step after the rise of ``rst_core_n``                               Core cycles Line cycles
 =================================================================== =========== ==========
 core registers leave reset at the third or fourth edge              4
-timer interval                                                      2048
+quiet interval                                                      2048
 count convention of the interval and issue slot of the scheduler    3
 scheduler choice to the line crossing write of the header beat      5
 write pointer into clk_ltx through sync_cell, with the phase                    3
@@ -134,6 +133,17 @@ bound after the interval                                            12          
 =================================================================== =========== ==========
 
 At the functional clocks the bound is 1388.3 + 8.1 + 5.3 = 1401.8 ns after the release.
+
+3.2 Repeated restart flit
+-------------------------
+
+A restart flit that is not answered is sent again every ``REPLAY_TIMEOUT`` core cycles,
+or 2048 cycles when it is 0. Every run requires the repeat to leave no sooner than that
+interval less 30 ns. Where a run holds the restart answer on purpose, the header beat of
+the second restart flit is also timed from that of the first. Both pass the same pipeline,
+so the bound of section 3.1 applies after the interval, and the crossing phase of 6 line
+cycles is allowed on the early side as well. An interval of 800 cycles must then give
+537.0 to 555.8 ns, and one of 2048 cycles 1383.0 to 1401.8 ns.
 
 4. Runs
 =======
@@ -195,14 +205,15 @@ design review finding or reset case it covers.
        data.
      - R1, model case 4
    * - ``reset_core``
-     - Four core resets in mid-traffic: asserted between edges while an ack is being
-       offered, with an ack offered in the first cycle after release; with a late
-       restart answer so that the restart flit is resent and old acks arrive during the
-       restart; with the window and the ingress crossing full; and just before a clock
-       edge of clk_nrx and of clk_ltx. The NAK after each reset must not fall behind the
-       last native ack and must name no flit beyond those held at the reset
-       (``FLITS_LOST_AT_RESET``), which must read ``WINDOW_FLITS`` when the window was
-       full. ``RESTARTS`` and ``ACKS_IGNORED`` are checked. Then two more core resets for
+     - Four core resets in mid-traffic, each held for 35 ns: asserted between edges while
+       an ack is being offered, with an ack offered in the first cycle after release; with
+       a late restart answer so that the restart flit is resent 2048 cycles after the
+       first (section 3.2) and old acks arrive during the restart; with the window and the
+       ingress crossing full; and just before a clock edge of clk_nrx and of clk_ltx. The
+       NAK after each reset must not fall behind the last native ack and must name no flit
+       beyond those held at the reset (``FLITS_LOST_AT_RESET``), which must read
+       ``WINDOW_FLITS`` when the window was full. ``RESTARTS`` and ``ACKS_IGNORED`` are
+       checked. Then two more core resets for
        the stale ``restart_ack``. After the first, a timeout of 400 sends the restart
        flit again before the first answer, that answer ends the restart and one data flit
        follows. The far end holds the second restart flit and the data flit on the line
@@ -228,8 +239,9 @@ design review finding or reset case it covers.
        the first ring cycle after release (served whole and written, or not served and
        not written), then a core reset while the ring works: accesses must return done
        and error, with read data 0. ``REPLAY_TIMEOUT`` is written to 800 within 200 ns of
-       that release, and the first restart flit must follow one interval of 800 cycles
-       (section 3.1).
+       that release. The first restart flit must still leave after the quiet interval of
+       2048 cycles (section 3.1), and with the restart answer held for 700 ns it must be
+       sent again 800 cycles after the first (section 3.2).
      - case 3, ring reset
    * - ``sibling_ready``
      - ``sib_native_ready`` toggled every cycle, then held low for long stretches, with
@@ -296,5 +308,7 @@ exactly.
   with a timer replay are swept over consecutive core cycles, and only the attempts two
   or more cycles past the first expiry must show the replay. The selective race is timed
   exactly, because a NAK and an ack pass the same pipeline.
-* A ring write lands at an unknown core cycle, so a ``REPLAY_TIMEOUT`` written in the
-  quiet interval is judged only when it lands well before the count reaches it.
+* A ring write lands at an unknown core cycle, so the bench only requires that the write of
+  ``REPLAY_TIMEOUT`` in the quiet interval has completed before the first restart flit.
+* The spacing of repeated restart flits is timed only in the runs that hold the restart
+  answer (``reset_core`` and ``reset_ring``). Elsewhere it is checked as a lower bound.

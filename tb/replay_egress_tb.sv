@@ -30,6 +30,7 @@ module replay_egress_tb;
   localparam real        CUT_GRACE_LTX  = 2.0;
 
   // first restart flit after the quiet interval, counted to its header beat at ltx_data
+  localparam int         QUIET_CYCLES       = 2048;
   localparam int         RESTART_CORE_SLACK = 12;
   localparam int         RESTART_LTX_SLACK  = 6;
 
@@ -225,8 +226,6 @@ module replay_egress_tb;
   longint              epoch_first_new;
   real                 core_release_time;
   bit                  quiet_write_seen;
-  int                  quiet_write_cycles;
-  real                 quiet_write_end;
   longint              reset_native_oldest;
   longint              reset_sender_acked;
   longint              reset_nak_index;
@@ -265,6 +264,7 @@ module replay_egress_tb;
   real                 replay_seen_time [0:4095];
   real                 restart_ack_time;
   real                 last_restart_flit_time;
+  real                 first_restart_spacing;
   real                 go_back_until;
   int                  replay_timeout_cycles;
 
@@ -904,6 +904,8 @@ module replay_egress_tb;
       if (line_restart_flits > 0 && $realtime - last_restart_flit_time
           < real'(replay_timeout_cycles == 0 ? 2048 : replay_timeout_cycles) * core_period - 30.0)
         fail($sformatf("restart flit resent after %0.1f ns", $realtime - last_restart_flit_time));
+      if (line_restart_flits == 1)
+        first_restart_spacing = $realtime - last_restart_flit_time;
       line_restart_flits++;
       last_restart_flit_time = $realtime;
       far_end_take(1'b1, seq, 0, 1'b0);
@@ -969,25 +971,20 @@ module replay_egress_tb;
     far_end_take(1'b0, seq, index, replay);
   endfunction
 
-  // the first restart flit leaves one timer interval after the reset, as soon as the line has room
+  // the first restart flit leaves after the quiet interval, as soon as the line has room
   function automatic void check_quiet_interval(real header_time);
-    int  interval;
     real elapsed;
     real earliest;
     real latest;
 
-    interval = 2048;
-    if (quiet_write_seen) begin
-      interval = (quiet_write_cycles == 0) ? 2048 : quiet_write_cycles;
-      if (real'(interval) * core_period < quiet_write_end - core_release_time + 20.0) begin
-        fail($sformatf("REPLAY_TIMEOUT of %0d written too late in the quiet interval to judge", interval));
-        return;
-      end
-    end
     elapsed = header_time - core_release_time;
-    earliest = real'(interval) * core_period;
-    latest = real'(interval + RESTART_CORE_SLACK) * core_period + real'(RESTART_LTX_SLACK) * LTX_PERIOD;
-    note($sformatf("first restart flit %0.1f ns after the core reset ended, interval %0d cycles", elapsed, interval));
+    earliest = real'(QUIET_CYCLES) * core_period;
+    latest = real'(QUIET_CYCLES + RESTART_CORE_SLACK) * core_period + real'(RESTART_LTX_SLACK) * LTX_PERIOD;
+    if (quiet_write_seen)
+      note($sformatf("first restart flit %0.1f ns after the core reset ended, REPLAY_TIMEOUT written before it",
+                     elapsed));
+    else
+      note($sformatf("first restart flit %0.1f ns after the core reset ended", elapsed));
     if (elapsed < earliest || elapsed > latest)
       fail($sformatf("first restart flit %0.1f ns after the core reset ended, expected %0.1f to %0.1f ns",
                      elapsed, earliest, latest));
@@ -1330,11 +1327,8 @@ module replay_egress_tb;
       fail($sformatf("ring write of 0x%02h flagged an error", address));
     if (address == REG_REPLAY_TIMEOUT) begin
       replay_timeout_cycles = int'(value[15:0]);
-      if (line_epoch_pending && rst_core_n === 1'b1) begin
+      if (line_epoch_pending && rst_core_n === 1'b1)
         quiet_write_seen = 1'b1;
-        quiet_write_cycles = int'(value[15:0]);
-        quiet_write_end = $realtime;
-      end
     end
   endtask
 
@@ -1387,6 +1381,7 @@ module replay_egress_tb;
     acks_model.replay_timeout = 2048;
     replay_timeout_cycles = 2048;
     quiet_write_seen = 1'b0;
+    first_restart_spacing = -1.0;
     acks_model_acked_total = 0;
     epoch_base_known = 1'b0;
     epoch_first_new = -1;
@@ -1447,7 +1442,7 @@ module replay_egress_tb;
     rst_ring_n = 1'b0;
     core_reset_assert();
     line_cut_pending = 1'b0;
-    #20.3;
+    #35.3;
     rst_ring_n = 1'b1;
     #3.1;
     rst_ltx_n = 1'b1;
@@ -2121,15 +2116,14 @@ module replay_egress_tb;
     wait_native(300, 3000.0);
 
     // R5 and R3: reset between edges while an ack is offered; old acks after release
-    core_reset_with_ack_valid(0.4, 20.0, 0.0);
+    core_reset_with_ack_valid(0.4, 35.0, 0.0);
     after_core_reset(1'b0);
     wait_native(300, 4000.0);
 
     // restart flit resent because its acknowledgement is late
-    core_reset_with_ack_valid(0.8, 5.0, 1600.0);
+    core_reset_with_ack_valid(0.8, 35.0, 1600.0);
     after_core_reset(1'b0);
-    if (line_restart_flits < 2)
-      fail($sformatf("%0d restart flits with a late restart acknowledgement", line_restart_flits));
+    check_restart_repeat(replay_timeout_cycles);
     far_restart_delay = 0.0;
     wait_native(300, 4000.0);
 
@@ -2139,7 +2133,7 @@ module replay_egress_tb;
     wait_ns(2000.0);
     align_before_edge(1, 0.02);
     core_reset_assert();
-    #(7.3);
+    #(35.0);
     release_between_edges(0);
     far_release();
     after_core_reset(1'b1);
@@ -2149,7 +2143,7 @@ module replay_egress_tb;
     // just before a line clock edge
     align_before_edge(2, 0.02);
     core_reset_assert();
-    #(3.3);
+    #(35.0);
     release_between_edges(0);
     after_core_reset(1'b0);
     wait_native(200, 4000.0);
@@ -2379,16 +2373,37 @@ module replay_egress_tb;
       fail($sformatf("read during core reset: error %0d, data 0x%08h", error, value));
     release_between_edges(0);
 
-    // a smaller REPLAY_TIMEOUT written early in the quiet interval sets its length
+    // REPLAY_TIMEOUT written in the quiet interval sets only the repeats of the restart flit
+    far_restart_delay = 700.0;
     wait_ns(20.0);
     ring_write(REG_REPLAY_TIMEOUT, 32'd800);
+    if (!quiet_write_seen)
+      fail("REPLAY_TIMEOUT write did not complete within the quiet interval");
     after_core_reset(1'b0);
+    far_restart_delay = 0.0;
+    check_restart_repeat(800);
     ring_read(REG_SCRATCH, value);
     if (value != 32'd0)
       fail($sformatf("SCRATCH 0x%08h after core reset", value));
     wait_native(300, 4000.0);
     drain(5000.0);
   endtask
+
+  // the late restart answer lets the restart flit go out again one replay timeout after the first
+  function automatic void check_restart_repeat(int interval);
+    real earliest;
+    real latest;
+    if (first_restart_spacing < 0.0) begin
+      fail($sformatf("%0d restart flits with a late restart acknowledgement", line_restart_flits));
+      return;
+    end
+    earliest = real'(interval) * core_period - real'(RESTART_LTX_SLACK) * LTX_PERIOD;
+    latest = real'(interval + RESTART_CORE_SLACK) * core_period + real'(RESTART_LTX_SLACK) * LTX_PERIOD;
+    note($sformatf("restart flit repeated %0.1f ns after the first", first_restart_spacing));
+    if (first_restart_spacing < earliest || first_restart_spacing > latest)
+      fail($sformatf("restart flit repeated %0.1f ns after the first, expected %0.1f to %0.1f ns for %0d cycles",
+                     first_restart_spacing, earliest, latest, interval));
+  endfunction
 
   task automatic run_sibling_ready();
     start_native(2000.0);
