@@ -21,6 +21,7 @@ R1      e9b2482     ECO, routed   114,622     -11.5      -0.04        +0.6      
 R2      6120745     ECO, routed   114,816     -36.7      -1.56        +3.4      0      0            16,221
 R3      a42ea7e     ECO, routed   114,073     +0.0       0.00         +3.1      0      0            16,079
 R4      a42ea7e     ECO, routed   114,039     +7.7       0.00         +3.2      0      0            16,105
+R5      83c35b0     sign-off      113,608     -1.9       -0.002       +1.6      0      194          16,175
 ======  ==========  ============  ==========  =========  ===========  ========  =====  ===========  ==========================
 
 Records
@@ -30,3 +31,4 @@ Records
 - `R1, R2: first runs through routing, ECO and the GDS <r1_first_route.rst>`_
 - `R3: SLVT clock trees and mode constraints <r3_clock_tree.rst>`_
 - `R4: macro power and the power grid <r4_power_grid.rst>`_
+- `R5: RTL freeze and the first sign-off run <r5_freeze.rst>`_

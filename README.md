@@ -1,0 +1,102 @@
+# replay_egress
+
+replay_egress is the egress flit replay adapter of a PCI Express 6.0 x16
+optical link extender. It takes native 256-byte flits from the native PHY as
+1024-bit half-flits, checks and corrects them (FEC, CRC-64), holds every
+sequenced flit in a 512-flit replay buffer until the far end acknowledges
+it, and sends it on the optical line as a 272-byte extended flit with its
+own 12-bit sequence and two interleaved RS(136,130) codes, packed into
+128-byte line beats. Selective NAKs and a replay timer drive the replays.
+The block is built flat in ASAP7 with 48 SRAM macros, a 1.475 GHz core
+clock and three asynchronous clocks (native receive 1.0 GHz, line transmit
+1.125 GHz, register ring 100 MHz), in three modes (func, shift, capture).
+
+<img src="doc/layout.png" alt="routed layout of replay_egress" width="240">
+
+The picture shows the routed block of run R5: the replay macros in four
+slice blocks around the horizontal spine, the ingress crossing macros in
+the West band and the line crossing macros in the East band.
+
+## Status
+
+**Not signed off.** The figures below come from commit `030665a`
+(RTL frozen at `83c35b0`), run R5 of `runs/`, and the whole sign-off run
+of that database, unless a row names another run. Figures that rest on the
+typical-only SRAM views are estimates.
+
+The table gives each target of the specification against the figure
+measured, and the run that measured it. "flow" figures are the flow's own
+extraction, "sign-off" figures the sign-off command's.
+
+| target | limit | measured | source | state |
+|---|---|---|---|---|
+| setup, func, SS, 5 % OCV | slack >= 0 | -0.08 ps at 1 endpoint (flow: -1.91 ps) | sign-off, R5 | open |
+| setup, shift and capture, SS | slack >= 0 | met (flow: +2,246.7 / +431.6 ps) | sign-off, R5 | closed |
+| hold, every mode, SS/TT/FF | slack >= 0 | -1.1 ps at 1 SRAM pin, FF, each mode (flow: +1.6 ps) | sign-off, R5 | open |
+| clock skew, each functional domain | 60 ps | core 36.2, nrx 18.4, ltx 15.3, ring 2.9 ps | `make measure`, R5 | closed |
+| insertion delay, each functional domain | 380 ps | core 331.8, nrx 233.8, ltx 203.8, ring 168.4 ps | `make measure`, R5 | closed |
+| hold-cell area | 7 % of std-cell area | 1.88 % (303.5 um2: macro pins 142.0, shift 54.8, capture 0.8, func 105.8) | `make measure`, R5 | closed |
+| SLVT share of cells | 28 % | 0.69 % (clock cells only) | `make measure`, R5 | closed |
+| static IR drop, each rail | 2 % | within 2 % (R4: 1.12 % VDD, 1.06 % VSS) | sign-off ir, R5 / R4 | closed (estimate) |
+| utilization at the floorplan | 66 % | 66.00 % (65.72 % after repair) | floorplan, R5 | closed |
+| aspect ratio | 1.5 | 1.36 (272.27 x 369.90 um core) | floorplan, R5 | closed |
+| signal layers | M1 to M7 | M1 to M7, supplies to M9 | sign-off routing, R5 | closed |
+| line busy, flits waiting | 100 % | 100.00 % | bench workload | closed |
+| native flits accepted | 100 % | 100.00 % | bench workload | closed |
+| NAK at pins to first replayed beat in the line crossing | 9 core cycles | 9 edges by construction | specification 5.1 | closed (not measured in a run) |
+| cells | about 80,000 | 85,364 synthesized at WINDOW_FLITS 256 | synthesis, R5 | closed |
+| DRC | no class beyond a stock block's | 194 markers of M4.S.2 near the North pins and replay macro pins | sign-off drc, R5 | open |
+| LVS, grid, routing, placement, macros | pass | pass | sign-off, R5 | closed |
+| equivalence, synthesized and final netlists | proved | proved (eqcheck; sign-off equiv and rtl pass) | `make equivalence`, sign-off, R5 | closed |
+| gate-level runs from random starts | pass | every run fails at 40.8 ns on the synthesized netlist | sign-off gatesim, R5 | open |
+| coverage, lines and branches | 90 % | pass | sign-off coverage, bench of this commit | closed |
+| mutants | 26 of 30, 14 of 20 control | 22 of 30, 16 of 20 control | sign-off mutants | open |
+
+
+## Closed and open
+
+Closed: the whole RTL with its bench, the reference model and the two
+protocol models; the flow from RTL to a routed, filled database, GDS and
+hand-off views, with scan, clock trees, hold repair by mode and cause, and
+a scripted ECO stage; clock skew and insertion, hold-cell area, SLVT share,
+utilization and static drop within their limits; LVS, routing, grid,
+placement, macros, power, electrical, corners, parasitics and equivalence
+pass at sign-off.
+
+Open, each listed with its figure in `signoff/pending`:
+
+- setup in func at SS misses by 0.08 ps at one endpoint, and hold at FF
+  by 1.1 ps at one SRAM write-data pin; both are left for an ECO on the
+  sign-off parasitics;
+- 194 DRC markers of rule M4.S.2, at M4 pin access near the North pins and
+  the replay macros' pins;
+- the gate-level runs fail from random start states shortly after
+  power-up, while the RTL runs pass: a state that no reset clears is
+  suspected and not yet found;
+- mutants: 22 of 30 caught against 26, with eight survivors that need
+  better tests (four of them show only in test mode).
+
+The block is flat, so flat timing across a hierarchy does not apply. The
+SRAM views are typical only, so every figure that rests on them (the
+replay read, macro-pin hold, the macros' power and the drop) is an
+estimate. The RTL is frozen at `83c35b0` (runs/r5_freeze.rst).
+
+## Using it
+
+The project needs the sign-off command `signoff` (version 1.6), the ASAP7
+platform of OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator, KLayout and
+the tools named in [tools/README.rst](tools/README.rst), which also says
+which tool runs each step.
+
+| command | what it does |
+|---|---|
+| `make` | RTL to routed database, GDS and hand-off views (GDS, LEF, Liberty per corner, SDC per mode, pin order, netlist, SPEF) in `build/replay_egress/` |
+| `make test` | what CI runs: sign-off of the RTL, bench and mutants, the flow through detailed routing with its floorplan, scan and route checks, the early sign-off on the placed design, and the equivalence proof |
+| `make signoff` | the whole sign-off run, then the project's own measurements and checks |
+| `make model` | the two protocol models (not in CI) |
+| `make measure`, `make dft-checks`, `make equivalence` | the project's own measurements, scan and four-state checks, and equivalence |
+
+Open items stand in `signoff/pending` and `tb/pending`. The documents are in
+`doc/`: the specification, the interface, integration notes, the review
+table, the verification plan and the protocol models. `runs/` records every
+run that decided something.
