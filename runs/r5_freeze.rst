@@ -68,17 +68,19 @@ utilization (floorplan)     65.72 %             66 %
 ===========
 
 The whole sign-off command ran once on R5 (``signoff run`` at four
-cores, 76 minutes). Its checks ended as the next table shows. Structure
+cores, 90 minutes). Its checks ended as the next table shows. Structure
 and crossings failed because the configuration did not yet list the
 reserved port bits and the crossings; both were added after the run and
-are checked again by ``--only crossings,structure`` (section 4).
+passed in a later ``--only crossings,structure`` run on the same
+database.
 
 ==============================================  =======  ================================================
 checks                                          verdict  figure or cause
 ==============================================  =======  ================================================
-lock, size, design, equiv, rtl, placement,      pass
-grid, lvs, parasitics, electrical, corners,
-macros, power, ir, routing
+lock, size, design, equiv, rtl, placement,      pass     static drop 1.22 % on the worst rail, power
+grid, lvs, parasitics, electrical, corners,               249.6 mW at TT, clock skew 45.0 ps
+macros, power, ir, routing, clocks, sdc,
+constrained, exceptions, goals
 slack                                           fail     setup func SS -0.08 ps at one endpoint, hold FF
                                                          -1.1 ps at one SRAM write-data pin in each mode
 drc                                             fail     194 markers of M4.S.2 (M4 spacing 40 nm)
@@ -88,6 +90,7 @@ structure                                       fail     reserved port bits not 
 crossings                                       fail     crossings not yet listed
 bench, coverage, mutants                        fail     one run's expectation of the restart interval,
                                                          since corrected in the bench
+record                                          error    runs/signoff.csv holds no row yet
 ==============================================  =======  ================================================
 
 A later ``--only bench,coverage,mutants`` run on the corrected bench

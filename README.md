@@ -37,7 +37,7 @@ extraction, "sign-off" figures the sign-off command's.
 | insertion delay, each functional domain | 380 ps | core 331.8, nrx 233.8, ltx 203.8, ring 168.4 ps | `make measure`, R5 | closed |
 | hold-cell area | 7 % of std-cell area | 1.88 % (303.5 um2: macro pins 142.0, shift 54.8, capture 0.8, func 105.8) | `make measure`, R5 | closed |
 | SLVT share of cells | 28 % | 0.69 % (clock cells only) | `make measure`, R5 | closed |
-| static IR drop, each rail | 2 % | within 2 % (R4: 1.12 % VDD, 1.06 % VSS) | sign-off ir, R5 / R4 | closed (estimate) |
+| static IR drop, each rail | 2 % | 1.22 % worst rail (8.6 mV), 249.6 mW at TT | sign-off ir, R5 | closed (estimate) |
 | utilization at the floorplan | 66 % | 66.00 % (65.72 % after repair) | floorplan, R5 | closed |
 | aspect ratio | 1.5 | 1.36 (272.27 x 369.90 um core) | floorplan, R5 | closed |
 | signal layers | M1 to M7 | M1 to M7, supplies to M9 | sign-off routing, R5 | closed |
@@ -46,10 +46,11 @@ extraction, "sign-off" figures the sign-off command's.
 | NAK at pins to first replayed beat in the line crossing | 9 core cycles | 9 edges by construction | specification 5.1 | closed (not measured in a run) |
 | cells | about 80,000 | 85,364 synthesized at WINDOW_FLITS 256 | synthesis, R5 | closed |
 | DRC | no class beyond a stock block's | 194 markers of M4.S.2 near the North pins and replay macro pins | sign-off drc, R5 | open |
-| LVS, grid, routing, placement, macros | pass | pass | sign-off, R5 | closed |
+| LVS, grid, routing, placement, macros, clocks, constraints, exceptions | pass | pass (clock skew 45.0 ps, clock slew 28.4 ps at sign-off) | sign-off, R5 | closed |
 | equivalence, synthesized and final netlists | proved | proved (eqcheck; sign-off equiv and rtl pass) | `make equivalence`, sign-off, R5 | closed |
 | gate-level runs from random starts | pass | every run fails at 40.8 ns on the synthesized netlist | sign-off gatesim, R5 | open |
-| coverage, lines and branches | 90 % | pass | sign-off coverage, bench of this commit | closed |
+| coverage, lines and branches | 90 % | pass | sign-off coverage on the bench of commit 5bab568 | closed |
+| structure and crossings | pass | pass after the listings of commit bd690be | sign-off, `--only crossings,structure` on R5 | closed |
 | mutants | 26 of 30, 14 of 20 control | 22 of 30, 16 of 20 control | sign-off mutants | open |
 
 
@@ -74,7 +75,13 @@ Open, each listed with its figure in `signoff/pending`:
   power-up, while the RTL runs pass: a state that no reset clears is
   suspected and not yet found;
 - mutants: 22 of 30 caught against 26, with eight survivors that need
-  better tests (four of them show only in test mode).
+  better tests (four of them show only in test mode);
+- runs/signoff.csv has no recorded row yet, so the sign-off check
+  'record' cannot pass.
+
+The whole sign-off run of R5 took 90 minutes at four cores and ended
+SIGNOFF FAIL with 20 checks passed; its lines are summarized in
+runs/r5_freeze.rst.
 
 The block is flat, so flat timing across a hierarchy does not apply. The
 SRAM views are typical only, so every figure that rests on them (the
