@@ -36,7 +36,7 @@ severity, the fix, and the run that covers it.
        every flit after a drop until the dropped one comes again, and
        discards duplicates. The drop reaches the core as a held sequence with
        a toggle. Native acks and NAKs name only the last sequence stored.
-     - bench runs: CRC failure followed by good flits, window full with the
+     - bench runs native_errors and window_full: CRC failure followed by good flits, window full with the
        PHY sending, native replay after a NAK. Protocol model of the native
        side.
    * - R2
@@ -48,7 +48,7 @@ severity, the fix, and the run that covers it.
      - The crossing pointers advance by whole flits. The extended sequence is
        assigned only when both halves are written, and a reset of either
        side clears the writer's half state.
-     - bench run: rst_nrx_n alone in mid-flit under replay traffic, with an
+     - bench run reset_nrx: rst_nrx_n alone in mid-flit under replay traffic, with an
        access in the first cycle after release.
    * - R3
      - After a core reset alone the block starts again at extended sequence
@@ -58,7 +58,7 @@ severity, the fix, and the run that covers it.
      - high
      - The first extended flit after a core reset is a restart flit, and the
        far end takes its sequence as the next expected one.
-     - bench run: core reset in mid-traffic, with the far-end model checking
+     - bench run reset_core: core reset in mid-traffic, with the far-end model checking
        the restart. Protocol model of the messages.
    * - R4
      - Advancing every macro clock pin by 60 ps to meet macro-pin hold breaks
@@ -71,7 +71,7 @@ severity, the fix, and the run that covers it.
        at SS. The remaining hold is met by delay cells on the shared trunk of
        each net ahead of its fan-out, about 3,300 nets and 550 um2, in a
        planned total of 900 um2.
-     - routed run: hold-cell area by mode and cause, and skew over every sink
+     - routed run R5, make measure: hold-cell area by mode and cause, and skew over every sink
        of each functional domain.
    * - R5
      - sib_ack_ready resets synchronously. When rst_core_n falls between
@@ -81,7 +81,7 @@ severity, the fix, and the run that covers it.
      - high
      - The handshake outputs are forced low by their domain's reset as soon
        as it asserts.
-     - bench run: rst_core_n asserted between edges while sib_ack_valid is
+     - bench run reset_core: rst_core_n asserted between edges while sib_ack_valid is
        high.
    * - R6
      - With sib_native_ready registered before use, each transfer is decided
@@ -90,7 +90,7 @@ severity, the fix, and the run that covers it.
      - medium
      - sib_native_ready enables its output stage directly, and sib_ack_ready
        is a register.
-     - bench run: sibling ready toggled every cycle and held low for long
+     - bench run sibling_ready: sibling ready toggled every cycle and held low for long
        stretches.
    * - R7
      - At the full native rate the gearbox pads the leftover block after
@@ -100,7 +100,7 @@ severity, the fix, and the run that covers it.
      - medium
      - The gearbox pads a partial beat only when the line crossing holds
        fewer than two beats.
-     - workload run: line_busy_pct is 100.
+     - bench run workload: line_busy_pct is 100.
    * - R8
      - Static IR drop with about 2 W/mm2 on average, 6.4 W/mm2 over the
        ingress macro columns and one feed point per bump reads about 2.7%,
@@ -109,13 +109,13 @@ severity, the fix, and the run that covers it.
      - The M8 and M9 straps are sized for about 2 W/mm2 on average and 6 W/mm2
        over the crossing columns, and the feed is modelled as the footprints
        of the bump pads on the top straps.
-     - routed run: sign-off IR check with the stated macro powers.
+     - routed runs R4 and R5: sign-off IR check with the stated macro powers.
    * - R9
      - The first outline of 320 x 375 um gives a utilization of 60%, not 66%.
      - medium
      - The outline is derived as (cell area + 52,200 um2) / 0.66 and fixed at
        RTL freeze.
-     - placed run: floorplan check of utilization.
+     - placed run R5: floorplan check of utilization.
    * - R10
      - The macros' control pins are at the top of their pin edge. With R0 and
        MY only, the upper macros of slices 0 and 1 have them 168 um from the
@@ -126,7 +126,7 @@ severity, the fix, and the run that covers it.
        pin within about 90 um of the spine. The North pins are registered at
        the edge and the wire to the spine takes the next stage, which uses
        the ninth cycle that the requirement allows.
-     - placed run: worst setup paths from sib_ack_data and to the macro
+     - routed runs R2 to R5: worst setup paths from sib_ack_data and to the macro
        control pins.
    * - R11
      - Replays were given 5.9% of the line. That is the surplus over the
@@ -135,7 +135,7 @@ severity, the fix, and the run that covers it.
      - low
      - The figure is corrected, and the bench's NAK load is derived from the
        replay rate of 29.4 M flits a second.
-     - workload run.
+     - bench run workload.
    * - S1
      - Native flits up to 9 are stored and 10 to 13 are in the ingress
        crossing when the core is reset. The reset clears the crossing, but
@@ -146,7 +146,7 @@ severity, the fix, and the run that covers it.
      - Native receive keeps a copy of the last confirmed stored sequence and
        reloads its expected sequence from it after a core reset. The core
        waits for the resulting drop event and NAKs the confirmed sequence.
-     - bench run: core reset in mid-traffic with flits in the ingress
+     - bench run reset_core: core reset in mid-traffic with flits in the ingress
        crossing, checking that every acknowledged native flit reaches the
        line.
    * - S2
@@ -156,7 +156,7 @@ severity, the fix, and the run that covers it.
      - The restart flit is repeated until a distinct restart acknowledgement
        arrives, and every other acknowledgement is ignored until then. No
        restart flit is sent once the restart has ended.
-     - bench run: core reset with old acknowledgements in flight and a lost
+     - bench run reset_core: core reset with old acknowledgements in flight and a lost
        restart flit. Protocol model of the messages.
    * - S2b
      - A restart flit is sent twice before its acknowledgement returns, and
@@ -171,7 +171,7 @@ severity, the fix, and the run that covers it.
        interval, longer than the acknowledgement round trip, and every
        acknowledgement is ignored meanwhile. restart_ack ends the restart
        only after a restart flit has been sent since the reset.
-     - bench run: core reset in mid-traffic with a stale restart
+     - bench run reset_core: core reset in mid-traffic with a stale restart
        acknowledgement.
    * - S3
      - The reset of another domain asserts asynchronously into the
@@ -181,7 +181,7 @@ severity, the fix, and the run that covers it.
      - Each domain sees another domain's reset only through a synchronizer,
        in assertion and in release. The resetting side holds its Gray
        pointer until the running side has stopped using the crossing.
-     - bench runs: each reset alone in mid-traffic. Sign-off clock-domain
+     - bench runs reset_core, reset_nrx, reset_ltx and reset_ring: each reset alone in mid-traffic. Sign-off clock-domain
        crossing check.
    * - S4
      - A reset of clk_nrx alone clears the expected native sequence, so every
@@ -190,7 +190,7 @@ severity, the fix, and the run that covers it.
      - After a native receive reset, the expected sequence is loaded from the
        core's last stored sequence plus one by a handshake, before any flit
        is accepted.
-     - bench run: rst_nrx_n alone in mid-traffic, with an access in the first
+     - bench run reset_nrx: rst_nrx_n alone in mid-traffic, with an access in the first
        cycle after release.
    * - S5
      - A reset of the line crossing cuts a flit, and the far end has no rule
@@ -199,8 +199,19 @@ severity, the fix, and the run that covers it.
      - The cut flit is discarded, and three idle beats (24 idle blocks, at
        least 17 being needed) precede the next header, which starts in block
        0 of a beat. The alignment rule is specified for the far end.
-     - bench runs: rst_ltx_n alone and rst_core_n alone in mid-flit, with the
+     - bench runs reset_ltx and reset_core: rst_ltx_n alone and rst_core_n alone in mid-flit, with the
        far-end model applying the alignment rule.
+   * - M1
+     - Found by the window pipeline model: the scheduler chooses a replay at
+       the edge at which an acknowledgement frees that flit, so an
+       acknowledged flit is sent once more.
+     - low
+     - No fix. Every candidate fix cost 30 to 80 ps on the scheduler path,
+       the longest of the block. The read keeps the bank group for both
+       halves, so the flit is sent whole with its own data, and the far end
+       discards it as a duplicate. The outcome is stated in the interface.
+     - bench runs selective_naks and timer_replay: acknowledgements taken on
+       each cycle around the replay choice, the far end discarding the copy.
 
 2. Checked and found sound
 ==========================
@@ -209,7 +220,7 @@ The review also recomputed the following and found them sound: sequence
 wrap across eight windows of 512, the line rate of 529.4 M extended flits a
 second, the reader's 71.8% and the writer's 67.8% of core cycles, 8 flits in
 17 beats, the 8-bit group address, bank-group conflicts under read priority,
-the depth of both crossings against their pointer loop, the 8-edge NAK path,
+the depth of both crossings against their pointer loop, the NAK path (8 edges, 9 since the North pins are registered at the edge),
 the fit of the acknowledgement word, the macro figures, the pin counts per
 edge and layer, the replay read with the 10% macro derate, the depth of the
 RS parity trees, and shift and cross-domain capture hold within the leaf
