@@ -115,7 +115,11 @@ total     142.0    54.8     0.8       105.8    303.5
   sign-off parasitics, which the ECO stage does not read yet.
 - The M4.S.2 markers lie at M4 pin access; R3 and R4 show them too, so
   they predate the grid change of R4. Their cause was not analysed.
-- The gate-level failure from random starts was not diagnosed.
+- The gate-level failure from random starts comes from the bench: it
+  takes the beat sampled at the first clk_ltx edge, before the line reset
+  has acted, as the start of a flit. A trace of a random-start run showed
+  the crossing handshake, the pointers, the three idle beats and the line
+  output all correct from the reset on. The bench is not corrected yet.
 - The hand-off views (LEF, Liberty, SPEF) were not rebuilt for R5.
 - The drc deck ran on 213 of the 1,064 windows, as sign-off samples a
   die of this size.

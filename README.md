@@ -48,7 +48,7 @@ extraction, "sign-off" figures the sign-off command's.
 | DRC | no class beyond a stock block's | 194 markers of M4.S.2 near the North pins and replay macro pins | sign-off drc, R5 | open |
 | LVS, grid, routing, placement, macros, clocks, constraints, exceptions | pass | pass (clock skew 45.0 ps, clock slew 28.4 ps at sign-off) | sign-off, R5 | closed |
 | equivalence, synthesized and final netlists | proved | proved (eqcheck; sign-off equiv and rtl pass) | `make equivalence`, sign-off, R5 | closed |
-| gate-level runs from random starts | pass | every run fails at 40.8 ns on the synthesized netlist | sign-off gatesim, R5 | open |
+| gate-level runs from random starts | pass | every run fails at 40.8 ns: the bench judges ltx before the line reset acts | sign-off gatesim, R5 | open |
 | coverage, lines and branches | 90 % | pass | sign-off coverage on the bench of commit 5bab568 | closed |
 | structure and crossings | pass | pass after the listings of commit bd690be | sign-off, `--only crossings,structure` on R5 | closed |
 | mutants | 26 of 30, 14 of 20 control | 22 of 30, 16 of 20 control | sign-off mutants | open |
@@ -71,9 +71,10 @@ Open, each listed with its figure in `signoff/pending`:
   sign-off parasitics;
 - 194 DRC markers of rule M4.S.2, at M4 pin access near the North pins and
   the replay macros' pins;
-- the gate-level runs fail from random start states shortly after
-  power-up, while the RTL runs pass: a state that no reset clears is
-  suspected and not yet found;
+- the gate-level runs fail from random start states at 40.8 ns: the
+  bench judges the line output at the first clk_ltx edge, before the line
+  reset has acted, where the interface only promises 0 from that edge on;
+  the bench needs that guard;
 - mutants: 22 of 30 caught against 26, with eight survivors that need
   better tests (four of them show only in test mode);
 - runs/signoff.csv has no recorded row yet, so the sign-off check
