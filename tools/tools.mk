@@ -9,6 +9,8 @@
 
 SYNTHESIS         = gatesyn tools/synth.tcl
 SYNTHESIS_VERSION = $(shell gatesyn --version 2>/dev/null)
+# Prints the note that names a clock relaxed by one long path
+SYNTHESIS_NOTES   = grep -h "FLOW-040"
 
 # ----------------------------------------------------------------------
 # Layout
@@ -18,6 +20,10 @@ SYNTHESIS_VERSION = $(shell gatesyn --version 2>/dev/null)
 
 LAYOUT            = laypnr -exit
 LAYOUT_VERSION    = $(shell laypnr -version 2>/dev/null)
+
+# Procedures for the layout tool's own commands, sourced by every
+# layout script
+export LAYOUT_HOOKS = tools/layout.tcl
 
 # ----------------------------------------------------------------------
 # Equivalence
