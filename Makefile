@@ -58,16 +58,16 @@ endef
 
 SYNTH_INPUTS     = $(DESIGN_JSON) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl flow/platform.tcl
 FLOORPLAN_INPUTS = $(BUILD_DIR)/synth.v flow/floorplan.tcl flow/floorplan_settings.tcl flow/scan.tcl \
-                   flow/common.tcl flow/platform.tcl constraints/scan_chains.tcl
-PDN_INPUTS       = $(BUILD_DIR)/floorplan.odb flow/pdn.tcl flow/common.tcl flow/platform.tcl
-PLACE_INPUTS     = $(BUILD_DIR)/pdn.odb flow/place.tcl flow/scan.tcl flow/common.tcl flow/platform.tcl $(SDC_FILES)
-CTS_INPUTS       = $(BUILD_DIR)/place.odb flow/cts.tcl flow/timing.tcl flow/common.tcl flow/platform.tcl \
+                   flow/common.tcl $(LAYOUT_HOOKS) flow/platform.tcl constraints/scan_chains.tcl
+PDN_INPUTS       = $(BUILD_DIR)/floorplan.odb flow/pdn.tcl flow/common.tcl $(LAYOUT_HOOKS) flow/platform.tcl
+PLACE_INPUTS     = $(BUILD_DIR)/pdn.odb flow/place.tcl flow/scan.tcl flow/common.tcl $(LAYOUT_HOOKS) flow/platform.tcl $(SDC_FILES)
+CTS_INPUTS       = $(BUILD_DIR)/place.odb flow/cts.tcl flow/timing.tcl flow/common.tcl $(LAYOUT_HOOKS) flow/platform.tcl \
                    $(SDC_FILES)
-HOLD_INPUTS      = $(BUILD_DIR)/cts_tree.odb flow/cts_hold.tcl flow/timing.tcl flow/common.tcl \
+HOLD_INPUTS      = $(BUILD_DIR)/cts_tree.odb flow/cts_hold.tcl flow/timing.tcl flow/common.tcl $(LAYOUT_HOOKS) \
                    flow/platform.tcl $(SDC_FILES)
-ROUTE_INPUTS     = $(BUILD_DIR)/cts.odb flow/route.tcl flow/timing.tcl flow/common.tcl flow/platform.tcl \
+ROUTE_INPUTS     = $(BUILD_DIR)/cts.odb flow/route.tcl flow/timing.tcl flow/common.tcl $(LAYOUT_HOOKS) flow/platform.tcl \
                    $(SDC_FILES)
-ECO_INPUTS       = $(BUILD_DIR)/route.odb flow/eco.tcl flow/timing.tcl flow/common.tcl flow/platform.tcl \
+ECO_INPUTS       = $(BUILD_DIR)/route.odb flow/eco.tcl flow/timing.tcl flow/common.tcl $(LAYOUT_HOOKS) flow/platform.tcl \
                    $(SDC_FILES)
 
 synth:     $(BUILD_DIR)/synth.v
@@ -84,7 +84,7 @@ $(BUILD_DIR)/synth.md5: FORCE
 $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.md5
 	$(SYNTHESIS) $(BUILD_DIR) $(DESIGN) $(RTL_FILES) > $(BUILD_DIR)/synth.log 2>&1 \
 	    || { tail -20 $(BUILD_DIR)/synth.log; exit 1; }
-	@grep -h "FLOW-040" $(BUILD_DIR)/synth.log || true
+	@$(SYNTHESIS_NOTES) $(BUILD_DIR)/synth.log || true
 
 $(BUILD_DIR)/floorplan.md5: $(BUILD_DIR)/synth.v FORCE
 	$(call stamp,$(FLOORPLAN_INPUTS),$(LAYOUT_VERSION) $(THREADS))
@@ -173,18 +173,18 @@ views:   gds lef liberty sdc pins netlist spef
 $(GDS): $(BUILD_DIR)/final.def flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $(DESIGN) $(BUILD_DIR)/final.def $@
 
-$(VIEWS_DIR)/$(DESIGN).lef: $(BUILD_DIR)/final.odb flow/views.tcl
+$(VIEWS_DIR)/$(DESIGN).lef: $(BUILD_DIR)/final.odb flow/views.tcl $(LAYOUT_HOOKS)
 	VIEW=lef $(LAYOUT) flow/views.tcl > $(BUILD_DIR)/views_lef.log 2>&1 \
 	    || { tail -20 $(BUILD_DIR)/views_lef.log; exit 1; }
 
-$(MODE_SDCS) &: $(BUILD_DIR)/final.odb flow/views.tcl $(SDC_FILES)
+$(MODE_SDCS) &: $(BUILD_DIR)/final.odb flow/views.tcl $(LAYOUT_HOOKS) $(SDC_FILES)
 	VIEW=sdc $(LAYOUT) flow/views.tcl > $(BUILD_DIR)/views_sdc.log 2>&1 \
 	    || { tail -20 $(BUILD_DIR)/views_sdc.log; exit 1; }
 
 $(VIEWS_DIR)/$(DESIGN)_func_undriven.sdc: $(VIEWS_DIR)/$(DESIGN)_func.sdc
 	grep -v "^set_driving_cell" $< > $@
 
-$(VIEWS_DIR)/$(DESIGN)_%.spef: $(BUILD_DIR)/final.odb flow/views.tcl
+$(VIEWS_DIR)/$(DESIGN)_%.spef: $(BUILD_DIR)/final.odb flow/views.tcl $(LAYOUT_HOOKS)
 	VIEW=spef CORNER=$* $(LAYOUT) flow/views.tcl > $(BUILD_DIR)/views_spef_$*.log 2>&1 \
 	    || { tail -20 $(BUILD_DIR)/views_spef_$*.log; exit 1; }
 
@@ -192,7 +192,7 @@ $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN)_%.spef $(VIEWS_DIR)/$(DESIG
 	VIEW=liberty CORNER=$* $(LAYOUT) flow/views.tcl > $(BUILD_DIR)/views_liberty_$*.log 2>&1 \
 	    || { tail -20 $(BUILD_DIR)/views_liberty_$*.log; exit 1; }
 
-$(VIEWS_DIR)/$(DESIGN).pins: $(BUILD_DIR)/final.odb flow/views.tcl
+$(VIEWS_DIR)/$(DESIGN).pins: $(BUILD_DIR)/final.odb flow/views.tcl $(LAYOUT_HOOKS)
 	VIEW=pins $(LAYOUT) flow/views.tcl > $(BUILD_DIR)/views_pins.log 2>&1 \
 	    || { tail -20 $(BUILD_DIR)/views_pins.log; exit 1; }
 

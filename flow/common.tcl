@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------
 
 source flow/platform.tcl
+source $::env(LAYOUT_HOOKS)
 
 set build_dir $::env(BUILD_DIR)
 set design    $::env(DESIGN)

@@ -11,7 +11,7 @@ read_db $build_dir/route.odb
 set ::clock_tree_built 1
 read_mode func
 source $platform_dir/setRC.tcl
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
+extraction_rules $platform_dir/rcx_patterns.rules
 set_dont_use $dont_use_cells
 unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
@@ -45,7 +45,7 @@ foreach mode {shift capture} {
         define_scene [scene_name $mode $corner] -mode $mode -liberty $liberty($corner)
     }
 }
-extract_parasitics -for_timing
+extract_for_timing
 set original [cell_places]
 set fillers_removed 0
 
@@ -71,7 +71,7 @@ proc repair_mode {mode} {
     }
     open_edits
     set before [cell_names]
-    repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+    repair_hold_misses $hold_margin
     name_hold_cells $before $mode
 }
 
@@ -166,7 +166,7 @@ write_db      $build_dir/final.odb
 write_def     $build_dir/final.def
 write_verilog -remove_cells {FILLER* TAPCELL*} $build_dir/final.v
 
-extract_parasitics -for_timing
+extract_for_timing
 report_scenes $reports/summary.rpt
 report_design_area >> $reports/summary.rpt
 foreach mode $modes {

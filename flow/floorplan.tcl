@@ -95,7 +95,7 @@ proc lay_out {core_area} {
     }
     set rows   [expr {int(round($height / $row_height))}]
     set sites  [expr {int(round($core_area / ($rows * $row_height) / $site_width))}]
-    initialize_floorplan -site $site -rows $rows -sites $sites -core_space $core_margin
+    floorplan_rows $site $rows $sites $core_margin
     source $::platform_dir/openRoad/make_tracks.tcl
     place_field
     place_taps

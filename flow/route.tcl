@@ -14,7 +14,7 @@ read_sdc constraints/func.sdc
 # held ports alone. It is freed here so that its net gets buffered.
 unset_case_analysis [get_ports scan_en]
 source $platform_dir/setRC.tcl
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
+extraction_rules $platform_dir/rcx_patterns.rules
 set_dont_use $dont_use_cells
 
 set block   [ord::get_db_block]
@@ -90,7 +90,7 @@ check_placement
 write_db  $build_dir/route.odb
 write_def $build_dir/route.def
 
-extract_parasitics -for_timing
+extract_for_timing
 report_wns -digits 1                  > $reports/summary.rpt
 report_tns -digits 1                 >> $reports/summary.rpt
 report_worst_slack -min -digits 1    >> $reports/summary.rpt

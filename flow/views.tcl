@@ -27,7 +27,7 @@ switch $view {
         set ::clock_tree_built 1
         foreach mode {func shift capture} {
             read_sdc -mode $mode constraints/$mode.sdc
-            write_sdc -mode $mode $views/${design}_$mode.sdc
+            write_mode_sdc $mode $views/${design}_$mode.sdc
         }
     }
 
@@ -42,7 +42,7 @@ switch $view {
     }
 
     spef {
-        set_extraction_rules_file $platform_dir/rcx_patterns.rules
+        extraction_rules $platform_dir/rcx_patterns.rules
         extract_parasitics
         write_spef $views/${design}_$corner.spef
     }

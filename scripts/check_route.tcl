@@ -151,9 +151,9 @@ if {[wanted routed]} {
             lappend problems [$net getName]
         }
     }
-    set opens [check_wiring]
+    set opens [count_wiring_faults]
     if {$opens} {
-        lappend problems "check_wiring found $opens faults"
+        lappend problems "the wiring check found $opens faults"
     }
     verdict routed $problems
 }
@@ -205,8 +205,8 @@ foreach mode {shift capture} {
     }
 }
 source $platform_dir/setRC.tcl
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
-extract_parasitics -for_timing
+extraction_rules $platform_dir/rcx_patterns.rules
+extract_for_timing
 foreach mode {shift capture} {
     read_checked $mode
 }

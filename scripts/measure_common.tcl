@@ -7,6 +7,7 @@
 # limit, 1 when one is not, and 2 when a figure cannot be measured.
 
 source flow/platform.tcl
+source $::env(LAYOUT_HOOKS)
 
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 set_thread_count $threads

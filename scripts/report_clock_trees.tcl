@@ -114,9 +114,8 @@ if {[info exists ::env(MEASURE_SPEF)] && $::env(MEASURE_SPEF) ne ""} {
     }
     set parasitics "SPEF $::env(MEASURE_SPEF)"
 } elseif {$unrouted == 0} {
-    # Without -for_timing the extraction stays in the database, and the
-    # timer would see no wires.
-    if {[catch {extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules} message]} {
+    # The timing extraction feeds the timer directly.
+    if {[catch {extract_for_timing -ext_model_file $platform_dir/rcx_patterns.rules} message]} {
         measure_error "the routed wires cannot be extracted ($message)"
     }
     set parasitics "extracted from the routed wires"
