@@ -104,12 +104,13 @@ $(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/pdn.md5
 $(BUILD_DIR)/place.md5: $(BUILD_DIR)/pdn.odb FORCE
 	$(call stamp,$(PLACE_INPUTS),$(LAYOUT_VERSION) $(THREADS))
 
-$(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.md5
+# Each stage's DEF and netlist are written by the same session as its
+# database, so they are targets of that recipe: an empty rule of their
+# own leaves make with their old dates, and the GDS stale.
+$(BUILD_DIR)/place.odb $(BUILD_DIR)/place.def &: $(BUILD_DIR)/place.md5
 	$(LAYOUT) flow/place.tcl > $(BUILD_DIR)/place.log 2>&1 \
 	    || { tail -20 $(BUILD_DIR)/place.log; exit 1; }
 	@cat $(BUILD_DIR)/place_reports/summary.rpt
-
-$(BUILD_DIR)/place.def: $(BUILD_DIR)/place.odb
 
 # The tree is built in a session with the SS views alone; hold repair
 # follows in a second session that holds every corner and mode.
@@ -141,12 +142,10 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.md5
 $(BUILD_DIR)/eco.md5: $(BUILD_DIR)/route.odb FORCE
 	$(call stamp,$(ECO_INPUTS),$(LAYOUT_VERSION) $(THREADS))
 
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/eco.md5
+$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(BUILD_DIR)/eco.md5
 	$(LAYOUT) flow/eco.tcl > $(BUILD_DIR)/eco.log 2>&1 \
 	    || { tail -20 $(BUILD_DIR)/eco.log; exit 1; }
 	@grep -h "^eco:\|^timing:" $(BUILD_DIR)/eco.log
-
-$(BUILD_DIR)/final.def $(BUILD_DIR)/final.v: $(BUILD_DIR)/final.odb
 
 # ----------------------------------------------------------------------
 # Hand-off views

@@ -167,9 +167,9 @@ severity, the fix, and the run that covers it.
        expects 100. The far end rejects every flit, and the link stops once
        the window is full.
      - high
-     - The first restart flit after a core reset waits one replay-timer
-       interval, longer than the acknowledgement round trip, and every
-       acknowledgement is ignored meanwhile. restart_ack ends the restart
+     - The first restart flit after a core reset waits a fixed quiet
+       interval of 2048 core cycles, longer than the acknowledgement round
+       trip, and every acknowledgement is ignored meanwhile. restart_ack ends the restart
        only after a restart flit has been sent since the reset.
      - bench run reset_core: core reset in mid-traffic with a stale restart
        acknowledgement.

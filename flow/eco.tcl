@@ -18,10 +18,12 @@ unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 set block   [ord::get_db_block]
 set reports $build_dir/eco_reports
 file mkdir $reports
-# Only the ends that miss the margin are repaired. Sign-off read hold
-# about 2 ps worse than this extraction on the test ports; padding every
+# Only the ends that miss the margin are repaired, since padding every
 # end below a margin drew 1,754 cells onto macro inputs for five misses.
-set hold_margin 3.0
+# Sign-off read hold up to 4 ps worse than this extraction at SRAM
+# write-data pins and 2 ps worse at the test ports, hence 6 ps.
+set hold_margin  6.0
+set setup_margin 2.0
 
 proc cell_places {} {
     set places [dict create]
@@ -66,7 +68,7 @@ proc repair_mode {mode} {
     global hold_margin fillers_removed
     set hold [worst_hold $mode]
     puts [format "eco: %s hold %.1f ps before" $mode $hold]
-    if {$hold >= 0.0} {
+    if {$hold >= $hold_margin} {
         return
     }
     open_edits
@@ -87,13 +89,41 @@ proc worst_hold {mode} {
     return $worst
 }
 
+# ----------------------------------------------------------------------
+# SLVT on the last setup misses
+# ----------------------------------------------------------------------
+# The misses left after routing are a few ps on the scheduler's search
+# into the writer. The clock trees take under 1 % of cells as SLVT
+# against the specification's 28 %, so setup repair here may swap data
+# cells on failing paths to SLVT. Registers stay barred.
+
+proc allow_slvt_logic {} {
+    global dont_use_cells clock_flavour
+    set names {}
+    foreach cell [get_lib_cells *_ASAP7_75t_$clock_flavour] {
+        set name [get_name $cell]
+        set barred 0
+        foreach pattern $dont_use_cells {
+            if {$pattern ne "*_ASAP7_75t_$clock_flavour" && [string match $pattern $name]} {
+                set barred 1
+            }
+        }
+        if {!$barred && ![string match *DFF* $name]} {
+            lappend names $name
+        }
+    }
+    unset_dont_use $names
+    puts "eco: [llength $names] SLVT logic cells allowed in setup repair"
+}
+
 repair_mode func
 set setup [worst_slack max [scene_name func SS]]
 puts [format "eco: func setup %.1f ps at SS before" $setup]
-if {$setup < 0.0} {
+if {$setup < $setup_margin} {
     open_edits
+    allow_slvt_logic
     set before [cell_names]
-    repair_timing -setup -setup_margin 0 -skip_buffer_removal
+    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
     name_new_cells $before eco_func_setup
 }
 read_sdc -mode shift constraints/shift.sdc
@@ -110,7 +140,7 @@ foreach mode {shift capture} {
     if {$setup < 0.0} {
         open_edits
         set before [cell_names]
-        repair_timing -setup -setup_margin 0 -skip_buffer_removal
+        repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
         name_new_cells $before eco_${mode}_setup
     }
 }
