@@ -22,6 +22,7 @@ R2      6120745     ECO, routed   114,816     -36.7      -1.56        +3.4      
 R3      a42ea7e     ECO, routed   114,073     +0.0       0.00         +3.1      0      0            16,079
 R4      a42ea7e     ECO, routed   114,039     +7.7       0.00         +3.2      0      0            16,105
 R5      83c35b0     sign-off      113,608     -1.9       -0.002       +1.6      0      194          16,175
+R6      83c35b0     ECO, slack    113,631     +2.3       0.000        +6.4      0      194          16,177
 ======  ==========  ============  ==========  =========  ===========  ========  =====  ===========  ==========================
 
 Records
@@ -32,3 +33,4 @@ Records
 - `R3: SLVT clock trees and mode constraints <r3_clock_tree.rst>`_
 - `R4: macro power and the power grid <r4_power_grid.rst>`_
 - `R5: RTL freeze and the first sign-off run <r5_freeze.rst>`_
+- `R6: SLVT swaps and a wider hold margin in the ECO stage <r6_eco_slvt.rst>`_

@@ -19,9 +19,11 @@ the West band and the line crossing macros in the East band.
 
 ## Status
 
-**Not signed off.** The figures below come from commit `030665a`
-(RTL frozen at `83c35b0`), run R5 of `runs/`, and the whole sign-off run
-of that database, unless a row names another run. Figures that rest on the
+**Not signed off.** The figures below come from commit `474bd52`
+(RTL frozen at `83c35b0`), run R6 of `runs/` and the sign-off slack and
+electrical checks on it, or from run R5 (flow commit `030665a`, identical
+to R6 up to routing) and the whole sign-off run of that database, as each
+row names. Figures that rest on the
 typical-only SRAM views are estimates.
 
 The table gives each target of the specification against the figure
@@ -30,13 +32,13 @@ extraction, "sign-off" figures the sign-off command's.
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
-| setup, func, SS, 5 % OCV | slack >= 0 | -0.08 ps at 1 endpoint (flow: -1.91 ps) | sign-off, R5 | open |
+| setup, func, SS, 5 % OCV | slack >= 0 | +3.6 ps (flow: +2.31 ps) | sign-off slack, R6 | closed |
 | setup, shift and capture, SS | slack >= 0 | met (flow: +2,246.7 / +431.6 ps) | sign-off, R5 | closed |
-| hold, every mode, SS/TT/FF | slack >= 0 | -1.1 ps at 1 SRAM pin, FF, each mode (flow: +1.6 ps) | sign-off, R5 | open |
+| hold, every mode, SS/TT/FF | slack >= 0 | +3.3 ps worst (flow: +6.35 ps) | sign-off slack, R6 | closed |
 | clock skew, each functional domain | 60 ps | core 36.2, nrx 18.4, ltx 15.3, ring 2.9 ps | `make measure`, R5 | closed |
 | insertion delay, each functional domain | 380 ps | core 331.8, nrx 233.8, ltx 203.8, ring 168.4 ps | `make measure`, R5 | closed |
-| hold-cell area | 7 % of std-cell area | 1.88 % (303.5 um2: macro pins 142.0, shift 54.8, capture 0.8, func 105.8) | `make measure`, R5 | closed |
-| SLVT share of cells | 28 % | 0.69 % (clock cells only) | `make measure`, R5 | closed |
+| hold-cell area | 7 % of std-cell area | 1.88 % (304.8 um2: macro pins 143.1, shift 54.9, capture 0.8, func 106.0) | `make measure`, R6 | closed |
+| SLVT share of cells | 28 % | 0.69 % (789 of 113,631 cells) | `make measure`, R6 | closed |
 | static IR drop, each rail | 2 % | 1.22 % worst rail (8.6 mV), 249.6 mW at TT | sign-off ir, R5 | closed (estimate) |
 | utilization at the floorplan | 66 % | 66.00 % (65.72 % after repair) | floorplan, R5 | closed |
 | aspect ratio | 1.5 | 1.36 (272.27 x 369.90 um core) | floorplan, R5 | closed |
@@ -47,7 +49,7 @@ extraction, "sign-off" figures the sign-off command's.
 | cells | about 80,000 | 85,364 synthesized at WINDOW_FLITS 256 | synthesis, R5 | closed |
 | DRC | no class beyond a stock block's | 194 markers of M4.S.2 near the North pins and replay macro pins | sign-off drc, R5 | open |
 | LVS, grid, routing, placement, macros, clocks, constraints, exceptions | pass | pass (clock skew 45.0 ps, clock slew 28.4 ps at sign-off) | sign-off, R5 | closed |
-| equivalence, synthesized and final netlists | proved | proved (eqcheck; sign-off equiv and rtl pass) | `make equivalence`, sign-off, R5 | closed |
+| equivalence, synthesized and final netlists | proved | proved (equivalence checker; sign-off equiv and rtl pass) | `make equivalence`, sign-off, R5 | closed |
 | gate-level runs from random starts | pass | every run fails at 40.8 ns: the bench judges ltx before the line reset acts | sign-off gatesim, R5 | open |
 | coverage, lines and branches | 90 % | pass | sign-off coverage on the bench of commit 5bab568 | closed |
 | structure and crossings | pass | pass after the listings of commit bd690be | sign-off, `--only crossings,structure` on R5 | closed |
@@ -56,7 +58,9 @@ extraction, "sign-off" figures the sign-off command's.
 
 ## Closed and open
 
-Closed: the whole RTL with its bench, the reference model and the two
+Closed since R5: setup and hold in every mode and corner at sign-off
+(run R6, `signoff run --only slack,electrical`), by SLVT swaps and a 6 ps
+hold margin in the ECO stage. Closed before: the whole RTL with its bench, the reference model and the two
 protocol models; the flow from RTL to a routed, filled database, GDS and
 hand-off views, with scan, clock trees, hold repair by mode and cause, and
 a scripted ECO stage; clock skew and insertion, hold-cell area, SLVT share,
@@ -66,9 +70,6 @@ pass at sign-off.
 
 Open, each listed with its figure in `signoff/pending`:
 
-- setup in func at SS misses by 0.08 ps at one endpoint, and hold at FF
-  by 1.1 ps at one SRAM write-data pin; both are left for an ECO on the
-  sign-off parasitics;
 - 194 DRC markers of rule M4.S.2, at M4 pin access near the North pins and
   the replay macros' pins;
 - the gate-level runs fail from random start states at 40.8 ns: the
@@ -80,7 +81,8 @@ Open, each listed with its figure in `signoff/pending`:
 - runs/signoff.csv has no recorded row yet, so the sign-off check
   'record' cannot pass.
 
-The whole sign-off run of R5 took 90 minutes at four cores and ended
+The whole sign-off command has not run on R6; its drc check alone ran
+and showed the same 194 markers. The whole sign-off run of R5 took 90 minutes at four cores and ended
 SIGNOFF FAIL with 20 checks passed; its lines are summarized in
 runs/r5_freeze.rst.
 
@@ -104,7 +106,7 @@ which tool runs each step.
 | `make model` | the two protocol models (not in CI) |
 | `make measure`, `make dft-checks`, `make equivalence` | the project's own measurements, scan and four-state checks, and equivalence |
 
-Open items stand in `signoff/pending` and `tb/pending`. The documents are in
+Open items stand in `signoff/pending`. The documents are in
 `doc/`: the specification, the interface, integration notes, the review
 table, the verification plan and the protocol models. `runs/` records every
 run that decided something.
