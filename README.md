@@ -35,8 +35,8 @@ extraction, "sign-off" figures the sign-off command's.
 | setup, func, SS, 5 % OCV | slack >= 0 | +3.6 ps (flow: +2.31 ps) | sign-off slack, R6 | closed |
 | setup, shift and capture, SS | slack >= 0 | met (flow: +2,246.7 / +431.6 ps) | sign-off, R5 | closed |
 | hold, every mode, SS/TT/FF | slack >= 0 | +3.3 ps worst (flow: +6.35 ps) | sign-off slack, R6 | closed |
-| clock skew, each functional domain | 60 ps | core 36.2, nrx 18.4, ltx 15.3, ring 2.9 ps | `make measure`, R5 | closed |
-| insertion delay, each functional domain | 380 ps | core 331.8, nrx 233.8, ltx 203.8, ring 168.4 ps | `make measure`, R5 | closed |
+| clock skew, each functional domain | 60 ps | core 36.2, nrx 18.4, ltx 15.3, ring 2.9 ps | `make measure`, R5 and R6 | closed |
+| insertion delay, each functional domain | 380 ps | core 331.8, nrx 233.8, ltx 203.8, ring 168.4 ps | `make measure`, R5 and R6 | closed |
 | hold-cell area | 7 % of std-cell area | 1.88 % (304.8 um2: macro pins 143.1, shift 54.9, capture 0.8, func 106.0) | `make measure`, R6 | closed |
 | SLVT share of cells | 28 % | 0.69 % (789 of 113,631 cells) | `make measure`, R6 | closed |
 | static IR drop, each rail | 2 % | 1.22 % worst rail (8.6 mV), 249.6 mW at TT | sign-off ir, R5 | closed (estimate) |
@@ -47,7 +47,7 @@ extraction, "sign-off" figures the sign-off command's.
 | native flits accepted | 100 % | 100.00 % | bench workload | closed |
 | NAK at pins to first replayed beat in the line crossing | 9 core cycles | 9 edges by construction | specification 5.1 | closed (not measured in a run) |
 | cells | about 80,000 | 85,364 synthesized at WINDOW_FLITS 256 | synthesis, R5 | closed |
-| DRC | no class beyond a stock block's | 194 markers of M4.S.2 near the North pins and replay macro pins | sign-off drc, R5 | open |
+| DRC | no class beyond a stock block's | 194 markers of M4.S.2 at the replay macros' pin edges and under the North pins | sign-off drc, R5 and R6 | open |
 | LVS, grid, routing, placement, macros, clocks, constraints, exceptions | pass | pass (clock skew 45.0 ps, clock slew 28.4 ps at sign-off) | sign-off, R5 | closed |
 | equivalence, synthesized and final netlists | proved | proved (equivalence checker; sign-off equiv and rtl pass) | `make equivalence`, sign-off, R5 | closed |
 | gate-level runs from random starts | pass | every run fails at 40.8 ns: the bench judges ltx before the line reset acts | sign-off gatesim, R5 | open |
