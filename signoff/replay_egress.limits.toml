@@ -114,3 +114,10 @@ min = 100.0
 [[goal]]
 figure = "bench_native_accept_pct"
 min = 100.0
+
+# Outline fixed at RTL freeze: core 272.27 x 369.90 um at 66 % utilization
+# with a 1.08 um core margin, a die of about 274.4 x 372.1 um.
+
+[[goal]]
+figure = "die_area_um2"
+max = 102200.0
