@@ -10,6 +10,7 @@ DESIGN_JSON ?= design.json
 BUILD_DIR   ?= build/$(DESIGN)
 THREADS     ?= 4
 SIGNOFF     ?= signoff
+SIGNOFF_JOBS ?= 4
 CONFIG      ?= signoff/$(DESIGN).toml
 
 export DESIGN BUILD_DIR THREADS
@@ -279,7 +280,7 @@ test: $(MACRO_VIEWS)
 # The whole sign-off of the routed block, then the project's own
 # measurements and checks on the same databases.
 signoff: gds $(MACRO_VIEWS)
-	$(SIGNOFF) run $(CONFIG)
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(CONFIG)
 	$(MAKE) measure dft-checks equivalence
 
 # ----------------------------------------------------------------------
