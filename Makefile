@@ -270,7 +270,8 @@ signoff-early: $(BUILD_DIR)/place.def $(MACRO_VIEWS)
 # CI routes at any slack, so that the route check judges the routed
 # layout and signoff/pending decides which misses may stand.
 test: $(MACRO_VIEWS)
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage
+	$(MAKE) latency-checks
 	$(MAKE) place
 	$(MAKE) signoff-early check-floorplan check-floorplan-cases scan-shift
 	ROUTE_WNS_LIMIT=-1000000 $(MAKE) eco
@@ -281,7 +282,7 @@ test: $(MACRO_VIEWS)
 # measurements and checks on the same databases.
 signoff: gds $(MACRO_VIEWS)
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(CONFIG)
-	$(MAKE) measure dft-checks equivalence
+	$(MAKE) measure dft-checks latency-checks equivalence
 
 # ----------------------------------------------------------------------
 # Reference model

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # checks.mk
-# Scan shift and four-state checks with their bad inputs
+# Scan shift, four-state and latency checks with bad inputs
 # ----------------------------------------------------------------------
 
 ifndef LAYOUT
@@ -162,4 +162,59 @@ four-state-cases: $(CELL_MODELS)
 	done
 	@for case in tests/cases/four_state_netlist_*.sed; do \
 	    $(call four_state_case,$(SYNTH_NET)); \
+	done
+
+# ----------------------------------------------------------------------
+# Latency
+# ----------------------------------------------------------------------
+# The testbench measures the NAK path and the replay read at internal
+# probes of the RTL. $(1) is the design's source files and $(2) the run
+# folder.
+
+LATENCY_DIR   ?= build/latency
+LATENCY_BENCH  = tb/flit_codes_pkg.sv tests/latency/latency_tb.sv
+
+.PHONY: latency-checks latency latency-cases
+
+latency-checks: latency latency-cases
+
+define latency_run
+timeout $(SIM_TIMEOUT) $(SIM_RUN) $(SIM_LIBRARY) $(CELL_MODELS) $(MACRO_MODELS) \
+    $(1) $(LATENCY_BENCH) $(SIM_TOP) latency_tb > $(2)/check.log 2>&1
+endef
+
+latency: $(CELL_MODELS)
+	@rm -rf $(LATENCY_DIR)/rtl && mkdir -p $(LATENCY_DIR)/rtl
+	@start=$$(date +%s); \
+	$(call latency_run,$(RTL_FILES),$(LATENCY_DIR)/rtl); status=$$?; \
+	grep -E "^latency: (nak_to_line_crossing|replay_read|pass|fail)" $(LATENCY_DIR)/rtl/check.log; \
+	echo "latency: $$(( $$(date +%s) - start )) s"; \
+	grep -q "^latency: pass" $(LATENCY_DIR)/rtl/check.log && [ $$status -eq 0 ] \
+	    || { tail -5 $(LATENCY_DIR)/rtl/check.log; echo "latency: fail"; exit 1; }
+
+# Each tests/cases/latency_*.sed adds one register stage to a copy of the
+# RTL. The edit must change the copy, and the check must fail on it with
+# its own verdict.
+latency-cases: $(CELL_MODELS)
+	@for case in tests/cases/latency_*.sed; do \
+	    name=$$(basename $$case .sed); folder=$(LATENCY_DIR)/cases/$$name; \
+	    rm -rf $$folder; mkdir -p $$folder; \
+	    copies=""; \
+	    for file in $(RTL_FILES); do \
+	        sed -f $$case $$file > $$folder/$$(basename $$file); \
+	        copies="$$copies $$folder/$$(basename $$file)"; \
+	    done; \
+	    if [ "$$(cat $(RTL_FILES) | md5sum)" = "$$(cat $$copies | md5sum)" ]; then \
+	        echo "latency-cases: fail, $$case changes nothing"; exit 1; \
+	    fi; \
+	    start=$$(date +%s); \
+	    if $(call latency_run,$$copies,$$folder); then \
+	        echo "latency-cases: fail, the check passed on $$case"; exit 1; \
+	    fi; \
+	    if ! grep -q "^latency: fail" $$folder/check.log; then \
+	        tail -5 $$folder/check.log; \
+	        echo "latency-cases: fail, $$case did not reach a verdict"; exit 1; \
+	    fi; \
+	    echo "expected failure: $$case ($$(( $$(date +%s) - start )) s)"; \
+	    grep -E "^latency: (nak_to_line_crossing|replay_read|fail)" $$folder/check.log | head -4; \
 	done

@@ -34,3 +34,4 @@ Records
 - `R4: macro power and the power grid <r4_power_grid.rst>`_
 - `R5: RTL freeze and the first sign-off run <r5_freeze.rst>`_
 - `R6: SLVT swaps and a wider hold margin in the ECO stage <r6_eco_slvt.rst>`_
+- `R8: NAK and replay read latencies <r8_latency.rst>`_
