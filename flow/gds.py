@@ -57,6 +57,16 @@ def main(arguments):
     streamed.dbu = layout.dbu
     streamed.create_cell(design).copy_tree(top)
 
+    # The kit's SRAMs have no layout and must stay empty, so that sign-off
+    # draws them from their LEF pins as black boxes. The reader fills them
+    # with their LEF pins and supply bars, and the deck then finds each bar
+    # end 24 nm from a pin on the same M4 track (rule M4.S.2).
+    for cell in streamed.each_cell():
+        if allow_empty.fullmatch(cell.name):
+            for index in streamed.layer_indexes():
+                if streamed.get_info(index).layer != 235:
+                    cell.shapes(index).clear()
+
     missing = []
     for cell in streamed.each_cell():
         if cell.name != design and cell.is_empty() and not allow_empty.fullmatch(cell.name):

@@ -35,3 +35,4 @@ Records
 - `R5: RTL freeze and the first sign-off run <r5_freeze.rst>`_
 - `R6: SLVT swaps and a wider hold margin in the ECO stage <r6_eco_slvt.rst>`_
 - `R8: NAK and replay read latencies <r8_latency.rst>`_
+- `R10: M4 spacing markers at the SRAM pins <r10_drc_black_boxes.rst>`_
