@@ -17,7 +17,8 @@ database.
 ==========
 
 The drc check of the whole sign-off run on the clean rebuild of R6
-(commit ab1f8da) gave the markers below. Each marker is an edge pair.
+(commit ab1f8da) gave 194 markers of M4.S.2 in the windows that it drew,
+as in R5 and R6. Two of them follow, each an edge pair.
 
 .. code-block:: text
 
@@ -66,15 +67,15 @@ router's wires and the other cells are unchanged.
 The next table gives the drc and lvs checks before and after, on the
 same routed database.
 
-==========================  ======================  ==========================
-check                       before (GDS of ab1f8da)  after (GDS with the fix)
-==========================  ======================  ==========================
-drc, rule M4.S.2            fail, markers at every   pass, no marker
-                            replay macro pin edge
-drc, gds/wires, gds/cells   pass                     pass
-lvs                         pass                     pass (7 of 7 items)
-SRAMs in the GDS            cells with LEF shapes    black boxes
-==========================  ======================  ==========================
+==========================  =========================  ==========================
+check                       before (GDS of ab1f8da)    after (GDS with the fix)
+==========================  =========================  ==========================
+drc, rule M4.S.2            fail, 194 markers at the   pass, no marker
+                            replay macros' pin edges
+drc, gds/wires, gds/cells   pass                       pass
+lvs                         pass                       pass (7 of 7 items)
+SRAMs in the GDS            cells with LEF shapes      black boxes
+==========================  =========================  ==========================
 
 The after column comes from ``signoff run --only drc`` and ``--only
 lvs`` on a GDS streamed by the corrected merge from the same DEF. The
