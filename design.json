@@ -47,7 +47,7 @@
     },
     {
       "port": "tclk",
-      "period_ns": null,
+      "period_ns": 5.0,
       "target_ns": 5.0
     }
   ],
@@ -94,7 +94,8 @@
       "+test=reset_ltx",
       "+test=reset_ring",
       "+test=sibling_ready",
-      "+test=registers"
+      "+test=registers",
+      "+test=test_mode"
     ],
     "timescale": "1ns/1ps"
   },

@@ -7,7 +7,9 @@ replay_egress verification
 
 The top-level testbench ``replay_egress_tb`` drives the design at its four functional
 clocks (clk_core 677.9 ps, clk_nrx 1000 ps, clk_ltx 888.8 ps, clk_ring 10 ns) and checks
-it at its ports and registers only. The test clock stays low and ``test_mode`` is 0. The
+it at its ports and registers only. The test clock stays low and ``test_mode`` is 0 in
+every run but ``test_mode`` (section 4). In cycles with ``nrx_valid`` low the native end
+keeps changing ``nrx_flit_start`` and ``nrx_data``, which must be ignored. The
 core period is taken from the ``+period_ns`` argument when it is given. Inputs change
 100 ps after the clock edge and outputs are sampled at the edge, so no result depends on
 the order of events inside an edge. Every core and ring reset is held for at least 35 ns,
@@ -254,6 +256,20 @@ design review finding or reset case it covers.
        patterns, frames for another node, frames already done, short frames, frames at
        the minimum gap, then traffic and all counters.
      - register map
+   * - ``test_mode``
+     - ``test_mode`` high and tclk at 5 ns on every domain, the functional clocks stopped
+       high, every reset driven directly. ``sib_ack_ready`` must rise at the first tclk edge
+       after release, since the reset synchronizers are bypassed. ``REPLAY_TIMEOUT`` is
+       written and the repeat of the restart flit is timed from it, and 310 native flits
+       pass through all four domains on tclk. A ring read must end in error with data 0,
+       because its round trip takes 7 tclk cycles and the command byte leaves after 5.
+       Scan shift is not part of the run, since the chains are inserted in the layout.
+     - test clock muxes, reset bypass
+
+Three runs carry phases aimed at counters and rare paths. ``registers`` sends a short frame
+right after a served read, which must pass unchanged. ``native_errors`` sends 70 more
+duplicates and checks ``NRX_DUPLICATES`` after them. ``selective_naks`` drives
+``NAKS_ACCEPTED`` to exactly 65,601, so that the carry into its upper half is checked.
 
 ``FLITS_LOST_AT_RESET`` is undefined until the first core reset, so the register run
 reads it only in the reset runs.

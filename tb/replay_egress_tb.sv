@@ -22,6 +22,10 @@ module replay_egress_tb;
   localparam real        LTX_PERIOD     = 0.8888;
   localparam real        RING_PERIOD    = 10.0;
 
+  // tclk of the test-mode run, with its edges clear of the reset releases
+  localparam real        TEST_PERIOD    = 5.0;
+  localparam real        TEST_PHASE     = 2.0;
+
   // far end and line timing, ns
   localparam real        FAR_LATENCY    = 60.0;
   localparam real        NAK_RETRY      = 300.0;
@@ -174,6 +178,10 @@ module replay_egress_tb;
   bit                  trace;
   real                 watchdog_ns;
   real                 core_period;
+  real                 nrx_period;
+  real                 ltx_period;
+  real                 ring_period;
+  real                 line_latency;
 
   // native flits by global index
   native_flit_t        flit_cache [0:4095];
@@ -203,6 +211,7 @@ module replay_egress_tb;
   longint              sender_nop_count;
   longint              sender_stop_at;
   int unsigned         sender_timer_replays;
+  logic [63:0]         idle_state;
 
   // native acknowledgements
   bit                  predict_native;
@@ -297,6 +306,7 @@ module replay_egress_tb;
   longint              busy_full;
 
   // outputs after reset
+  bit                  ltx_defined;
   int                  ltx_reset_cycles;
   int                  core_up_cycles;
   int                  ring_up_cycles;
@@ -345,39 +355,120 @@ module replay_egress_tb;
   // ----------------------------------------------------------------------
   // Clocks
   // ----------------------------------------------------------------------
+  // The agents run on each domain's clock as the bench drives it: the
+  // functional clock, or tclk in the test-mode run. It is set in the same
+  // statement as the port, so the agents sample ahead of the design's
+  // clock muxes, as they do in function.
+
+  logic core_clock;
+  logic nrx_clock;
+  logic ltx_clock;
+  logic ring_clock;
+
+  function automatic bit test_mode_run();
+    string name;
+    return $value$plusargs("test=%s", name) && name == "test_mode";
+  endfunction
 
   initial begin
     core_period = 0.6779;
     void'($value$plusargs("period_ns=%f", core_period));
+    nrx_period = NRX_PERIOD;
+    ltx_period = LTX_PERIOD;
+    ring_period = RING_PERIOD;
+    line_latency = LINE_LATENCY;
+    if (test_mode_run()) begin
+      core_period = TEST_PERIOD;
+      nrx_period = TEST_PERIOD;
+      ltx_period = TEST_PERIOD;
+      ring_period = TEST_PERIOD;
+      line_latency = LINE_LATENCY * TEST_PERIOD / LTX_PERIOD;
+    end
   end
 
+  // Functional clocks stop high in the test-mode run, so that a clock mux
+  // that let one through would hold its domain still.
   initial begin
     clk_core = 1'b0;
-    #0.211;
-    forever #(core_period / 2.0) clk_core = ~clk_core;
+    core_clock = 1'b0;
+    if (test_mode_run()) begin
+      #0.05 clk_core = 1'b1;
+    end else begin
+      #0.211;
+      forever begin
+        #(core_period / 2.0);
+        clk_core = ~clk_core;
+        core_clock = clk_core;
+      end
+    end
   end
 
   initial begin
     clk_nrx = 1'b0;
-    #0.137;
-    forever #(NRX_PERIOD / 2.0) clk_nrx = ~clk_nrx;
+    nrx_clock = 1'b0;
+    if (test_mode_run()) begin
+      #0.05 clk_nrx = 1'b1;
+    end else begin
+      #0.137;
+      forever begin
+        #(nrx_period / 2.0);
+        clk_nrx = ~clk_nrx;
+        nrx_clock = clk_nrx;
+      end
+    end
   end
 
   initial begin
     clk_ltx = 1'b0;
-    #0.389;
-    forever #(LTX_PERIOD / 2.0) clk_ltx = ~clk_ltx;
+    ltx_clock = 1'b0;
+    if (test_mode_run()) begin
+      #0.05 clk_ltx = 1'b1;
+    end else begin
+      #0.389;
+      forever begin
+        #(ltx_period / 2.0);
+        clk_ltx = ~clk_ltx;
+        ltx_clock = clk_ltx;
+      end
+    end
   end
 
   initial begin
     clk_ring = 1'b0;
-    #1.3;
-    forever #(RING_PERIOD / 2.0) clk_ring = ~clk_ring;
+    ring_clock = 1'b0;
+    if (test_mode_run()) begin
+      #0.05 clk_ring = 1'b1;
+    end else begin
+      #1.3;
+      forever begin
+        #(ring_period / 2.0);
+        clk_ring = ~clk_ring;
+        ring_clock = clk_ring;
+      end
+    end
   end
 
-  // the test clock stays low in function
-  initial
+  // tclk stays low in function
+  initial begin
     tclk = 1'b0;
+    if (test_mode_run()) begin
+      #(TEST_PHASE);
+      forever begin
+        tclk = 1'b1;
+        core_clock = 1'b1;
+        nrx_clock = 1'b1;
+        ltx_clock = 1'b1;
+        ring_clock = 1'b1;
+        #(TEST_PERIOD / 2.0);
+        tclk = 1'b0;
+        core_clock = 1'b0;
+        nrx_clock = 1'b0;
+        ltx_clock = 1'b0;
+        ring_clock = 1'b0;
+        #(TEST_PERIOD / 2.0);
+      end
+    end
+  end
 
   // ----------------------------------------------------------------------
   // Native flits
@@ -451,9 +542,11 @@ module replay_egress_tb;
     inject_t kind;
     logic [9:0] drop_seq;
 
+    // a cycle without a half-flit still carries a flit start and data, which the design must ignore
+    idle_state = mix64(idle_state);
     valid = 1'b0;
-    start = 1'b0;
-    data = '0;
+    start = idle_state[7];
+    data = {16{idle_state}};
     if (!sender_enabled)
       return;
     if (sender_rate < 100 && random_word() % 100 >= sender_rate)
@@ -584,7 +677,7 @@ module replay_egress_tb;
     nrx_data = data;
   endfunction
 
-  always @(posedge clk_nrx) begin
+  always @(posedge nrx_clock) begin
     logic          valid;
     logic          start;
     logic [1023:0] data;
@@ -599,7 +692,7 @@ module replay_egress_tb;
   // Native acknowledgements from the design
   // ----------------------------------------------------------------------
 
-  always @(posedge clk_core) begin
+  always @(posedge core_clock) begin
     logic [9:0] seq;
     bit         is_nak;
     logic [9:0] offset;
@@ -776,12 +869,12 @@ module replay_egress_tb;
   // oldest as the design may still have seen it a line latency ago
   function automatic logic [11:0] lagged_oldest();
     foreach (oldest_times[i])
-      if ($realtime - oldest_times[i] < LINE_LATENCY)
+      if ($realtime - oldest_times[i] < line_latency)
         return oldest_history[i];
     return acks_model.oldest;
   endfunction
 
-  always @(posedge clk_core) begin
+  always @(posedge core_clock) begin
     logic        valid;
     logic [63:0] data;
     core_cycle++;
@@ -840,7 +933,7 @@ module replay_egress_tb;
     limit = real'(replay_timeout_cycles) * core_period - 30.0;
     origin = -1.0e9;
     foreach (progress_times[i])
-      if (progress_times[i] <= $realtime - LINE_LATENCY && progress_times[i] > origin)
+      if (progress_times[i] <= $realtime - line_latency && progress_times[i] > origin)
         origin = progress_times[i];
     return $realtime - origin >= limit;
   endfunction
@@ -899,7 +992,7 @@ module replay_egress_tb;
       end
       if (seq != line_sent_limit)
         fail($sformatf("restart flit names %0d, next to send is %0d", seq, line_sent_limit));
-      if (!acks_model.restart_pending && $realtime - restart_ack_time > LINE_LATENCY)
+      if (!acks_model.restart_pending && $realtime - restart_ack_time > line_latency)
         fail("restart flit long after the restart was acknowledged");
       if (line_restart_flits > 0 && $realtime - last_restart_flit_time
           < real'(replay_timeout_cycles == 0 ? 2048 : replay_timeout_cycles) * core_period - 30.0)
@@ -945,7 +1038,7 @@ module replay_egress_tb;
         if (12'(seq - acks_model.oldest) >= 12'(WINDOW_FLITS))
           fail($sformatf("new flit %0d is beyond the window at %0d", seq, acks_model.oldest));
         if (acks_model.oldest == line_sent_limit)
-          record_progress($realtime - LINE_LATENCY);
+          record_progress($realtime - line_latency);
       end
       line_mark_sent(seq, index);
     end else begin
@@ -960,10 +1053,10 @@ module replay_egress_tb;
         // a NAKed flit may still go out when its ack lands as the replay is chosen or read
         if (acks_model.nak_bits[acks_model.slot(seq)])
           acks_model.nak_bits[acks_model.slot(seq)] = 1'b0;
-        else if ($realtime - nak_seen_time[seq] < LINE_LATENCY)
+        else if ($realtime - nak_seen_time[seq] < line_latency)
           nak_seen_time[seq] = -1.0e9;
         else if ($realtime < go_back_until || timer_plausible())
-          go_back_until = $realtime + real'(acks_model.count()) * 2.5 + LINE_LATENCY;
+          go_back_until = $realtime + real'(acks_model.count()) * 2.5 + line_latency;
         else
           fail($sformatf("replay of %0d without a NAK or a timer expiry", seq));
       end
@@ -979,7 +1072,7 @@ module replay_egress_tb;
 
     elapsed = header_time - core_release_time;
     earliest = real'(QUIET_CYCLES) * core_period;
-    latest = real'(QUIET_CYCLES + RESTART_CORE_SLACK) * core_period + real'(RESTART_LTX_SLACK) * LTX_PERIOD;
+    latest = real'(QUIET_CYCLES + RESTART_CORE_SLACK) * core_period + real'(RESTART_LTX_SLACK) * ltx_period;
     if (quiet_write_seen)
       note($sformatf("first restart flit %0.1f ns after the core reset ended, REPLAY_TIMEOUT written before it",
                      elapsed));
@@ -1139,7 +1232,10 @@ module replay_egress_tb;
       far_send_ack();
   endfunction
 
-  always @(posedge clk_ltx) begin
+  // The line outputs are 0 from the first clk_ltx edge of the line reset,
+  // so they are judged from the next edge on. Before it they hold their
+  // power-up values, which the parser must not take as a beat.
+  always @(posedge ltx_clock) begin
     bit any_idle;
 
     any_idle = 1'b1;
@@ -1151,7 +1247,9 @@ module replay_egress_tb;
       ltx_reset_cycles = 0;
     end
 
-    if (ltx_valid === 1'b1) begin
+    if (!ltx_defined) begin
+      ltx_defined = rst_ltx_n === 1'b0;
+    end else if (ltx_valid === 1'b1) begin
       any_idle = parser.take_beat(ltx_data);
       if (parser.fault != "") begin
         fail(parser.fault);
@@ -1186,7 +1284,7 @@ module replay_egress_tb;
   // Output checks after reset
   // ----------------------------------------------------------------------
 
-  always @(posedge clk_core) begin
+  always @(posedge core_clock) begin
     core_up_cycles = (rst_core_n === 1'b1) ? core_up_cycles + 1 : 0;
     if ($isunknown({sib_ack_ready, sib_native_valid}) || (core_up_cycles > 3 && $isunknown(sib_native_data)))
       fail("core-side output is unknown");
@@ -1194,7 +1292,7 @@ module replay_egress_tb;
       fail("scan_out is unknown");
   end
 
-  always @(posedge clk_ltx) begin
+  always @(posedge ltx_clock) begin
     ltx_up_cycles = (rst_ltx_n === 1'b1) ? ltx_up_cycles + 1 : 0;
     if (ltx_up_cycles > 3 && $isunknown({ltx_valid, ltx_data}))
       fail("line output is unknown");
@@ -1204,7 +1302,7 @@ module replay_egress_tb;
   // Ring
   // ----------------------------------------------------------------------
 
-  always @(posedge clk_ring) begin
+  always @(posedge ring_clock) begin
     logic [8:0] entry;
 
     ring_cycle++;
@@ -1270,7 +1368,7 @@ module replay_egress_tb;
     real start;
     start = $realtime;
     while ((ring_sent.size() == 0 || ring_received.size() == 0) && $realtime - start < limit_ns)
-      @(posedge clk_ring);
+      @(posedge ring_clock);
     if (ring_sent.size() == 0 || ring_received.size() == 0) begin
       fail("ring frame did not come back");
       sent.bytes.delete();
@@ -1348,20 +1446,20 @@ module replay_egress_tb;
   task automatic align_before_edge(input int clock, input real lead);
     case (clock)
       0: begin
-        @(posedge clk_core);
+        @(posedge core_clock);
         #(core_period - lead);
       end
       1: begin
-        @(posedge clk_nrx);
-        #(NRX_PERIOD - lead);
+        @(posedge nrx_clock);
+        #(nrx_period - lead);
       end
       2: begin
-        @(posedge clk_ltx);
-        #(LTX_PERIOD - lead);
+        @(posedge ltx_clock);
+        #(ltx_period - lead);
       end
       default: begin
-        @(posedge clk_ring);
-        #(RING_PERIOD - lead);
+        @(posedge ring_clock);
+        #(ring_period - lead);
       end
     endcase
   endtask
@@ -1408,24 +1506,24 @@ module replay_egress_tb;
   task automatic release_between_edges(input int clock);
     case (clock)
       0: begin
-        @(posedge clk_core);
+        @(posedge core_clock);
         #(core_period * 0.4);
         rst_core_n = 1'b1;
         core_release_time = $realtime;
       end
       1: begin
-        @(posedge clk_nrx);
-        #(NRX_PERIOD * 0.4);
+        @(posedge nrx_clock);
+        #(nrx_period * 0.4);
         rst_nrx_n = 1'b1;
       end
       2: begin
-        @(posedge clk_ltx);
-        #(LTX_PERIOD * 0.4);
+        @(posedge ltx_clock);
+        #(ltx_period * 0.4);
         rst_ltx_n = 1'b1;
       end
       default: begin
-        @(posedge clk_ring);
-        #(RING_PERIOD * 0.4);
+        @(posedge ring_clock);
+        #(ring_period * 0.4);
         rst_ring_n = 1'b1;
       end
     endcase
@@ -1458,7 +1556,7 @@ module replay_egress_tb;
     real start;
     start = $realtime;
     while ((reset_nak_index == -2 || acks_model.restart_pending) && $realtime - start < limit_ns)
-      @(posedge clk_core);
+      @(posedge core_clock);
     if (reset_nak_index == -2)
       fail("no native NAK after reset");
     if (acks_model.restart_pending)
@@ -1525,7 +1623,7 @@ module replay_egress_tb;
     sender_traffic = 1'b1;
     start = $realtime;
     while (line_sent_limit != target && $realtime - start < limit_ns)
-      @(posedge clk_core);
+      @(posedge core_clock);
     if (line_sent_limit != target)
       fail($sformatf("new flits up to %0d not on the line, at %0d", target - 12'd1, line_sent_limit));
   endtask
@@ -1534,7 +1632,7 @@ module replay_egress_tb;
     real start;
     start = $realtime;
     while (message_queue.size() > 0 && $realtime - start < limit_ns)
-      @(posedge clk_core);
+      @(posedge core_clock);
     if (message_queue.size() > 0)
       fail("acknowledgement messages not taken");
   endtask
@@ -1688,6 +1786,12 @@ module replay_egress_tb;
     sender_injects.push_back(INJECT_CRC);
     wait_ns(100.0);
     wait_quiet_native(3000.0);
+
+    // NRX_DUPLICATES past 32 and 64
+    for (int i = 0; i < 70; i++)
+      sender_injects.push_back(INJECT_DUPLICATE);
+    wait_ns(400.0);
+    wait_quiet_native(3000.0);
     sender_nop_fill = 1'b0;
     sender_rate = 100;
     drain(4000.0);
@@ -1700,7 +1804,7 @@ module replay_egress_tb;
   task automatic send_directed(input ack_message_t message);
     push_message(message, 0.0);
     while (message_queue.size() > 0)
-      @(posedge clk_core);
+      @(posedge core_clock);
     wait_ns(80.0);
   endtask
 
@@ -1775,7 +1879,7 @@ module replay_egress_tb;
     push_message(ack_message(1'b0, 12'd0, 1'b1, base + 12'd16, 32'hFFFF_FFFF, 1'b0), 0.0);
     push_message(ack_message(1'b0, 12'd0, 1'b1, base + 12'd48, 32'd0, 1'b0), 0.0);
     while (message_queue.size() > 0)
-      @(posedge clk_core);
+      @(posedge core_clock);
     wait_ns(400.0);
     if (line_replays - replays_before != 33)
       fail($sformatf("%0d replays for a burst of 33 NAKs and a duplicate", line_replays - replays_before));
@@ -1787,8 +1891,75 @@ module replay_egress_tb;
     wait_native(300, 3000.0);
     far_drop_percent = 0.0;
     selective_ack_race();
+    naks_past_carry(32'h0001_0040);
     drain(4000.0);
     check_quiet_registers(1, 1'b1);
+  endtask
+
+  // Runs NAKS_ACCEPTED past its lower 16 bits. Each message NAKs one held
+  // flit whose last replay has already reached the line, so its bit is
+  // clear in the design as well and every message counts. The timer is off
+  // so that only selective replays clear the bits.
+  task automatic naks_past_carry(input int unsigned total);
+    localparam int SPAN = 200;
+    logic [11:0] first;
+    logic [11:0] seq;
+    int          position;
+    bit          pending;
+    real         start;
+
+    drain(4000.0);
+    far_hold = 1'b1;
+    ring_write(REG_REPLAY_TIMEOUT, 32'd0);
+    acks_model.replay_timeout = 0;
+    first = line_sent_limit;
+    send_new_flits(SPAN, 2000.0);
+    sender_traffic = 1'b0;
+
+    position = 0;
+    start = $realtime;
+    while (acks_model.naks_accepted < total && $realtime - start < 180000.0) begin
+      @(posedge core_clock);
+      if (message_queue.size() == 0) begin
+        for (int tries = 0; tries < 8; tries++) begin
+          seq = first + 12'(position);
+          position = (position + 1) % SPAN;
+          if (!acks_model.nak_bits[acks_model.slot(seq)]) begin
+            push_message(ack_message(1'b0, 12'd0, 1'b1, seq, 32'd0, 1'b0), 0.0);
+            break;
+          end
+        end
+      end
+    end
+    if (acks_model.naks_accepted < total)
+      fail($sformatf("only %0d NAKs accepted, %0d wanted", acks_model.naks_accepted, total));
+
+    // every NAKed flit replayed before the count is read
+    wait_messages_taken(500.0);
+    start = $realtime;
+    do begin
+      #10.0;
+      pending = 1'b0;
+      for (int i = 0; i < SPAN; i++)
+        pending |= acks_model.nak_bits[acks_model.slot(first + 12'(i))];
+    end while (pending && $realtime - start < 2000.0);
+    if (pending)
+      fail("NAKed flits not replayed");
+    expect_counters(acks_model.naks_accepted, acks_model.acks_ignored, "NAKs past the carry of NAKS_ACCEPTED");
+    note($sformatf("NAKS_ACCEPTED at %0d, replays %0d", acks_model.naks_accepted, line_replays));
+
+    // The timer counted on while off, and a value at or below its count
+    // expires it at once, so it is set again only with the window empty.
+    far_release();
+    start = $realtime;
+    while (acks_model.oldest != line_sent_limit && $realtime - start < 2000.0)
+      #10.0;
+    if (acks_model.oldest != line_sent_limit)
+      fail("held flits not acknowledged after the NAKs");
+    ring_write(REG_REPLAY_TIMEOUT, 32'h0000_0800);
+    acks_model.replay_timeout = 2048;
+    sender_stop_at = -1;
+    sender_traffic = 1'b1;
   endtask
 
   // a NAK and then the ack of the same flit, the ack taken delay cycles after the NAK
@@ -2027,7 +2198,7 @@ module replay_egress_tb;
     push_timed(ack_message(1'b1, acks_model.oldest, 1'b0, 12'd0, 32'd0, 1'b0), anchor);
     ring_read(REG_TIMER_EXPIRIES, expiries);
     while (core_cycle < anchor + 600)
-      @(posedge clk_core);
+      @(posedge core_clock);
 
     for (int offset = FIRST_OFFSET; offset <= FIRST_OFFSET + 7; offset++) begin
       // the ack of the oldest flit clears the timer, and the next expiry replays the new oldest
@@ -2062,7 +2233,7 @@ module replay_egress_tb;
     bit found;
     found = 1'b0;
     for (int i = 0; i < 4000 && !found; i++) begin
-      @(posedge clk_core);
+      @(posedge core_clock);
       #(DRIVE_DELAY + 0.01);
       found = sib_ack_valid === 1'b1 && sib_ack_ready === 1'b1;
     end
@@ -2175,7 +2346,7 @@ module replay_egress_tb;
     release_between_edges(0);
     start = $realtime;
     while (line_epoch_pending && $realtime - start < 3000.0)
-      @(posedge clk_core);
+      @(posedge core_clock);
     far_line_hold = 1'b1;
     far_restart_delay = 0.0;
     ring_write(REG_REPLAY_TIMEOUT, 32'd400);
@@ -2184,7 +2355,7 @@ module replay_egress_tb;
     after_core_reset(1'b0);
     start = $realtime;
     while (line_new_flits == 0 && $realtime - start < 2000.0)
-      @(posedge clk_core);
+      @(posedge core_clock);
     if (line_restart_flits < 2 || line_new_flits == 0)
       fail($sformatf("%0d restart flits and %0d data flits held on the line before the second reset",
                      line_restart_flits, line_new_flits));
@@ -2229,18 +2400,18 @@ module replay_egress_tb;
     // mid-flit: the design has taken a first half and not yet the second
     if (clock < 0) begin
       do
-        @(posedge clk_nrx);
+        @(posedge nrx_clock);
       while (!sender_second_pending);
-      @(posedge clk_nrx);
-      #(NRX_PERIOD * 0.3);
+      @(posedge nrx_clock);
+      #(nrx_period * 0.3);
     end else begin
       align_before_edge(clock, lead);
     end
     rst_nrx_n = 1'b0;
     acked = sender_acked;
     #(hold_ns);
-    @(posedge clk_nrx);
-    #(NRX_PERIOD * 0.4);
+    @(posedge nrx_clock);
+    #(nrx_period * 0.4);
     // a flit starts in the first cycle after the release
     sender_second_pending = 1'b0;
     rst_nrx_n = 1'b1;
@@ -2270,9 +2441,9 @@ module replay_egress_tb;
     real         start;
     if (clock < 0) begin
       do
-        @(posedge clk_ltx);
+        @(posedge ltx_clock);
       while (!(ltx_valid === 1'b1 && parser.blocks_held > 0));
-      #(LTX_PERIOD * 0.3);
+      #(ltx_period * 0.3);
     end else begin
       align_before_edge(clock, lead);
     end
@@ -2320,7 +2491,7 @@ module replay_egress_tb;
     // reset in mid-frame, just before a core edge
     ring_push_access(1'b0, REG_BLOCK_ID, 32'd0);
     repeat (10)
-      @(posedge clk_ring);
+      @(posedge ring_clock);
     align_before_edge(0, 0.02);
     if (ring_out_frame !== 1'b1)
       fail("ring frame not in flight at the ring reset");
@@ -2332,8 +2503,8 @@ module replay_egress_tb;
     ring_stimulus.delete();
     ring_building_active = 1'b0;
     ring_sent.delete();
-    @(posedge clk_ring);
-    #(RING_PERIOD * 0.4);
+    @(posedge ring_clock);
+    #(ring_period * 0.4);
     rst_ring_n = 1'b1;
 
     // a write in the first cycle after the release is served whole or not at all
@@ -2361,10 +2532,10 @@ module replay_egress_tb;
     wait_native(100, 2000.0);
     ring_push_access(1'b1, REG_SCRATCH, 32'h0BAD_0BAD);
     repeat (3)
-      @(posedge clk_ring);
+      @(posedge ring_clock);
     core_reset_assert();
     repeat (2)
-      @(posedge clk_ring);
+      @(posedge ring_clock);
     ring_result(sent, received, 2000.0);
     if (received.bytes.size() == 7 && !(received.bytes[1][1] && received.bytes[1][2]))
       fail("write during core reset not answered with done and error");
@@ -2397,8 +2568,8 @@ module replay_egress_tb;
       fail($sformatf("%0d restart flits with a late restart acknowledgement", line_restart_flits));
       return;
     end
-    earliest = real'(interval) * core_period - real'(RESTART_LTX_SLACK) * LTX_PERIOD;
-    latest = real'(interval + RESTART_CORE_SLACK) * core_period + real'(RESTART_LTX_SLACK) * LTX_PERIOD;
+    earliest = real'(interval) * core_period - real'(RESTART_LTX_SLACK) * ltx_period;
+    latest = real'(interval + RESTART_CORE_SLACK) * core_period + real'(RESTART_LTX_SLACK) * ltx_period;
     note($sformatf("restart flit repeated %0.1f ns after the first", first_restart_spacing));
     if (first_restart_spacing < earliest || first_restart_spacing > latest)
       fail($sformatf("restart flit repeated %0.1f ns after the first, expected %0.1f to %0.1f ns for %0d cycles",
@@ -2494,8 +2665,9 @@ module replay_egress_tb;
     check_passed(bytes, "frame for another node");
     bytes = '{RING_NODE_ID, 8'h03, REG_SCRATCH, 8'h55, 8'h66, 8'h77, 8'h88};
     check_passed(bytes, "frame already done");
+    expect_register(REG_BLOCK_ID, 32'h5245_0001, '1, "BLOCK_ID before a short frame");
     bytes = '{RING_NODE_ID, 8'h01, REG_SCRATCH, 8'h55, 8'h66};
-    check_passed(bytes, "short frame");
+    check_passed(bytes, "short frame after a read");
     expect_register(REG_SCRATCH, 32'h0000_0000, '1, "SCRATCH after passed frames");
 
     // frames back to back at the minimum gap
@@ -2515,6 +2687,47 @@ module replay_egress_tb;
     drain(4000.0);
     check_quiet_registers(1, 1'b1);
     check_model_counters();
+  endtask
+
+  // Every domain runs on tclk with its reset taken directly, and native and
+  // line traffic pass as in function. Register writes take effect, but a
+  // read always ends in error, because the request and the answer each pass
+  // a two-flop synchronizer and the register file takes 3 cycles. That is 7
+  // tclk cycles, and the command byte leaves the node 5 cycles after the
+  // address byte arrives.
+  task automatic run_test_mode();
+    logic [31:0] value;
+    bit          error;
+
+    // core registers leave reset at the first tclk edge after the release
+    if (sib_ack_ready !== 1'b0)
+      fail("sib_ack_ready is high before the first tclk edge after rst_core_n rises");
+    @(posedge core_clock);
+    #(DRIVE_DELAY);
+    if (sib_ack_ready !== 1'b1)
+      fail("sib_ack_ready is still low after the first tclk edge after rst_core_n rises");
+
+    // REPLAY_TIMEOUT written in the quiet interval sets the repeat of the restart flit
+    far_restart_delay = 1500.0;
+    ring_write(REG_REPLAY_TIMEOUT, 32'd200);
+    ring_access(1'b0, REG_BLOCK_ID, 32'd0, value, error);
+    if (!error || value != 32'd0)
+      fail($sformatf("read in test mode: error %0d, data 0x%08h, error and data 0 expected", error, value));
+    if (!quiet_write_seen)
+      fail("REPLAY_TIMEOUT write did not complete within the quiet interval");
+
+    // below the line rate of 8 flits in 17 tclk cycles, so the native side never drops
+    sender_rate = 70;
+    start_native(16000.0);
+    check_restart_repeat(200);
+    far_restart_delay = 0.0;
+    ring_write(REG_REPLAY_TIMEOUT, 32'h0000_0800);
+    acks_model.replay_timeout = 2048;
+    wait_native(300, 10000.0);
+    drain(10000.0);
+    if (native_naks_seen != 1 || native_model.drops != 1)
+      fail($sformatf("%0d native NAKs and %0d drops in test mode, the power-up NAK alone expected", native_naks_seen,
+                     native_model.drops));
   endtask
 
   // FLITS_LOST_AT_RESET is undefined until the first core reset, so the sweep reads 0x18 in its place
@@ -2557,6 +2770,7 @@ module replay_egress_tb;
     trace = $test$plusargs("trace");
     random_state = mix64(64'(seed) ^ 64'h1357_9BDF);
     flit_seed = mix64(64'(seed) + 64'hFEED);
+    idle_state = mix64(64'(seed) ^ 64'h2468_ACE0);
 
     foreach (flit_cache_index[i])
       flit_cache_index[i] = -1;
@@ -2574,12 +2788,23 @@ module replay_egress_tb;
     sib_native_ready = 1'b1;
     ring_in_data = 8'd0;
     ring_in_frame = 1'b0;
-    test_mode = 1'b0;
+    test_mode = test_mode_run();
     scan_en = 1'b0;
     scan_in = '0;
 
     errors = 0;
     core_epoch = 0;
+    native_acks_seen = 0;
+    native_naks_seen = 0;
+    messages_taken = 0;
+    line_new_flits = 0;
+    line_replays = 0;
+    line_restart_flits = 0;
+    ltx_defined = 1'b0;
+    ltx_reset_cycles = 0;
+    core_up_cycles = 0;
+    ltx_up_cycles = 0;
+    ring_up_cycles = 0;
     delivered_last = -1;
     delivered_max = -1;
     delivered_count = 0;
@@ -2629,6 +2854,7 @@ module replay_egress_tb;
     case (test_name)
       "workload":       watchdog_ns = 40000.0;
       "registers":      watchdog_ns = 40000.0;
+      "selective_naks": watchdog_ns = 240000.0;
       default:          watchdog_ns = 60000.0;
     endcase
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
@@ -2650,6 +2876,7 @@ module replay_egress_tb;
       "reset_ring":     run_reset_ring();
       "sibling_ready":  run_sibling_ready();
       "registers":      run_registers();
+      "test_mode":      run_test_mode();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
 
