@@ -20,8 +20,10 @@ set reports $build_dir/eco_reports
 file mkdir $reports
 # Only the ends that miss the margin are repaired, since padding every
 # end below a margin drew 1,754 cells onto macro inputs for five misses.
-# Sign-off read hold up to 4 ps worse than this extraction at SRAM
-# write-data pins and 2 ps worse at the test ports, hence 6 ps.
+# Sign-off's extraction carries less capacitance than this one and read
+# hold up to 6.0 ps worse at SRAM write-data pins, 5.6 ps at test-mode
+# input ports and 5.4 ps at flop inputs, hence 6 ps (run R9). Its setup
+# reads 0.9 to 2.5 ps better on the paths near the margin.
 set hold_margin  6.0
 set setup_margin 2.0
 

@@ -34,5 +34,7 @@ Records
 - `R4: macro power and the power grid <r4_power_grid.rst>`_
 - `R5: RTL freeze and the first sign-off run <r5_freeze.rst>`_
 - `R6: SLVT swaps and a wider hold margin in the ECO stage <r6_eco_slvt.rst>`_
+- `R7: testbench at gate level and against mutants <r7_bench.rst>`_
 - `R8: NAK and replay read latencies <r8_latency.rst>`_
+- `R9: sign-off margins of the ECO stage <r9_margins.rst>`_
 - `R10: M4 spacing markers at the SRAM pins <r10_drc_black_boxes.rst>`_
