@@ -1,0 +1,16 @@
+name,figure,value
+replay_egress,bench_line_busy_pct,100
+replay_egress,bench_native_accept_pct,100
+replay_egress,cell_area_um2,16176.5
+replay_egress,core_area_um2,100712
+replay_egress,die_area_um2,102104
+replay_egress,excepted_endpoints,7232
+replay_egress,exceptions,27
+replay_egress,hold_slack_ns,0.003338
+replay_egress,max_delays_ns,25.8113
+replay_egress,period_ns,0.6779
+replay_egress,power_mw,251.273
+replay_egress,setup_slack_ns,0.003638
+replay_egress,synth_cells,85316
+replay_egress,timed_endpoints,125298
+replay_egress,wire_length_um,1.88213e+06
