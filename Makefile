@@ -36,7 +36,7 @@ SDC_FILES = constraints/func.sdc constraints/shift.sdc constraints/capture.sdc \
 
 .PHONY: all synth floorplan pdn place cts route eco gds views lef liberty sdc pins \
         netlist spef macro-views bumps picture model test signoff-early signoff-ir check-floorplan \
-        check-floorplan-cases check-route check-route-cases signoff clean FORCE
+        check-floorplan-cases check-route check-route-cases check-views check-views-cases manifest signoff clean FORCE
 
 all: gds views
 
@@ -168,7 +168,7 @@ sdc:     $(MODE_SDCS)
 pins:    $(VIEWS_DIR)/$(DESIGN).pins
 netlist: $(VIEWS_DIR)/$(DESIGN).v
 spef:    $(SPEFS)
-views:   gds lef liberty sdc pins netlist spef
+views:   gds lef liberty sdc pins netlist spef manifest
 
 $(GDS): $(BUILD_DIR)/final.def flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $(DESIGN) $(BUILD_DIR)/final.def $@
@@ -199,6 +199,44 @@ $(VIEWS_DIR)/$(DESIGN).pins: $(BUILD_DIR)/final.odb flow/views.tcl $(LAYOUT_HOOK
 $(VIEWS_DIR)/$(DESIGN).v: $(BUILD_DIR)/final.v
 	@mkdir -p $(@D)
 	cp $< $@
+
+# ----------------------------------------------------------------------
+# Hand-off views read back
+# ----------------------------------------------------------------------
+# The LEF, each Liberty model and the pin table must carry exactly the
+# netlist's ports with their directions, and the supplies. Every case
+# under tests/cases/views_*.sed edits copies of the views, and the check
+# must fail on each.
+
+VIEW_FILES   = $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).pins $(LIBERTIES)
+check_views  = python3 scripts/check_views.py --top $(DESIGN) --netlist $(1)/$(DESIGN).v --lef $(1)/$(DESIGN).lef \
+               --pins $(1)/$(DESIGN).pins --liberty $(foreach corner,$(CORNERS),$(1)/$(DESIGN)_$(corner).lib)
+
+check-views: $(VIEW_FILES)
+	$(call check_views,$(VIEWS_DIR))
+
+check-views-cases: $(VIEW_FILES)
+	@for case in tests/cases/views_*.sed; do \
+	    folder=$(BUILD_DIR)/view_cases/$$(basename $$case .sed); \
+	    rm -rf $$folder; mkdir -p $$folder; \
+	    for file in $(VIEW_FILES); do sed -f $$case $$file > $$folder/$$(basename $$file); done; \
+	    if [ "$$(cat $(VIEW_FILES) | md5sum)" = "$$(cd $$folder && cat $(notdir $(VIEW_FILES)) | md5sum)" ]; then \
+	        echo "check-views-cases: fail, $$case changes nothing"; exit 1; \
+	    fi; \
+	    if $(call check_views,$$folder) > $$folder/check.log 2>&1; then \
+	        echo "check-views-cases: fail, the check passed on $$case"; exit 1; \
+	    fi; \
+	    echo "expected failure: $$case"; grep "^check_views: .*\(missing\|is \|fail\)" $$folder/check.log | head -2; \
+	done
+
+# Checksums of every view and the commit they were built from
+manifest: $(VIEWS_DIR)/MANIFEST
+
+$(VIEWS_DIR)/MANIFEST: $(GDS) $(VIEW_FILES) $(SPEFS) $(MODE_SDCS)
+	{ echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' with local changes')"; \
+	  cd $(@D) && md5sum $(notdir $(VIEW_FILES) $(SPEFS) $(MODE_SDCS)) && md5sum $(abspath $(GDS)) | sed 's| /.*/| |'; } > $@.new
+	mv $@.new $@
+	@cat $@
 
 # SRAM Liberty views for sign-off without the kit's power figures, so
 # that each macro draws only the power that the configuration adds.
@@ -282,7 +320,7 @@ test: $(MACRO_VIEWS)
 # measurements and checks on the same databases.
 signoff: gds $(MACRO_VIEWS)
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(CONFIG)
-	$(MAKE) measure dft-checks latency-checks equivalence
+	$(MAKE) measure dft-checks latency-checks equivalence views check-views check-views-cases
 
 # ----------------------------------------------------------------------
 # Reference model

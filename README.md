@@ -99,7 +99,8 @@ which tool runs each step.
 
 | command | what it does |
 |---|---|
-| `make` | RTL to routed database, GDS and hand-off views (GDS, LEF, Liberty per corner, SDC per mode, pin order, netlist, SPEF) in `build/replay_egress/` |
+| `make` | RTL to routed database, GDS and hand-off views (GDS, LEF, Liberty per corner, SDC per mode, pin order, netlist, SPEF, and a manifest of their checksums and commit) in `build/replay_egress/` |
+| `make check-views`, `make check-views-cases` | the LEF, the Liberty models and the pin table read back against the netlist's ports, and the same check on two broken copies |
 | `make test` | what CI runs (24 minutes in a clean clone): sign-off of the RTL, bench, mutants and coverage, the latency checks, the flow through detailed routing with its floorplan, scan and route checks, the early sign-off on the placed design, and the equivalence proof |
 | `make signoff` | the whole sign-off run (91 minutes at four cores), then the project's own measurements and checks |
 | `make model` | the two protocol models (not in CI) |
