@@ -606,6 +606,31 @@ insertion delay to 380 ps. With the macro clock advance of section 10.2 the
 registers' spread keeps 60 - 25 = 35 ps at SS. These figures are measured on
 the routed database.
 
+10.5 Margins of the ECO stage
+-----------------------------
+
+The ECO stage repairs on the flow's own extraction, while sign-off extracts
+the routed block again with another engine and the same rules. Sign-off's
+nets carry about 6% less capacitance, so its hold slack reads lower at the
+ends whose capture clock runs through long tree wires, and its setup slack
+reads higher on the short paths near the limit. The margins below cover the
+largest difference seen at each kind of end on the routed block.
+
+=========================  ==================  ==========
+Check and end              Largest difference  Margin
+=========================  ==================  ==========
+hold, SRAM write data      6.0 ps worse        6 ps
+hold, test-mode inputs     5.6 ps worse        6 ps
+hold, register inputs      5.4 ps worse        6 ps
+setup, paths near limit    0.9 ps better       2 ps
+=========================  ==================  ==========
+
+The hold margin equals the largest difference, with nothing to spare, so a
+changed layout is to be repaired with 7 ps. Sign-off reads the setup ends
+near the limit 0.9 to 2.5 ps better than the flow, so 2 ps is kept as a
+margin for the flow's own figure. Paths that sign-off reads worse for setup
+(long wires and ports) have more than 20 ps of slack.
+
 11. Sizing
 ==========
 
