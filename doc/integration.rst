@@ -181,6 +181,12 @@ SDC              constraints for the func, shift and capture modes
 pin order        order and layer of the pins along each edge
 ================ ================================================================
 
+The views are written into one folder with a manifest that holds the commit
+and the checksum of each file (``make manifest``). Before hand-off the LEF,
+each Liberty model and the pin table are read back against the netlist's
+ports (``make check-views``), which requires the same port bits with the same
+directions and the VDD and VSS pins in every view.
+
 7. Test mode
 ============
 
@@ -189,5 +195,49 @@ tclk, at up to 200 MHz in shift and 100 MHz in capture. In test mode the reset
 synchronizers are bypassed, so each reset input drives its domain's reset
 directly and is timed like a data input. scan_en is 1 during shift and is
 free in capture. The 32 chains run from scan_in[i] to scan_out[i], and each
-chain lies in one clock domain. The macros are not scanned, and their outputs
-are unknown to the tester until they have been written.
+chain lies in one clock domain, as the following table gives for the routed
+block of run R11.
+
+========  ==========  ==========================
+Domain    Chains      Registers in each chain
+========  ==========  ==========================
+core      0 to 15     465 or 466
+nrx       16 to 28    443 or 444
+ltx       29 and 30   524 or 525
+ring      31          148
+========  ==========  ==========================
+
+The macros are not scanned, and their outputs are unknown to the tester until
+they have been written.
+
+8. Supplies and IR drop
+=======================
+
+The block has one supply pair, VDD and VSS, on M8 and M9 straps of 1.6 um at
+a 5.6 um pitch. The chip feeds them at the footprints of its bump pads on M9,
+16 um pads on a 50 um array with VSS offset by 25 um, which give 408 VDD and
+315 VSS feed points over the block. The static drop inside the block, from
+those points to the cells, is 1.23% of 0.7 V on the worst rail (8.6 mV on
+VDD, 8.2 mV on VSS) with 251 mW at TT, of which 144 mW is the stated SRAM
+power. The drop limit of 2% is shared between the levels, because their drops
+add, so the chip's grid from the supply to the block's feed points must stay
+within the remaining 0.77% (5.4 mV) on each rail.
+
+9. Sibling abutment
+===================
+
+The North pins face the sibling ingress block. Its ports must abut the
+North edge above the centre of the block with the same order and layers
+(M5 and M7), and its registers must meet the 240 ps budget of each way, so
+both blocks register their ports next to the edge. The two blocks share
+clk_core and rst_core_n. Port budgets count from the clock arrival at the
+port registers, so any difference between the two blocks' clock arrivals
+comes out of the 240 ps.
+
+10. Estimates
+=============
+
+The kit's SRAM views are typical only and serve every corner. Every figure
+that rests on them is an estimate: slack at the macro pins and on the replay
+read, hold at the macro inputs, the macros' power and the IR drop.
+
