@@ -691,4 +691,12 @@ frames separated by fewer than 4 idle ring cycles               Not allowed. The
 reset of the line crossing in mid-flit                          The cut flit and its partial beat are discarded, and flits
                                                                 issued while the crossing is down stay in the window (section
                                                                 5.4).
+rst_core_n and rst_nrx_n asserted together or overlapping       The native side restarts as at power-up (section 8.6). The
+                                                                native end receives a NAK of 1023, once or twice, and the
+                                                                order of release is free.
+rst_core_n and rst_ltx_n asserted together or overlapping       As a core reset alone (section 8.2). The line restarts once both
+                                                                are released and the line crossing's reset handshake has
+                                                                ended, and the order of release is free.
+any other two resets together                                   Each domain behaves as after its own reset alone (sections
+                                                                8.3 to 8.5), and the order of release is free.
 =============================================================== ================================================================

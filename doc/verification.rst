@@ -328,3 +328,7 @@ exactly.
   ``REPLAY_TIMEOUT`` in the quiet interval has completed before the first restart flit.
 * The spacing of repeated restart flits is timed only in the runs that hold the restart
   answer (``reset_core`` and ``reset_ring``). Elsewhere it is checked as a lower bound.
+* Resets of two domains meet only at power-up in every run, asserted together and released
+  in the order ring, line, native receive, core. Two resets in mid-traffic are not run, so
+  the outcomes that the interface gives for them follow from the single-domain rules and
+  were not simulated.
