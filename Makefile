@@ -5,13 +5,14 @@
 
 include tools/tools.mk
 
-DESIGN      ?= replay_egress
-DESIGN_JSON ?= design.json
-BUILD_DIR   ?= build/$(DESIGN)
-THREADS     ?= 4
-SIGNOFF     ?= signoff
-SIGNOFF_JOBS ?= 4
-CONFIG      ?= signoff/$(DESIGN).toml
+DESIGN        ?= replay_egress
+DESIGN_JSON   ?= design.json
+BUILD_DIR     ?= build/$(DESIGN)
+THREADS       ?= 4
+SIGNOFF       ?= signoff
+SIGNOFF_JOBS  ?= 4
+SIGNOFF_FLAGS ?=
+CONFIG        ?= signoff/$(DESIGN).toml
 
 export DESIGN BUILD_DIR THREADS
 
@@ -148,11 +149,22 @@ $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(BUILD_DI
 	    || { tail -20 $(BUILD_DIR)/eco.log; exit 1; }
 	@grep -h "^eco:\|^timing:" $(BUILD_DIR)/eco.log
 
+# SRAM Liberty views for sign-off without the kit's power figures, so
+# that each macro draws only the power that the configuration adds.
+MACRO_MASTERS = fakeram7_256x256 fakeregfile_64x64
+MACRO_VIEWS   = $(foreach master,$(MACRO_MASTERS),$(BUILD_DIR)/macros/$(master).lib)
+
+macro-views: $(MACRO_VIEWS)
+
+$(MACRO_VIEWS) &: flow/macro_views.py
+	python3 flow/macro_views.py $(BUILD_DIR)/macros \
+	    $(foreach master,$(MACRO_MASTERS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(master).lib)
+
 # ----------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------
-# Each view is written in a session of its own, and Liberty and SPEF in
-# one session a corner, so that no corner's figures leak into another's.
+# Each view is written in a session of its own, and Liberty in one
+# session a corner, so that no corner's figures leak into another's.
 
 VIEWS_DIR = $(BUILD_DIR)/views
 CORNERS   = SS TT FF
@@ -184,9 +196,16 @@ $(MODE_SDCS) &: $(BUILD_DIR)/final.odb flow/views.tcl $(LAYOUT_HOOKS) $(SDC_FILE
 $(VIEWS_DIR)/$(DESIGN)_func_undriven.sdc: $(VIEWS_DIR)/$(DESIGN)_func.sdc
 	grep -v "^set_driving_cell" $< > $@
 
-$(VIEWS_DIR)/$(DESIGN)_%.spef: $(BUILD_DIR)/final.odb flow/views.tcl $(LAYOUT_HOOKS)
-	VIEW=spef CORNER=$* $(LAYOUT) flow/views.tcl > $(BUILD_DIR)/views_spef_$*.log 2>&1 \
-	    || { tail -20 $(BUILD_DIR)/views_spef_$*.log; exit 1; }
+# The SPEF views are sign-off's own extraction of the routed layout, taken
+# from a run of its parasitics check alone.
+SPEF_OUT = $(BUILD_DIR)/signoff_parasitics
+
+$(SPEFS) &: $(BUILD_DIR)/final.def $(BUILD_DIR)/synth.v $(GDS) $(MACRO_VIEWS) $(wildcard signoff/*.toml) $(SDC_FILES)
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(CONFIG) --only parasitics --out $(SPEF_OUT)
+	@mkdir -p $(VIEWS_DIR)
+	for corner in $(CORNERS); do \
+	    cp $(SPEF_OUT)/parasitics/$$corner.spef $(VIEWS_DIR)/$(DESIGN)_$$corner.spef; \
+	done
 
 $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN)_%.spef $(VIEWS_DIR)/$(DESIGN)_func_undriven.sdc
 	VIEW=liberty CORNER=$* $(LAYOUT) flow/views.tcl > $(BUILD_DIR)/views_liberty_$*.log 2>&1 \
@@ -237,17 +256,6 @@ $(VIEWS_DIR)/MANIFEST: $(GDS) $(VIEW_FILES) $(SPEFS) $(MODE_SDCS)
 	  cd $(@D) && md5sum $(notdir $(VIEW_FILES) $(SPEFS) $(MODE_SDCS)) && md5sum $(abspath $(GDS)) | sed 's| /.*/| |'; } > $@.new
 	mv $@.new $@
 	@cat $@
-
-# SRAM Liberty views for sign-off without the kit's power figures, so
-# that each macro draws only the power that the configuration adds.
-MACRO_MASTERS = fakeram7_256x256 fakeregfile_64x64
-MACRO_VIEWS   = $(foreach master,$(MACRO_MASTERS),$(BUILD_DIR)/macros/$(master).lib)
-
-macro-views: $(MACRO_VIEWS)
-
-$(MACRO_VIEWS) &: flow/macro_views.py
-	python3 flow/macro_views.py $(BUILD_DIR)/macros \
-	    $(foreach master,$(MACRO_MASTERS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(master).lib)
 
 # Feed points of the supplies under the bump pads. The committed
 # signoff/power_sources.toml was made by this target; make it again and
@@ -317,9 +325,10 @@ test: $(MACRO_VIEWS)
 	$(MAKE) equivalence
 
 # The whole sign-off of the routed block, then the project's own
-# measurements and checks on the same databases.
+# measurements and checks on the same databases. A release is made with
+# SIGNOFF_FLAGS=--release.
 signoff: gds $(MACRO_VIEWS)
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(CONFIG)
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(CONFIG)
 	$(MAKE) measure dft-checks latency-checks equivalence views check-views check-views-cases
 
 # ----------------------------------------------------------------------

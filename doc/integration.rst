@@ -174,12 +174,23 @@ View             Content
 ================ ================================================================
 GDS              layout of the block with its macros
 LEF              abstract with pins, obstructions and the power grid pins
-Liberty          timing model of the ports, one file each for SS, TT and FF
+Liberty          timing model of the ports, one file each for SS, TT and FF, each
+                 written with that corner alone loaded
 netlist          routed netlist with the scan chains
-SPEF             parasitics of the routed block
+SPEF             parasitics of the routed block as sign-off extracts them, one file
+                 each for SS, TT and FF
 SDC              constraints for the func, shift and capture modes
-pin order        order and layer of the pins along each edge
+pin order        edge, order, layer, position and clock of every pin
 ================ ================================================================
+
+Sign-off extracts the routed layout once and uses the same parasitics at
+every corner, so the three SPEF files are equal. Each Liberty model is
+timed with that SPEF, its own corner's cell views alone and the func
+constraints without set_driving_cell, because a driving cell would be
+counted into every arc and give the chip too much hold. In the pin order
+the clock column names the clock that each port is timed against in the
+func mode, and tclk for the test pins. Supply pins are listed as the top
+face, since their straps cover the block.
 
 The views are written into one folder with a manifest that holds the commit
 and the checksum of each file (``make manifest``). Before hand-off the LEF,

@@ -2,8 +2,8 @@
 # views.tcl
 # Hand-off views of the routed block
 # ----------------------------------------------------------------------
-# One view a session, chosen by VIEW; Liberty and SPEF are written for
-# the corner in CORNER, with that corner's views alone in the session.
+# One view a session, chosen by VIEW. Liberty is written for the corner
+# in CORNER, with that corner's views and sign-off's SPEF alone loaded.
 
 source flow/common.tcl
 
@@ -41,37 +41,60 @@ switch $view {
         write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
     }
 
-    spef {
-        extraction_rules $platform_dir/rcx_patterns.rules
-        extract_parasitics
-        write_spef $views/${design}_$corner.spef
-    }
-
     pins {
         # Pins by edge, West and East from the top down, North and South
-        # from the left, in the order in which they stand.
+        # from the left, in the order in which they stand. The supplies
+        # are the straps over the whole block, listed as the top face.
+        set port_clocks {
+            clk_*      clock
+            nrx_*      clk_nrx
+            rst_nrx_n  clk_nrx
+            ltx_*      clk_ltx
+            rst_ltx_n  clk_ltx
+            sib_*      clk_core
+            rst_core_n clk_core
+            ring_*     clk_ring
+            rst_ring_n clk_ring
+            scan_*     tclk
+            test_mode  tclk
+            tclk       clock
+        }
         set die [$block getDieArea]
-        set edges {west {} east {} north {} south {}}
+        set edges {west {} east {} north {} south {} top {}}
         foreach bterm [$block getBTerms] {
+            set name [$bterm getName]
             set box [$bterm getBBox]
             set x [expr {([$box xMin] + [$box xMax]) / 2}]
             set y [expr {([$box yMin] + [$box yMax]) / 2}]
             set gaps [list west [expr {$x - [$die xMin]}] east [expr {[$die xMax] - $x}] \
                            south [expr {$y - [$die yMin]}] north [expr {[$die yMax] - $y}]]
             set edge [lindex [lsort -integer -stride 2 -index 1 $gaps] 0]
+            set clock -
+            foreach {pattern port_clock} $port_clocks {
+                if {[string match $pattern $name]} {
+                    set clock $port_clock
+                    break
+                }
+            }
+            if {[$bterm getSigType] in {POWER GROUND}} {
+                set edge top
+                set clock supply
+            } elseif {$clock eq "-"} {
+                error "views: no clock for port $name"
+            }
             set along [expr {$edge in {west east} ? -$y : $x}]
             set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
-            dict lappend edges $edge [list $along [$bterm getName] $layer \
+            dict lappend edges $edge [list $along $name $layer \
                 [format %.3f [expr {double($x) / [$block getDefUnits]}]] \
-                [format %.3f [expr {double($y) / [$block getDefUnits]}]]]
+                [format %.3f [expr {double($y) / [$block getDefUnits]}]] $clock]
         }
         set channel [open $views/$design.pins w]
-        puts $channel [format "%-6s %6s  %-24s %-5s %10s %10s" edge order pin layer "x (um)" "y (um)"]
-        foreach edge {west north east south} {
+        puts $channel [format "%-6s %6s  %-24s %-5s %10s %10s  %s" edge order pin layer "x (um)" "y (um)" clock]
+        foreach edge {west north east south top} {
             set order 0
             foreach entry [lsort -integer -index 0 [dict get $edges $edge]] {
-                lassign $entry along name layer x y
-                puts $channel [format "%-6s %6d  %-24s %-5s %10s %10s" $edge $order $name $layer $x $y]
+                lassign $entry along name layer x y clock
+                puts $channel [format "%-6s %6d  %-24s %-5s %10s %10s  %s" $edge $order $name $layer $x $y $clock]
                 incr order
             }
         }

@@ -136,7 +136,7 @@ def table_pins(path):
         fields = line.split()
         if not fields or fields[0] == "edge":
             continue
-        if len(fields) < 6:
+        if len(fields) != 7:
             raise ValueError(f"{path}: unparsed line: {line.strip()}")
         pins[fields[2]] = fields[0]
     return pins
