@@ -91,6 +91,30 @@ rst_ring_n  A frame passing the node is lost or cut. The registers keep their
             values.
 =========== ========================================================================
 
+2.3 Resets together
+-------------------
+
+Resets may also be asserted together or overlap, in any order of release.
+The effects of the pairs that share state are listed in the following
+table, and every other pair acts as each reset alone. The outcomes are
+given in replay_egress Interface, section 9. The testbench asserts all four
+resets together only at power-up, so the pairs in mid-traffic rest on the
+single-domain rules and were not simulated.
+
+======================== ==============================================================
+Resets                   Effect seen by the neighbours
+======================== ==============================================================
+all four                 Power-up. The native end receives a NAK of 1023, once or
+                         twice, and starts from native sequence 0. The far end receives
+                         idle beats and then a restart flit.
+rst_core_n, rst_nrx_n    As at power-up on the native side. The block expects native
+                         sequence 0 next, so the native link must restart its
+                         sequence numbering as at power-up. The line acts as for
+                         rst_core_n alone.
+rst_core_n, rst_ltx_n    As rst_core_n alone. The restart flit follows once both are
+                         released.
+======================== ==============================================================
+
 3. Obligations of the neighbours
 ================================
 
