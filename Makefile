@@ -180,7 +180,7 @@ sdc:     $(MODE_SDCS)
 pins:    $(VIEWS_DIR)/$(DESIGN).pins
 netlist: $(VIEWS_DIR)/$(DESIGN).v
 spef:    $(SPEFS)
-views:   gds lef liberty sdc pins netlist spef manifest
+views:   $(VIEWS_DIR)/$(DESIGN).gds lef liberty sdc pins netlist spef manifest
 
 $(GDS): $(BUILD_DIR)/final.def flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $(DESIGN) $(BUILD_DIR)/final.def $@
@@ -219,6 +219,10 @@ $(VIEWS_DIR)/$(DESIGN).v: $(BUILD_DIR)/final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
+$(VIEWS_DIR)/$(DESIGN).gds: $(GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
 # ----------------------------------------------------------------------
 # Hand-off views read back
 # ----------------------------------------------------------------------
@@ -251,9 +255,9 @@ check-views-cases: $(VIEW_FILES)
 # Checksums of every view and the commit they were built from
 manifest: $(VIEWS_DIR)/MANIFEST
 
-$(VIEWS_DIR)/MANIFEST: $(GDS) $(VIEW_FILES) $(SPEFS) $(MODE_SDCS)
+$(VIEWS_DIR)/MANIFEST: $(VIEWS_DIR)/$(DESIGN).gds $(VIEW_FILES) $(SPEFS) $(MODE_SDCS)
 	{ echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' with local changes')"; \
-	  cd $(@D) && md5sum $(notdir $(VIEW_FILES) $(SPEFS) $(MODE_SDCS)) && md5sum $(abspath $(GDS)) | sed 's| /.*/| |'; } > $@.new
+	  cd $(@D) && md5sum $(DESIGN).gds $(notdir $(VIEW_FILES) $(SPEFS) $(MODE_SDCS)); } > $@.new
 	mv $@.new $@
 	@cat $@
 
