@@ -24,6 +24,7 @@ R4      a42ea7e     ECO, routed   114,039     +7.7       0.00         +3.2      
 R5      83c35b0     sign-off      113,608     -1.9       -0.002       +1.6      0      194          16,175
 R6      83c35b0     ECO, slack    113,631     +2.3       0.000        +6.4      0      194          16,177
 R11     b95f16e     sign-off      113,631     +2.3       0.000        +6.4      0      0            16,177
+R12     a6157b2     release       113,631     +2.3       0.000        +6.4      0      0            16,177
 ======  ==========  ============  ==========  =========  ===========  ========  =====  ===========  ==========================
 
 Records
@@ -40,3 +41,4 @@ Records
 - `R9: sign-off margins of the ECO stage <r9_margins.rst>`_
 - `R10: M4 spacing markers at the SRAM pins <r10_drc_black_boxes.rst>`_
 - `R11: recorded whole sign-off run <r11_closure.rst>`_
+- `R12: release run <r12_release.rst>`_

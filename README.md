@@ -22,66 +22,81 @@ M3, the supply rails and straps and M8 and M9 are left out.
 
 ## Status
 
-**Signed off.** The whole sign-off command ended in SIGNOFF PASS on run
-R11, a clean rebuild at commit `b95f16e` (RTL frozen at `83c35b0`) with
-`signoff run --record`, and the project's own measurements, scan and
-four-state checks, latency checks and equivalence proof passed on the same
-databases. Every figure below comes from that commit and run unless its
-row names another. `signoff/pending` is empty.
+**Release 1.0, signed off.** The figures of release 1.0 come from commit
+`a6157b2` (RTL frozen at `83c35b0`), which run R12 rebuilt from a clean
+checkout with `make signoff SIGNOFF_FLAGS=--release`. That ran the whole
+sign-off command with the release bars and then the project's own
+measurements, scan and four-state checks, latency checks, equivalence
+proof and hand-off views on the same databases. The sign-off command
+ended in
+
+    SIGNOFF PASS replay_egress: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+and every own check passed. The commits after `a6157b2` change documents
+and copy the GDS into the views folder, and leave the design and every
+stage of the flow as they were. Every figure below comes from R12 unless
+its row names another source. `signoff/pending` is empty.
 
 The table gives each target of the specification against the figure
-measured, and the run that measured it. "flow" figures are the flow's own
-extraction, "sign-off" figures the sign-off command's. Figures that rest
-on the typical-only SRAM views are estimates.
+measured. "flow" figures are the flow's own extraction, "sign-off" figures
+the sign-off command's. Figures that rest on the typical-only SRAM views
+are estimates.
 
-| target | limit | measured | source | state |
+| target | limit | measured in R12 | source | state |
 |---|---|---|---|---|
-| setup, every mode, SS, 5 % OCV | slack >= 0 | +3.64 ps, func (flow: +2.31 ps); shift and capture met by over 400 ps | sign-off slack, R11 | closed (estimate at SRAM pins) |
-| hold, every mode, SS/TT/FF, 5 % OCV | slack >= 0 | +3.34 ps at FF in every mode (flow: +6.35 ps) | sign-off slack, R11 | closed |
-| worst setup path | | `u_window_control.nak_bitmap[26]` to `u_replay_buffer.fetch_pos[0]`, +3.64 ps | sign-off slack, R11 | |
-| clock skew, each functional domain | 60 ps | core 36.2, nrx 18.4, ltx 15.3, ring 2.9 ps (sign-off, whole block: 45.0 ps) | `make measure`, R11 | closed |
-| insertion delay, each functional domain | 380 ps | core 331.8, nrx 233.8, ltx 203.8, ring 168.4 ps | `make measure`, R11 | closed |
-| hold-cell area | 7 % of std-cell area | 1.88 % (304.8 um2: macro pins 143.1, shift 54.9, capture 0.8, func 106.0) | `make measure`, R11 | closed |
-| SLVT share of cells | 28 % | 0.69 % (789 of 113,631 cells) | `make measure`, R11 | closed |
-| static IR drop, each rail | 2 % | 1.23 % worst rail (8.6 mV), 251.3 mW at TT | sign-off ir, R11 | closed (estimate) |
-| utilization at the floorplan | 66 % | 66.00 % (65.72 % after repair) | floorplan, R11 | closed |
-| aspect ratio | 1.5 | 1.36 (272.27 x 369.90 um core) | floorplan, R11 | closed |
-| die area, the outline of the RTL freeze | 102,200 um2 | 102,104 um2 | sign-off goals, R11 | closed |
-| signal layers | M1 to M7 | M1 to M7, supplies to M9 | sign-off routing, R11 | closed |
-| line busy, flits waiting | 100 % | 100.00 % | bench workload, R11 | closed |
-| native flits accepted | 100 % | 100.00 % | bench workload, R11 | closed |
-| NAK at the pins to the first replayed beat in the line crossing | 9 core cycles | 9, worst of 20 NAKs | `make latency`, R8 | closed |
-| replay read, SRAM request to the register after the 4:1 mux | 1 core cycle | 1 in all 20 | `make latency`, R8 | closed (cycles; its timing is an estimate) |
-| cells | about 80,000 | 85,316 synthesized at WINDOW_FLITS 256 | sign-off size, R11 | closed |
-| DRC | no class beyond a stock block's | 0 markers judged | sign-off drc, R11 | closed |
-| LVS, grid, routing, placement, macros, clocks, constraints, exceptions | pass | pass | sign-off, R11 | closed |
-| equivalence, synthesized and final netlists | proved | proved (equivalence checker); sign-off equiv and rtl pass | `make equivalence`, sign-off, R11 | closed |
-| gate-level runs from random starts | every run | 24 of 24 on both netlists | sign-off gatesim, R11 | closed |
-| coverage, lines and branches | 90 % | 99.61 %, 99.02 % | sign-off coverage, R11 | closed |
-| mutants | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 control | sign-off mutants, R11 | closed |
-| CI wall time | 30 minutes | 24.4 minutes (1,461 s) in a clean clone with an empty HOME | `.ci/run` at `b95f16e` | closed |
+| setup, every mode, SS, 5 % OCV | slack >= 0 | +3.64 ps, func (flow: +2.31 ps); shift and capture met by over 400 ps | sign-off slack | closed (estimate at SRAM pins) |
+| hold, every mode, SS/TT/FF, 5 % OCV | slack >= 0 | +3.34 ps at FF in every mode (flow: +6.35 ps) | sign-off slack | closed |
+| worst setup path | | `u_window_control.nak_bitmap[26]` to `u_replay_buffer.fetch_pos[0]`, +3.64 ps | sign-off slack | |
+| clock skew, each functional domain | 60 ps | core 36.2, nrx 18.4, ltx 15.3, ring 2.9 ps (sign-off, whole block: 45.0 ps) | `make measure` | closed |
+| insertion delay, each functional domain | 380 ps | core 331.8, nrx 233.8, ltx 203.8, ring 168.4 ps | `make measure` | closed |
+| hold-cell area, by cause | 7 % of std-cell area | 1.88 % (304.8 um2: macro pins 143.1, shift 54.9, cross-domain capture 0.8, functional 106.0) | `make measure` | closed |
+| hold-cell area, by mode | | func 235.9, shift 68.1, capture 0.9 um2 | `make measure` | |
+| SLVT share of cells | 28 % | 0.69 % (789 of 113,631 cells) | `make measure` | closed |
+| static IR drop, each rail | 2 % | VDD 1.23 % (8.58 mV), VSS 1.17 % (8.22 mV), 251.3 mW at TT | sign-off ir | closed (estimate) |
+| utilization | 66 % at the floorplan | 65.72 % of the core at the floorplan, 68.34 % routed | `make measure` | closed |
+| aspect ratio | 1.5 | 1.36 (272.27 x 369.90 um core) | `make measure` | closed |
+| die area, the outline of the RTL freeze | 102,200 um2 | 102,104 um2 | sign-off goals | closed |
+| signal layers | M1 to M7 | M1 to M7, supplies to M9 | sign-off routing | closed |
+| line busy, flits waiting | 100 % | 100.00 % | bench workload | closed |
+| native flits accepted | 100 % | 100.00 % | bench workload | closed |
+| NAK at the pins to the first replayed beat in the line crossing | 9 core cycles | 9, worst of 20 NAKs | `make latency-checks` | closed |
+| replay read, SRAM request to the register after the 4:1 mux | 1 core cycle | 1 in all 20 | `make latency-checks` | closed (cycles; its timing is an estimate) |
+| cells | about 80,000 | 85,316 synthesized at WINDOW_FLITS 256 | sign-off size | closed |
+| DRC | no class beyond a stock block's | 0 markers judged | sign-off drc | closed |
+| LVS, grid, routing, placement, macros, clocks, constraints, exceptions | pass | pass | sign-off | closed |
+| equivalence, synthesized and final netlists | proved | proved (equivalence checker); sign-off equiv and rtl pass | `make equivalence`, sign-off | closed |
+| gate-level runs from random starts | every run | 24 of 24 on both netlists | sign-off gatesim | closed |
+| coverage, lines and branches | 90 % | 99.61 %, 99.02 % | sign-off coverage | closed |
+| mutants | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 control | sign-off mutants | closed |
+| figures against the recorded run R11 | within 2 % | within 2 % | sign-off record | closed |
+| hand-off views read back | every port | 2,244 port bits in LEF, Liberty SS/TT/FF and pin order | `make check-views` | closed |
+| CI wall time | 30 minutes | 22.4 minutes (1,342 s) in a clean clone with an empty HOME | `.ci/run` at `a6157b2` | closed |
 
 ## Closed and open
 
-Closed in this round: DRC rule M4.S.2, whose 194 markers came from the
-GDS merge drawing the kit's SRAM abstracts into their cells, so that the
-deck judged the gaps between their pins and supply bars (run R10); the
-gate-level runs, where the bench now judges the line output only from the
-clk_ltx edge on which the interface promises it (run R7); mutants, with a
-test-mode run and directed phases for counters and rare paths (run R7);
-the two fixed latencies, now measured (run R8); and the derivation of the
-ECO stage's margins from the two extractions (run R9).
+Closed for the release: the hand-off views, which `make views` builds
+from the routed database into one folder with a manifest of checksums and
+the commit (the SPEF is sign-off's own extraction, each Liberty model is
+written with its corner alone loaded, and the pin order gives every port's
+edge, layer, position and clock); the integration notes; the outcome of
+every pair of requests that meet in the interface; and the derivation of
+the main sizes and margins in the specification.
 
-Open or weak points that do not fail a check:
+Nothing is open against a limit. The weak points below fail no check and
+are listed so that integration knows them:
 
-- four mutants survive (a ring request after a core reset below the
-  minimum length, and three ways into the ingress crossing's peer-reset
-  flag that no port shows); run R7 gives the reason for each;
+- five mutants survive, 2 of the 30 drawn over all logic and 3 of the 20
+  in control logic (a ring request after a core reset below the minimum
+  length, three changes to the ingress crossing's peer-reset flag, and the
+  first cycle after the ingress crossing opens), and no port shows any of
+  them; run R7 gives the reason for each;
 - run R9 measured the largest hold shift between the flow's extraction
   and sign-off's at 6.0 ps against the 6 ps margin, so the next layout
   change should take a 7 ps hold margin;
 - the drc check ran on 213 of the die's 1,064 windows, as the command
   draws them;
+- resets of two domains in mid-traffic are not simulated; the testbench
+  asserts them together only at power-up;
 - finding M1 of the review (an ack on the edge of a replay choice sends
   that flit once more) is left as the interface states it;
 - the SRAM views are typical only, so every figure that rests on them
@@ -99,14 +114,14 @@ which tool runs each step.
 
 | command | what it does |
 |---|---|
-| `make` | RTL to routed database, GDS and hand-off views (GDS, LEF, Liberty per corner, SDC per mode, pin order, netlist, SPEF, and a manifest of their checksums and commit) in `build/replay_egress/` |
+| `make` | RTL to routed database, GDS and hand-off views (GDS, LEF, Liberty per corner, SDC per mode, pin order, netlist, SPEF per corner, and a manifest of their checksums and commit) in `build/replay_egress/views/` |
 | `make check-views`, `make check-views-cases` | the LEF, the Liberty models and the pin table read back against the netlist's ports, and the same check on two broken copies |
-| `make test` | what CI runs (24 minutes in a clean clone): sign-off of the RTL, bench, mutants and coverage, the latency checks, the flow through detailed routing with its floorplan, scan and route checks, the early sign-off on the placed design, and the equivalence proof |
-| `make signoff` | the whole sign-off run (91 minutes at four cores), then the project's own measurements and checks |
+| `make test` | what CI runs (22 minutes in a clean clone): sign-off of the RTL, bench, mutants and coverage, the latency checks, the flow through detailed routing with its floorplan, scan and route checks, the early sign-off on the placed design, and the equivalence proof |
+| `make signoff` | from a clean checkout, every stage to the GDS and the whole sign-off run (117 minutes at four cores and threads, 93 of them in sign-off), then the project's own measurements and checks and the hand-off views; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make model` | the two protocol models (not in CI) |
 | `make measure`, `make dft-checks`, `make latency-checks`, `make equivalence` | the project's own measurements, scan and four-state checks, latency checks, and equivalence |
 
-Open items would stand in `signoff/pending`, which is empty. The documents are in
-`doc/`: the specification, the interface, integration notes, the review
-table, the verification plan and the protocol models. `runs/` records every
-run that decided something.
+Open items would stand in `signoff/pending`, which is empty. The
+documents are in `doc/`: the specification, the interface, integration
+notes, the review table, the verification plan and the protocol models.
+`runs/` records every run that decided something.
