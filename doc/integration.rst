@@ -231,7 +231,7 @@ synchronizers are bypassed, so each reset input drives its domain's reset
 directly and is timed like a data input. scan_en is 1 during shift and is
 free in capture. The 32 chains run from scan_in[i] to scan_out[i], and each
 chain lies in one clock domain, as the following table gives for the routed
-block of run R11.
+block of the release run R12.
 
 ========  ==========  ==========================
 Domain    Chains      Registers in each chain
@@ -254,7 +254,7 @@ a 5.6 um pitch. The chip feeds them at the footprints of its bump pads on M9,
 315 VSS feed points over the block. The static drop inside the block, from
 those points to the cells, is 1.23% of 0.7 V on the worst rail (8.6 mV on
 VDD, 8.2 mV on VSS) with 251 mW at TT, of which 144 mW is the stated SRAM
-power. The drop limit of 2% is shared between the levels, because their drops
+power, in the release run R12. The drop limit of 2% is shared between the levels, because their drops
 add, so the chip's grid from the supply to the block's feed points must stay
 within the remaining 0.77% (5.4 mV) on each rail.
 
