@@ -120,6 +120,9 @@ delays. The manifest of the run begins as follows.
 
 The GDS is copied into the views folder from the next commit on, so the
 manifest of this run still gave its checksum from the build folder.
+``make views`` at commit b2b2956 on the same build folder then copied it
+(checksum a4d9d101ec3553549e87622c761fd30f) and wrote the manifest again,
+with every other view unchanged.
 
 4. Not run
 ==========
