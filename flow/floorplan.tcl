@@ -4,8 +4,14 @@
 # ----------------------------------------------------------------------
 
 source flow/common.tcl
-source flow/floorplan_settings.tcl
 source flow/scan.tcl
+
+# A derivative names its own settings in FLOORPLAN_SETTINGS.
+set settings_file flow/floorplan_settings.tcl
+if {[info exists ::env(FLOORPLAN_SETTINGS)]} {
+    set settings_file $::env(FLOORPLAN_SETTINGS)
+}
+source $settings_file
 
 read_views SS
 read_verilog $build_dir/synth.v
@@ -87,9 +93,15 @@ set row_height [expr {double([$row_site getHeight]) / $units}]
 set replay_height [expr {double([[[ord::get_db] findMaster $replay_master] getHeight]) / $units}]
 set field_height  [expr {4 * $replay_height + $spine_height + 2 * $slice_row_gap}]
 
+# A strip along the North edge above the field, for the sibling port
+# registers and window_control, moves the field South by its height.
+if {![info exists north_strip]} {
+    set north_strip 0.0
+}
+
 proc lay_out {core_area} {
-    global aspect_ratio row_height site_width core_margin site field_height field_margin aspect_limit
-    set height [expr {max(sqrt($core_area * $aspect_ratio), $field_height + 2 * $field_margin)}]
+    global aspect_ratio row_height site_width core_margin site field_height field_margin aspect_limit north_strip
+    set height [expr {max(sqrt($core_area * $aspect_ratio), $field_height + 2 * $field_margin + $north_strip)}]
     if {$height * $height / $core_area > $aspect_limit} {
         error "floorplan: the macro field needs an aspect of [format %.2f [expr {$height * $height / $core_area}]]"
     }
@@ -134,7 +146,7 @@ proc utilization {} {
 proc place_field {} {
     global replay crossing replay_master crossing_master units
     global spine_height slice_channel slice_pin_gap slice_row_gap
-    global crossing_channel crossing_row_pitch ingress_field_gap line_edge_gap
+    global crossing_channel crossing_row_pitch ingress_field_gap line_edge_gap north_strip
     set db   [ord::get_db]
     set core [[ord::get_db_block] getCoreArea]
     set core_left   [expr {double([$core xMin]) / $units}]
@@ -154,9 +166,10 @@ proc place_field {} {
     set column(1) [expr {$field_left + $width + $slice_pin_gap}]
     set column(2) [expr {$column(1) + $width + $slice_channel}]
     set column(3) [expr {$column(2) + $width + $slice_pin_gap}]
-    set row(1) [expr {$middle_y + $spine_height / 2}]
+    set spine_y [expr {$middle_y - $north_strip / 2}]
+    set row(1) [expr {$spine_y + $spine_height / 2}]
     set row(0) [expr {$row(1) + $height + $slice_row_gap}]
-    set row(2) [expr {$middle_y - $spine_height / 2 - $height}]
+    set row(2) [expr {$spine_y - $spine_height / 2 - $height}]
     set row(3) [expr {$row(2) - $height - $slice_row_gap}]
     if {$row(0) + $height > $core_top || $row(3) < $core_bottom} {
         error "floorplan: the macro field is [format %.1f [expr {$row(0) + $height - $row(3)}]] um tall, more than the core"
@@ -214,6 +227,61 @@ for {set pass 1} {1} {incr pass} {
     }
     set core_area [expr {$core_area * $reached / $target_utilization}]
     clear_layout
+}
+
+# ----------------------------------------------------------------------
+# Clock roots
+# ----------------------------------------------------------------------
+# Where the settings name a place for a domain's clock mux, as fractions
+# of the core's width and height, the mux is fixed there, so that its
+# tree starts in the middle of its sinks and not where the test nets
+# pull it. Each place is moved to the nearest free site of its row.
+
+proc fix_cell {inst x y} {
+    global units
+    set block [ord::get_db_block]
+    set width [[$inst getMaster] getWidth]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {$y < [$box yMin] || $y >= [$box yMax] || $x < [$box xMin] || $x >= [$box xMax]} continue
+        set pitch [$row getSpacing]
+        set origin [lindex [$row getOrigin] 0]
+        for {set step 0} {$step < 400} {incr step} {
+            foreach sign {1 -1} {
+                set left [expr {$origin + (($x - $origin) / $pitch + $sign * $step) * $pitch}]
+                if {$left < [$box xMin] || $left + $width > [$box xMax]} continue
+                set free 1
+                foreach other [$block getInsts] {
+                    if {[$other getPlacementStatus] ni {FIRM PLACED LOCKED COVER} || $other eq $inst} continue
+                    set taken [$other getBBox]
+                    if {[$taken xMax] > $left && [$taken xMin] < $left + $width &&
+                        [$taken yMax] > [$box yMin] && [$taken yMin] < [$box yMax]} {
+                        set free 0
+                        break
+                    }
+                }
+                if {$free} {
+                    $inst setOrient [$row getOrient]
+                    $inst setLocation $left [$box yMin]
+                    $inst setPlacementStatus FIRM
+                    return
+                }
+            }
+        }
+    }
+    error "floorplan: no free site for [$inst getName] near [expr {double($x) / $units}] [expr {double($y) / $units}]"
+}
+
+if {[info exists clock_root_places]} {
+    set core [$block getCoreArea]
+    foreach {domain fraction_x fraction_y} $clock_root_places {
+        set inst [$block findInst u_clock_mux_${domain}.u_mux]
+        fix_cell $inst [expr {[$core xMin] + int($fraction_x * [$core dx])}] \
+            [expr {[$core yMin] + int($fraction_y * [$core dy])}]
+        lassign [$inst getLocation] x y
+        puts [format "floorplan: %s clock mux fixed at %.2f %.2f" $domain [expr {double($x) / $units}] \
+            [expr {double($y) / $units}]]
+    }
 }
 
 # ----------------------------------------------------------------------

@@ -15,7 +15,11 @@ unset_case_analysis [get_ports scan_en]
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
+# A derivative with a denser core names its own target in PLACE_DENSITY.
 set density 0.60
+if {[info exists ::env(PLACE_DENSITY)]} {
+    set density $::env(PLACE_DENSITY)
+}
 
 # ----------------------------------------------------------------------
 # Scan chains

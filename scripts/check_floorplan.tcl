@@ -7,8 +7,13 @@
 # under tests/cases.
 
 source flow/common.tcl
-source flow/floorplan_settings.tcl
 source flow/scan.tcl
+
+set settings_file flow/floorplan_settings.tcl
+if {[info exists ::env(FLOORPLAN_SETTINGS)]} {
+    set settings_file $::env(FLOORPLAN_SETTINGS)
+}
+source $settings_file
 
 read_views SS
 read_db $build_dir/place.odb
@@ -46,7 +51,9 @@ if {![regexp {^M(\d)-M(\d)$} $signal_layers -> lowest highest] || $lowest < 1 ||
 if {[$block getMaxRoutingLayer] > 7} {
     lappend problems "database routes signals up to level [$block getMaxRoutingLayer]"
 }
-if {abs($target_utilization - 0.66) > 0.001} {
+# The specification starts at 66%. A derivative that sets a die area
+# limit instead is held to that limit below.
+if {![info exists die_area_limit] && abs($target_utilization - 0.66) > 0.001} {
     lappend problems "target utilization $target_utilization"
 }
 if {$aspect_ratio > $aspect_limit || $aspect_limit > 1.5} {
@@ -83,11 +90,16 @@ set problems {}
 if {$aspect > 1.5} {
     lappend problems "aspect [format %.3f $aspect]"
 }
-if {abs($utilization - 0.66) > 0.01} {
+if {abs($utilization - $target_utilization) > 0.01} {
     lappend problems "utilization [format %.2f%% [expr {100 * $utilization}]]"
 }
-verdict outline $problems [format "(core %.1f x %.1f um, aspect %.2f, %.2f%% at the floorplan, %.2f%% placed)" \
-    $core_width $core_height $aspect [expr {100 * $utilization}] [expr {100 * ($used + $added) / ($core_width * $core_height)}]]
+set die [$block getDieArea]
+set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+if {[info exists die_area_limit] && $die_area > $die_area_limit} {
+    lappend problems "die area [format %.0f $die_area] um2"
+}
+verdict outline $problems [format "(die %.0f um2, core %.1f x %.1f um, aspect %.2f, %.2f%% at the floorplan, %.2f%% placed)" \
+    $die_area $core_width $core_height $aspect [expr {100 * $utilization}] [expr {100 * ($used + $added) / ($core_width * $core_height)}]]
 
 # ----------------------------------------------------------------------
 # Macro field

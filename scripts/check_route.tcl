@@ -6,11 +6,12 @@
 # script that breaks the database after it is read; it may define
 # case_constraints, run after each mode's constraints, and list the
 # checks it is meant to fail in case_checks, so that only those run.
-# CHECK_PENDING names the list of open items (default signoff/pending).
+# CHECK_PENDING names the list of open items (default tb/pending).
 # A failing item passes only where a pending row's key, which has no
 # colon, names it: route_CHECK for a whole check, route_constrained_MODE
 # and, for negative slack, route_SIDE_MODE_CORNER such as
-# route_hold_func_FF.
+# route_hold_func_FF. A derivative's keys start with its level and a dot,
+# such as replay_egress_compact.route_hold_func_FF.
 
 source flow/common.tcl
 source flow/timing.tcl
@@ -24,7 +25,9 @@ set units [$block getDefUnits]
 # Open items
 # ----------------------------------------------------------------------
 
-set pending_file [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
+set pending_file [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "tb/pending"}]
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : $design}]
+set key_prefix [expr {$level eq $design ? "" : "$level."}]
 set pending {}
 if {[file exists $pending_file]} {
     set channel [open $pending_file]
@@ -38,7 +41,7 @@ if {[file exists $pending_file]} {
 
 proc is_pending {item} {
     foreach key $::pending {
-        if {[string match $key $item]} {
+        if {[string match $key $::key_prefix$item]} {
             return 1
         }
     }

@@ -10,7 +10,13 @@
 set measure_name report_utilization
 source scripts/measure_common.tcl
 
-set target_pct    66.0
+# The target comes from the floorplan settings of the layout measured.
+set settings_file flow/floorplan_settings.tcl
+if {[info exists ::env(FLOORPLAN_SETTINGS)]} {
+    set settings_file $::env(FLOORPLAN_SETTINGS)
+}
+source $settings_file
+set target_pct    [expr {100.0 * $target_utilization}]
 set tolerance_pct 1.0
 set aspect_limit  1.5
 
