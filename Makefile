@@ -6,15 +6,18 @@
 include tools/tools.mk
 
 DESIGN        ?= replay_egress
+LEVEL         ?= $(DESIGN)
 DESIGN_JSON   ?= design.json
-BUILD_DIR     ?= build/$(DESIGN)
+BUILD_DIR     ?= build/$(LEVEL)
 THREADS       ?= 4
 SIGNOFF       ?= signoff
 SIGNOFF_JOBS  ?= 4
 SIGNOFF_FLAGS ?=
-CONFIG        ?= signoff/$(DESIGN).toml
+CONFIG        ?= signoff/$(LEVEL).toml
 
-export DESIGN BUILD_DIR THREADS
+FLOORPLAN_SETTINGS ?= flow/floorplan_settings.tcl
+
+export DESIGN LEVEL BUILD_DIR THREADS FLOORPLAN_SETTINGS PLACE_DENSITY
 
 # ----------------------------------------------------------------------
 # Own checks and measurements
@@ -37,7 +40,8 @@ SDC_FILES = constraints/func.sdc constraints/shift.sdc constraints/capture.sdc \
 
 .PHONY: all synth floorplan pdn place cts route eco gds views lef liberty sdc pins \
         netlist spef macro-views bumps picture model test signoff-early signoff-ir check-floorplan \
-        check-floorplan-cases check-route check-route-cases check-views check-views-cases manifest signoff clean FORCE
+        check-floorplan-cases check-route check-route-cases check-views check-views-cases manifest signoff clean FORCE \
+        flow-checks
 
 all: gds views
 
@@ -59,7 +63,7 @@ endef
 # ----------------------------------------------------------------------
 
 SYNTH_INPUTS     = $(DESIGN_JSON) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl flow/platform.tcl
-FLOORPLAN_INPUTS = $(BUILD_DIR)/synth.v flow/floorplan.tcl flow/floorplan_settings.tcl flow/scan.tcl \
+FLOORPLAN_INPUTS = $(BUILD_DIR)/synth.v flow/floorplan.tcl $(FLOORPLAN_SETTINGS) flow/floorplan_settings.tcl flow/scan.tcl \
                    flow/common.tcl $(LAYOUT_HOOKS) flow/platform.tcl constraints/scan_chains.tcl
 PDN_INPUTS       = $(BUILD_DIR)/floorplan.odb flow/pdn.tcl flow/common.tcl $(LAYOUT_HOOKS) flow/platform.tcl
 PLACE_INPUTS     = $(BUILD_DIR)/pdn.odb flow/place.tcl flow/scan.tcl flow/common.tcl $(LAYOUT_HOOKS) flow/platform.tcl $(SDC_FILES)
@@ -83,10 +87,17 @@ eco:       $(BUILD_DIR)/final.odb
 $(BUILD_DIR)/synth.md5: FORCE
 	$(call stamp,$(SYNTH_INPUTS),$(SYNTHESIS_VERSION) $(THREADS))
 
+# A derivative takes release 1.0's netlist, named by NETLIST_FROM.
+ifeq ($(NETLIST_FROM),)
 $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.md5
 	$(SYNTHESIS) $(BUILD_DIR) $(DESIGN) $(RTL_FILES) > $(BUILD_DIR)/synth.log 2>&1 \
 	    || { tail -20 $(BUILD_DIR)/synth.log; exit 1; }
 	@$(SYNTHESIS_NOTES) $(BUILD_DIR)/synth.log || true
+else
+$(BUILD_DIR)/synth.v: $(NETLIST_FROM)
+	@mkdir -p $(@D)
+	cmp -s $< $@ || cp $< $@
+endif
 
 $(BUILD_DIR)/floorplan.md5: $(BUILD_DIR)/synth.v FORCE
 	$(call stamp,$(FLOORPLAN_INPUTS),$(LAYOUT_VERSION) $(THREADS))
@@ -104,7 +115,7 @@ $(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/pdn.md5
 	    || { tail -20 $(BUILD_DIR)/pdn.log; exit 1; }
 
 $(BUILD_DIR)/place.md5: $(BUILD_DIR)/pdn.odb FORCE
-	$(call stamp,$(PLACE_INPUTS),$(LAYOUT_VERSION) $(THREADS))
+	$(call stamp,$(PLACE_INPUTS),$(LAYOUT_VERSION) $(THREADS) $(PLACE_DENSITY))
 
 # Each stage's DEF and netlist are written by the same session as its
 # database, so they are targets of that recipe: an empty rule of their
@@ -262,8 +273,9 @@ $(VIEWS_DIR)/MANIFEST: $(VIEWS_DIR)/$(DESIGN).gds $(VIEW_FILES) $(SPEFS) $(MODE_
 	@cat $@
 
 # Feed points of the supplies under the bump pads. The committed
-# signoff/power_sources.toml was made by this target; make it again and
-# commit it when the outline or the top straps move.
+# signoff/power_sources.toml was made by this target, and
+# signoff/power_sources_compact.toml by compact-bumps; make them again and
+# commit them when the outline or the top straps move.
 bumps: $(BUILD_DIR)/power_sources.toml
 
 $(BUILD_DIR)/power_sources.toml: $(BUILD_DIR)/final.odb flow/bumps.tcl
@@ -272,14 +284,16 @@ $(BUILD_DIR)/power_sources.toml: $(BUILD_DIR)/final.odb flow/bumps.tcl
 	@grep -h "^bumps:" $(BUILD_DIR)/bumps.log
 
 # Static drop alone, between layouts.
-IR_OUT = build/signoff/$(DESIGN).ir
+IR_OUT = build/signoff/$(LEVEL).ir
 
 signoff-ir: $(MACRO_VIEWS)
 	$(SIGNOFF) run $(CONFIG) --only power,ir --out $(IR_OUT)
 
 # The picture in doc/ is committed; it is made again only on request.
+PICTURE ?= doc/layout.png
+
 picture: $(GDS) flow/picture.py
-	$(PYTHON_EXE) flow/picture.py $(GDS) doc/layout.png 640
+	$(PYTHON_EXE) flow/picture.py $(GDS) $(PICTURE) 640
 
 # ----------------------------------------------------------------------
 # Checks
@@ -318,10 +332,15 @@ signoff-early: $(BUILD_DIR)/place.def $(MACRO_VIEWS)
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD_DIR)/place.def
 
 # CI routes at any slack, so that the route check judges the routed
-# layout and signoff/pending decides which misses may stand.
+# layout and tb/pending decides which misses may stand. Release 1.0 and
+# the compact derivative run their flows side by side.
 test: $(MACRO_VIEWS)
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage
 	$(MAKE) latency-checks
+	$(MAKE) synth
+	$(MAKE) -j2 --output-sync=recurse flow-checks compact-flow-checks
+
+flow-checks: $(MACRO_VIEWS)
 	$(MAKE) place
 	$(MAKE) signoff-early check-floorplan check-floorplan-cases scan-shift
 	ROUTE_WNS_LIMIT=-1000000 $(MAKE) eco
@@ -334,6 +353,26 @@ test: $(MACRO_VIEWS)
 signoff: gds $(MACRO_VIEWS)
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(CONFIG)
 	$(MAKE) measure dft-checks latency-checks equivalence views check-views check-views-cases
+
+# ----------------------------------------------------------------------
+# Compact derivative
+# ----------------------------------------------------------------------
+# replay_egress_compact is release 1.0's netlist on a smaller die. Every
+# target of this file runs for it as compact-TARGET, in its own build
+# folder and with its own floorplan settings and sign-off configuration.
+
+COMPACT          = replay_egress_compact
+COMPACT_DIR     ?= build/$(COMPACT)
+COMPACT_SETTINGS ?= flow/compact/floorplan_settings.tcl
+COMPACT_DENSITY  ?= 0.70
+COMPACT_VARS = LEVEL=$(COMPACT) BUILD_DIR=$(COMPACT_DIR) NETLIST_FROM=build/$(DESIGN)/synth.v \
+               FLOORPLAN_SETTINGS=$(COMPACT_SETTINGS) PLACE_DENSITY=$(COMPACT_DENSITY) \
+               DFT_DIR=$(COMPACT_DIR)/dft LATENCY_DIR=$(COMPACT_DIR)/latency \
+               MEASURE_DIR=$(COMPACT_DIR)/measure EQUIVALENCE_DIR=$(COMPACT_DIR)/equivalence \
+               PICTURE=doc/layout_compact.png
+
+compact-%: synth
+	$(MAKE) $(COMPACT_VARS) $*
 
 # ----------------------------------------------------------------------
 # Reference model

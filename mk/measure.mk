@@ -8,13 +8,14 @@ include tools/tools.mk
 endif
 
 DESIGN         ?= replay_egress
-BUILD_DIR      ?= build/$(DESIGN)
+LEVEL          ?= $(DESIGN)
+BUILD_DIR      ?= build/$(LEVEL)
 THREADS        ?= 4
 MEASURE_STAGE  ?= place
 MEASURE_DB     ?= $(BUILD_DIR)/$(MEASURE_STAGE).odb
 MEASURE_SPEF   ?=
 MEASURE_DIR    ?= build/measure
-SIGNOFF_REPORT ?= build/signoff/$(DESIGN)/report.json
+SIGNOFF_REPORT ?= build/signoff/$(LEVEL)/report.json
 
 export MEASURE_DB MEASURE_SPEF THREADS
 
