@@ -17,7 +17,7 @@ set_dont_use $dont_use_cells
 
 # A derivative with a denser core names its own target in PLACE_DENSITY.
 set density 0.60
-if {[info exists ::env(PLACE_DENSITY)]} {
+if {[info exists ::env(PLACE_DENSITY)] && $::env(PLACE_DENSITY) ne ""} {
     set density $::env(PLACE_DENSITY)
 }
 
