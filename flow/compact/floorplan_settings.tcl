@@ -41,11 +41,11 @@ set line_edge_gap     9.0
 # ----------------------------------------------------------------------
 # Fractions of the core's width and height. The core mux stands where
 # spine and slice channel cross, the nrx and ltx muxes in the channels of
-# their crossing columns. The ring mux is left to placement, beside the
-# ring node.
+# their crossing columns, and the ring mux under the South pins.
 
 set clock_root_places {
     core 0.500 0.489
     nrx  0.087 0.500
     ltx  0.904 0.500
+    ring 0.500 0.010
 }
