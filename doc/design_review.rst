@@ -8,7 +8,8 @@ Each fault was shown with a concrete failing case, and the architecture was
 changed as stated below. No requirement was eased. Findings R1 to R11 come
 from the first review. Cases S1 to S5 come from a second review of the
 revised architecture, which worked the reset of each domain alone. S2b is a
-further failing case of S2, and its fix changed the restart.
+further failing case of S2, and its fix changed the restart. Findings D1 to
+D7 come from a review of the compact derivative's plan (section 3).
 
 1. Findings
 ===========
@@ -225,3 +226,77 @@ the fit of the acknowledgement word, the macro figures, the pin counts per
 edge and layer, the replay read with the 10% macro derate, the depth of the
 RS parity trees, and shift and cross-domain capture hold within the leaf
 clusters.
+
+3. Compact derivative
+=====================
+
+The plan of the compact derivative (replay_egress Specification, section
+12) was reviewed against the requirements alone by a reviewer who had no
+part in it. The findings are listed in the following table with the fix
+or the reason for none, and the run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - window_control in the North strip puts about 175 um of wire into the
+       cycle in which the scheduler chooses over the NAK bitmap, which
+       release 1.0 closed with +3.6 ps. The strip's rows hold about 924 um2,
+       against about 1,150 um2 that window_control needs.
+     - high
+     - The strip is kept for the North port registers only. A 17.7 um spine
+       with a 2.16 um strip, which keeps window_control in the spine, was
+       tried. Where window_control stands is open: placement put it in the
+       North-East corner in every run.
+     - runs C5 and C8
+   * - D2
+     - With the core mux at the plan's first root the core tree reads 332.9
+       to 419.9 ps with 87.0 ps of skew, against 380 and 60 ps.
+     - high
+     - All four clock muxes are fixed by the floorplan. The core tree then
+       reads 335.8 to 381.4 ps with 45.6 ps of skew, still 1.4 ps over the
+       insertion limit at the tree step. Open.
+     - runs C5 and C7
+   * - D3
+     - The plan gives no routing capacity for the thinner spine and the
+       strip. Global routing of run C7 left 70,108 gcell edges over the
+       adjusted capacity, against 483 in release 1.0.
+     - medium
+     - The settings of run C5 left 36,502 edges with free tracks on every
+       one, and the layout routed with no router violation. Setup after
+       routing is -247.4 ps. Open.
+     - run C5
+   * - D4
+     - The plan gave 35 bumps a rail against 48. VSS has 35 bumps in both
+       outlines, and only VDD loses 13. No drop was estimated.
+     - low
+     - The counts are corrected. The drop is left to the sign-off IR check on
+       a routed derivative, which has not been run.
+     - not run
+   * - D5
+     - The plan's 13,813 um2 leaves out the taps, and its 75.5% departs from
+       the 66% starting utilization without saying so.
+     - low
+     - The taps are given, and the departure is stated as the purpose of the
+       die goal.
+     - floorplan check on run C5
+   * - D6
+     - Sections 9 and 10.2 carried planned figures where built ones exist:
+       crossing columns 224 um tall at a 28 um pitch against 240 um at 30 um,
+       and 7% of 20,000 um2 against the 16,177 um2 that release 1.0 built.
+     - low
+     - The built figures are added.
+     - documents
+   * - D7
+     - Section 11 gave a 256-flit window about 40 m of fiber. With 167 ns of
+       processing, 484 ns of window leaves 317 ns of round trip, about 31 m.
+     - low
+     - The figure is corrected.
+     - documents
+

@@ -484,24 +484,26 @@ synthesized area with scan, and the side bands take their widths from it.
 9.2 Macro field and spine
 -------------------------
 
-The replay macros sit in the middle of the die as four slice blocks. Each
-slice block holds the four bank groups' macros of one 256-bit slice, two on
-the left and two on the right, stacked in pairs and facing a 20 um channel
-that holds that slice's write drivers and 4:1 read mux. Slices 0 and 1 lie
-above a 20 um horizontal spine, and slices 2 and 3 below it. The macros'
-pins are on one long edge, and their address, enable and clock pins are at
-the top of that edge. The orientations in the following table turn the pins
-toward the channel and the control pins toward the spine.
+The replay macros sit in the middle of the die in four rows, one for each
+256-bit slice, with slices 0 and 1 above a 20 um horizontal spine and slices
+2 and 3 below it. In each row the bank groups run 0 to 3 from West to East.
+Groups 1 and 2 face a 20 um slice channel in the middle of the field, which
+holds the write drivers and the 4:1 read muxes of all four slices. Groups 0
+and 3 face the backs of groups 1 and 2 across a 5 um pin gap, where their
+pins are reached on M4. The macros' pins are on one long edge, and their
+address, enable and clock pins are at the top of that edge. The
+orientations in the following table turn the pins toward the channel and
+the control pins toward the spine.
 
 =================== ================ =================
-Slice blocks        Left pair        Right pair
+Rows                Groups 0 and 1   Groups 2 and 3
 =================== ================ =================
 0 and 1 (upper)     R180             MX
 2 and 3 (lower)     MY               R0
 =================== ================ =================
 
-A slice block is 33.25 + 20 + 33.25 = 86.5 um wide and 2 x 84 = 168 um tall,
-so the field is 173 um wide and 168 + 20 + 168 = 356 um tall before halos.
+The field is 4 x 33.25 + 2 x 5 + 20 = 163 um wide and
+4 x 84 + 20 + 2 x 2 = 360 um tall, with 2 um between the rows of a half.
 The spine holds the scheduler, the bank address registers and
 window_control, within about 90 um of every macro's control pins.
 
@@ -509,10 +511,10 @@ window_control, within about 90 um of every macro's control pins.
 ------------------
 
 Native receive and the ingress macros, in two facing columns of eight
-(8 x 28 = 224 um tall), fill the West band. The framer, the gearbox, the line
+(at a 30 um row pitch, 240 um tall), fill the West band. The framer, the gearbox, the line
 macros in the same arrangement and the line output registers fill the East
-band. At the outline of section 9.1 each band is (292 - 173) / 2 = 59.5 um
-wide. The North pins sit on the North edge above the centre of the field,
+band. At the outline of section 9.1 each band is (292 - 163) / 2 = 64.5 um
+wide, and at the built core width of 272.3 um it is 54.6 um. The North pins sit on the North edge above the centre of the field,
 with their registers at the edge and one wire stage down to the spine. The
 ring node and the test pins sit on the South edge.
 
@@ -555,7 +557,8 @@ so 8 flits fill exactly 17 beats.
 ---------
 
 Cells added for hold may take 7% of the standard-cell area, about 1,400 um2
-at 20,000 um2. The largest cause is the macro input pins. Leaving out clocks
+at the planned 20,000 um2 and 1,132 um2 at the 16,177 um2 that release 1.0
+built. The largest cause is the macro input pins. Leaving out clocks
 and the tied write masks, there are 16 x 266 + 32 x 78 = 6,752 of them, and
 each needs about 60 ps at FF (50 ps macro hold, 8 ps uncertainty and OCV).
 Skew is measured over every sink of a domain, macro clock pins included, so
@@ -638,8 +641,9 @@ The parameter WINDOW_FLITS sets the window and the NAK bitmap. It is a power
 of two, 256 or 512, and is set to 256. At the line rate a window of 512
 flits lasts 512 / 529.4 M = 967 ns. Light in fiber takes about 5 ns a metre,
 so the round trip of 80 m takes about 800 ns, and about 167 ns are left for
-both ends' processing. A window of 256 flits lasts 484 ns, which covers a
-round trip of about 40 m of fiber with the same processing allowance. The sequence space
+both ends' processing. A window of 256 flits lasts 484 ns, which leaves
+317 ns of round trip with the same processing allowance, about 31 m of
+fiber. The sequence space
 of 4096 is eight buffers of 512, so slots and bank groups continue across
 the wrap, and every window is well inside half the sequence space, so the
 modulo comparisons of acknowledgements are unambiguous.
@@ -648,3 +652,99 @@ The replay buffer keeps its 16 macros at either window, and only the bitmap
 and the window logic change. WINDOW_FLITS is set after the first synthesis to
 the value that comes nearest to 80,000 cells. That synthesis gave 96,658
 cells at 512 and 87,138 at 256 (runs S1 and S2), so the window is 256 flits.
+
+12. Compact derivative
+======================
+
+12.1 Purpose and outline
+------------------------
+
+replay_egress_compact is the same netlist, with the same clocks, modes,
+ports and limits, on a die of at most 90,000 um2, 12% below release 1.0's
+102,104 um2. It is built from release 1.0's synthesized netlist, and
+release 1.0 stays as it is. The die goal replaces the starting utilization
+of 66%, which would need 99,900 um2 of core, so the derivative starts at
+75.5%.
+
+The limit is geometric first. With release 1.0's field the core is at least
+4 x 84 + 20 + 2 x 2 + 2 x 5 = 370 um tall, and an aspect ratio of 1.5 then
+needs at least 370 x 370 / 1.5 = 91,300 um2 of core. The derivative keeps
+the four rows of the field, because each row is one slice with its read mux
+in the slice channel and the replay read is one core cycle, and takes the
+height out of the margins and the spine instead.
+
+The cells with scan take 13,813 um2, the taps about 300 um2 and the macros
+52,179 um2. At a utilization of 75.5% the core is 87,812 um2. Its height is set by the field
+and the North strip of section 12.2, 4 x 84 + 12 + 2 x 2 + 7.9 = 359.9 um,
+which is 1,333 rows of 0.27 um (359.91 um). The core is then 243.97 um wide,
+with an aspect ratio of 1.475, and with the 1.08 um core margin the die is
+246.13 x 362.07 um = 89,117 um2.
+
+12.2 Field, spine and North strip
+---------------------------------
+
+The field keeps release 1.0's rows, orientations, slice channel and pin
+gaps, and stands on the South core edge. The spine is 12 um tall and holds
+the bank address registers and the scheduler's last stage, which drive the
+macros' control pins. A 7.9 um strip runs along the North edge above the
+field, under the North pins, for the North port registers. The strip's
+rows hold about 924 um2 inside the macro halos, less than window_control
+needs, and window_control cannot move away from the scheduler's choice
+logic without a longer wire in the cycle that reads the NAK bitmap (section
+5.1, edges 3 and 4). Where window_control is to stand is therefore open.
+In the placed runs it went to the North-East corner of the East band,
+about 100 um from the North pins and from the spine.
+
+12.3 Bands and pins
+-------------------
+
+The bands are (243.97 - 163) / 2 = 40.5 um wide. Each crossing keeps its two
+facing columns of eight macros, 2 x 8.36 + 12 = 28.7 um wide and centred on
+the die's middle, so that bits 0 to 511 stay in the upper half. The ingress
+columns stand 5 um off the field, which leaves a 6.8 um strip along the
+West edge for the input registers. The line columns stand 9 um off the East
+edge for the output registers. The rest of each band, 60 um above and below
+the columns, takes native receive in the West and the framer and gearbox in
+the East. The pins keep release 1.0's edges, layers and bit order. On the
+West and East edges 514 pins a layer share 350 um, 0.68 um apart.
+
+12.4 Clock roots
+----------------
+
+The placer puts each clock mux where the test nets pull it, and in a dense
+core that was the East band for the core mux, about 100 um from the middle
+of its sinks. Each domain's clock mux is therefore fixed by the floorplan:
+the core mux where the spine and the slice channel cross, the nrx and ltx
+muxes in the channels of their crossing columns, and the ring mux under
+the South pins. The clock ports stay where release 1.0 has them. With these
+roots the core tree came out at 335.8 to 381.4 ps with 45.6 ps of skew at
+the tree step (run C5), against limits of 380 and 60 ps, so the core tree
+has no insertion margin yet.
+
+12.5 Power grid and feed
+------------------------
+
+The grid of release 1.0 is laid over the new outline unchanged. The feed
+points follow the chip's bump array at a 50 um pitch on the new die. VDD
+has 35 bumps against 48 in release 1.0, and VSS 35 as before, with the
+same macro powers, so the drop on VDD rises. The top row of VDD bumps
+stands 54 um below the North edge. The drop has not yet been analysed on
+the derivative. The feed points are written by make compact-bumps
+into the derivative's own power sources file.
+
+12.6 Build
+----------
+
+Every target of the Makefile runs for the derivative as compact-TARGET, in
+the build folder build/replay_egress_compact with its own floorplan
+settings and sign-off configuration. The netlist is a copy of release 1.0's.
+
+12.7 Status
+-----------
+
+The outline meets the die goal, and the layout of run C5 routes with no
+router violation, but its setup slack after routing is -247.4 ps at SS in
+func. The cause is the crowding of the slice channel and the spine
+described in section 12.2 and in the record of runs C1 to C8. The
+derivative is not signed off.
+

@@ -10,7 +10,11 @@ replay_egress flow runs
 Each row below is one run of the flow at full size, with the stage it
 reached. Slack is at the SS corner in func mode unless the record says
 otherwise. Area is the standard-cell area without macros. A record of
-each run that decided something follows the table.
+each run that decided something follows the table. Runs C1 to C8 are the
+compact derivative's floorplans, judged at the stage given; their slack
+is the last the flow reported there, their overflow column gives the
+gcell edges over the adjusted capacity at global route, and the hold of
+C5 is the routed database's worst hold at SS.
 
 ======  ==========  ============  ==========  =========  ===========  ========  =====  ===========  ==========================
 run     commit      stage         cells       WNS (ps)   TNS (ns)     hold      ovfl   DRC          std-cell area (um2)
@@ -25,6 +29,14 @@ R5      83c35b0     sign-off      113,608     -1.9       -0.002       +1.6      
 R6      83c35b0     ECO, slack    113,631     +2.3       0.000        +6.4      0      194          16,177
 R11     b95f16e     sign-off      113,631     +2.3       0.000        +6.4      0      0            16,177
 R12     a6157b2     release       113,631     +2.3       0.000        +6.4      0      0            16,177
+C1      2bcca57     global route  n/a         -162.9     -17.78       n/a       29,630 n/a         n/a
+C2      2bcca57     global route  n/a         -341.4     -77.40       n/a       49,697 n/a         n/a
+C3      2bcca57     global route  n/a         -115.6     -5.28        n/a       52,320 n/a         n/a
+C4      2bcca57     clock tree    n/a         -87.7      n/a          n/a       n/a    n/a         n/a
+C5      2bcca57     routed        n/a         -247.4     -18.10       +14.2     36,502 0           n/a
+C6      2bcca57     clock tree    n/a         n/a        n/a          n/a       n/a    n/a         n/a
+C7      2bcca57     global route  n/a         -314.9     -38.61       n/a       70,108 n/a         n/a
+C8      83320ea     clock tree    n/a         -112.7     n/a          n/a       n/a    n/a         n/a
 ======  ==========  ============  ==========  =========  ===========  ========  =====  ===========  ==========================
 
 Records
@@ -42,3 +54,4 @@ Records
 - `R10: M4 spacing markers at the SRAM pins <r10_drc_black_boxes.rst>`_
 - `R11: recorded whole sign-off run <r11_closure.rst>`_
 - `R12: release run <r12_release.rst>`_
+- `C1 to C8: floorplans of the compact derivative <c1_compact_floorplans.rst>`_

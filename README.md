@@ -35,7 +35,8 @@ ended in
 and every own check passed. The commits after `a6157b2` change documents
 and copy the GDS into the views folder, and leave the design and every
 stage of the flow as they were. Every figure below comes from R12 unless
-its row names another source. `signoff/pending` is empty.
+its row names another source. Nothing of release 1.0 is open in
+`tb/pending`.
 
 The table gives each target of the specification against the figure
 measured. "flow" figures are the flow's own extraction, "sign-off" figures
@@ -71,6 +72,33 @@ are estimates.
 | figures against the recorded run R11 | within 2 % | within 2 % | sign-off record | closed |
 | hand-off views read back | every port | 2,244 port bits in LEF, Liberty SS/TT/FF and pin order | `make check-views` | closed |
 | CI wall time | 30 minutes | 22.4 minutes (1,342 s) in a clean clone with an empty HOME | `.ci/run` at `a6157b2` | closed |
+
+## Compact derivative (release 1.1), not signed off
+
+replay_egress_compact is the same netlist, limits, clocks, modes and ports
+on a die of at most 90,000 um2, 12% below release 1.0
+([specification](doc/specification.rst), section 12). It is not signed off
+and release 1.1 is not made. The outline meets the die goal and the layout
+routes, but setup and the core clock tree are open. The figures below come
+from runs C1 to C8 ([record](runs/c1_compact_floorplans.rst)); run C5 used
+the floorplan settings committed at `2bcca57` and later, and no sign-off
+run has been made on the derivative.
+
+| target | limit | measured | source | state |
+|---|---|---|---|---|
+| die area | 90,000 um2 | 89,117 um2 (246.13 x 362.07 um) | floorplan check, C5 | met at the floorplan |
+| aspect ratio | 1.5 | 1.48 | floorplan check, C5 | met |
+| utilization | the die goal's 75.5 % | 75.42 % at the floorplan, 77.60 % placed | floorplan check, C5 | met |
+| routing | no router violation | 0 violations; 36,502 gcell edges over the adjusted capacity at global route | flow, C5 | routed |
+| setup, func, SS | slack >= 0 | -247.4 ps after detailed routing, before the ECO stage | flow, C5 | open |
+| insertion delay, core | 380 ps | 381.4 ps at the tree step | flow, C5 | open |
+| clock skew, core | 60 ps | 45.6 ps at the tree step | flow, C5 | not yet measured on a routed database |
+| hold, IR drop, hold cells, SLVT, views | as release 1.0 | not measured | | open |
+| scan chains, equivalence of the placed netlist | pass | pass | `make compact-placed-checks` | closed at placement |
+
+Every target of the Makefile runs for the derivative as `make
+compact-TARGET` in `build/replay_egress_compact/`. The open items stand in
+`tb/pending`.
 
 ## Closed and open
 
@@ -116,12 +144,13 @@ which tool runs each step.
 |---|---|
 | `make` | RTL to routed database, GDS and hand-off views (GDS, LEF, Liberty per corner, SDC per mode, pin order, netlist, SPEF per corner, and a manifest of their checksums and commit) in `build/replay_egress/views/` |
 | `make check-views`, `make check-views-cases` | the LEF, the Liberty models and the pin table read back against the netlist's ports, and the same check on two broken copies |
-| `make test` | what CI runs (22 minutes in a clean clone): sign-off of the RTL, bench, mutants and coverage, the latency checks, the flow through detailed routing with its floorplan, scan and route checks, the early sign-off on the placed design, and the equivalence proof |
+| `make test` | what CI runs: sign-off of the RTL, bench, mutants and coverage, the latency checks, then side by side release 1.0's flow through detailed routing with its floorplan, scan and route checks, early sign-off and equivalence proof, and the derivative's flow through placement with the same placed checks and the proof of its placed netlist. CI leaves out the derivative's routing, because its detailed route takes about 40 minutes at four threads and its setup is still 247 ps short |
+| `make compact-TARGET` | any target above for the compact derivative |
 | `make signoff` | from a clean checkout, every stage to the GDS and the whole sign-off run (117 minutes at four cores and threads, 93 of them in sign-off), then the project's own measurements and checks and the hand-off views; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make model` | the two protocol models (not in CI) |
 | `make measure`, `make dft-checks`, `make latency-checks`, `make equivalence` | the project's own measurements, scan and four-state checks, latency checks, and equivalence |
 
-Open items would stand in `signoff/pending`, which is empty. The
+Open items stand in `tb/pending`, which lists only the derivative's. The
 documents are in `doc/`: the specification, the interface, integration
 notes, the review table, the verification plan and the protocol models.
 `runs/` records every run that decided something.
