@@ -81,7 +81,7 @@ on a die of at most 90,000 um2, 12% below release 1.0
 and release 1.1 is not made. The outline meets the die goal and the layout
 routes, but setup and the core clock tree are open. The figures below come
 from runs C1 to C8 ([record](runs/c1_compact_floorplans.rst)); run C5 used
-the floorplan settings committed at `2bcca57` and later, and no sign-off
+the floorplan settings committed at `d541cdd`, and no sign-off
 run has been made on the derivative.
 
 | target | limit | measured | source | state |
