@@ -17,7 +17,7 @@ CONFIG        ?= signoff/$(LEVEL).toml
 
 FLOORPLAN_SETTINGS ?= flow/floorplan_settings.tcl
 
-export DESIGN LEVEL BUILD_DIR THREADS FLOORPLAN_SETTINGS PLACE_DENSITY
+export DESIGN LEVEL BUILD_DIR THREADS FLOORPLAN_SETTINGS PLACE_DENSITY ECO_HOLD_MARGIN CTS_MACRO_HOP
 
 # ----------------------------------------------------------------------
 # Own checks and measurements
@@ -52,10 +52,12 @@ all: gds views
 # and settings. The stamp is rewritten only when that content changes,
 # so a stage is redone for a changed input and never for a date.
 
+# Two makes that run side by side may stamp the same stage, so each
+# writes a file of its own first.
 define stamp
 	@mkdir -p $(@D)
-	@{ md5sum $(1); echo "$(2)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+	@{ md5sum $(1); echo "$(2)"; } > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; echo "stamp: $@ changed"; fi
 endef
 
 # ----------------------------------------------------------------------
@@ -65,7 +67,8 @@ endef
 SYNTH_INPUTS     = $(DESIGN_JSON) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl flow/platform.tcl
 FLOORPLAN_INPUTS = $(BUILD_DIR)/synth.v flow/floorplan.tcl $(FLOORPLAN_SETTINGS) flow/floorplan_settings.tcl flow/scan.tcl \
                    flow/common.tcl $(LAYOUT_HOOKS) flow/platform.tcl constraints/scan_chains.tcl
-PDN_INPUTS       = $(BUILD_DIR)/floorplan.odb flow/pdn.tcl flow/common.tcl $(LAYOUT_HOOKS) flow/platform.tcl
+PDN_INPUTS       = $(BUILD_DIR)/floorplan.odb flow/pdn.tcl $(FLOORPLAN_SETTINGS) flow/floorplan_settings.tcl flow/common.tcl \
+                   $(LAYOUT_HOOKS) flow/platform.tcl
 PLACE_INPUTS     = $(BUILD_DIR)/pdn.odb flow/place.tcl flow/scan.tcl flow/common.tcl $(LAYOUT_HOOKS) flow/platform.tcl $(SDC_FILES)
 CTS_INPUTS       = $(BUILD_DIR)/place.odb flow/cts.tcl flow/timing.tcl flow/common.tcl $(LAYOUT_HOOKS) flow/platform.tcl \
                    $(SDC_FILES)
@@ -128,7 +131,7 @@ $(BUILD_DIR)/place.odb $(BUILD_DIR)/place.def &: $(BUILD_DIR)/place.md5
 # The tree is built in a session with the SS views alone; hold repair
 # follows in a second session that holds every corner and mode.
 $(BUILD_DIR)/cts.md5: $(BUILD_DIR)/place.odb FORCE
-	$(call stamp,$(CTS_INPUTS),$(LAYOUT_VERSION) $(THREADS))
+	$(call stamp,$(CTS_INPUTS),$(LAYOUT_VERSION) $(THREADS) $(CTS_MACRO_HOP))
 
 $(BUILD_DIR)/cts_tree.odb: $(BUILD_DIR)/cts.md5
 	$(LAYOUT) flow/cts.tcl > $(BUILD_DIR)/cts.log 2>&1 \
@@ -153,7 +156,7 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.md5
 	@cat $(BUILD_DIR)/route_reports/summary.rpt
 
 $(BUILD_DIR)/eco.md5: $(BUILD_DIR)/route.odb FORCE
-	$(call stamp,$(ECO_INPUTS),$(LAYOUT_VERSION) $(THREADS))
+	$(call stamp,$(ECO_INPUTS),$(LAYOUT_VERSION) $(THREADS) $(ECO_HOLD_MARGIN))
 
 $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(BUILD_DIR)/eco.md5
 	$(LAYOUT) flow/eco.tcl > $(BUILD_DIR)/eco.log 2>&1 \
@@ -373,10 +376,13 @@ COMPACT          = replay_egress_compact
 COMPACT_DIR     ?= build/$(COMPACT)
 COMPACT_SETTINGS ?= flow/compact/floorplan_settings.tcl
 COMPACT_DENSITY  ?= 0.60
+COMPACT_MACRO_HOP ?= 60
 COMPACT_VARS = LEVEL=$(COMPACT) BUILD_DIR=$(COMPACT_DIR) NETLIST_FROM=build/$(DESIGN)/synth.v \
-               FLOORPLAN_SETTINGS=$(COMPACT_SETTINGS) PLACE_DENSITY=$(COMPACT_DENSITY) \
+               FLOORPLAN_SETTINGS=$(COMPACT_SETTINGS) PLACE_DENSITY=$(COMPACT_DENSITY) ECO_HOLD_MARGIN=7.0 \
+               CTS_MACRO_HOP=$(COMPACT_MACRO_HOP) \
                DFT_DIR=$(COMPACT_DIR)/dft LATENCY_DIR=$(COMPACT_DIR)/latency \
-               MEASURE_DIR=$(COMPACT_DIR)/measure EQUIVALENCE_DIR=$(COMPACT_DIR)/equivalence \
+               MEASURE_DIR=$(COMPACT_DIR)/measure MEASURE_DB=$(COMPACT_DIR)/$(MEASURE_STAGE).odb \
+               EQUIVALENCE_DIR=$(COMPACT_DIR)/equivalence \
                PICTURE=doc/layout_compact.png
 
 compact-%: synth

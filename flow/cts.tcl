@@ -192,6 +192,17 @@ foreach domain $domains {
         [mean_register_arrival [domain_registers clk_$domain] ""]]
 }
 
+# A macro pin farther than CTS_MACRO_HOP um from every leaf of its domain
+# hangs one level up, on the input net of that leaf's driver, so that the
+# long wire to it starts earlier. The far pins on one such net then share
+# one buffer at their middle, so that the net carries one long branch and
+# not one for each pin.
+set macro_hop 1e9
+if {[info exists ::env(CTS_MACRO_HOP)] && $::env(CTS_MACRO_HOP) ne ""} {
+    set macro_hop $::env(CTS_MACRO_HOP)
+}
+set far_pins [dict create]
+
 set before [cell_names]
 set macro_buffers {}
 foreach entry $macro_clock_pins {
@@ -207,11 +218,41 @@ foreach entry $macro_clock_pins {
             set nearest $leaf
         }
     }
-    $iterm connect [[$nearest findITerm A] getNet]
-    set buffer [insert_buffer -buffer_cell [lindex $buffer_sizes 1] -load_pins [get_pins [macro_pin_name $iterm]] \
+    set net [[$nearest findITerm A] getNet]
+    set far 0
+    if {$nearest_distance > $macro_hop * $units} {
+        set parent [[$net getFirstOutput] getInst]
+        if {[string match cts_all_tree_* [$parent getName]]} {
+            set net [[$parent findITerm A] getNet]
+            set far 1
+        }
+    }
+    $iterm connect $net
+    insert_buffer -buffer_cell [lindex $buffer_sizes 1] -load_pins [get_pins [macro_pin_name $iterm]] \
         -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
-        -buffer_name macro_clock -net_name macro_clock]
+        -buffer_name macro_clock -net_name macro_clock
     lappend macro_buffers [list $iterm $domain]
+    if {$far} {
+        set buffer_name [[[[$iterm getNet] getFirstOutput] getInst] getName]
+        dict lappend far_pins [$net getName] [list $buffer_name $x $y]
+    }
+}
+dict for {net_name members} $far_pins {
+    if {[llength $members] < 2} continue
+    set sum_x 0.0
+    set sum_y 0.0
+    set pins {}
+    foreach member $members {
+        lassign $member buffer_name x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        lappend pins "$buffer_name/A"
+    }
+    set count [llength $members]
+    insert_buffer -buffer_cell [lindex $buffer_sizes 2] -load_pins [get_pins $pins] \
+        -location [list [expr {$sum_x / $count / $units}] [expr {$sum_y / $count / $units}]] \
+        -buffer_name macro_branch -net_name macro_branch
+    puts "cts: $count far macro clock pins share a buffer on $net_name"
 }
 name_new_cells $before cts_all_macro_clock
 detailed_placement

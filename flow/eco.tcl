@@ -13,7 +13,8 @@ read_mode func
 source $platform_dir/setRC.tcl
 extraction_rules $platform_dir/rcx_patterns.rules
 set_dont_use $dont_use_cells
-unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+unset_dont_use $delay_cells
 
 set block   [ord::get_db_block]
 set reports $build_dir/eco_reports
@@ -26,6 +27,12 @@ file mkdir $reports
 # reads 0.9 to 2.5 ps better on the paths near the margin.
 set hold_margin  6.0
 set setup_margin 2.0
+
+# R9 found the largest difference equal to the 6 ps margin, so a new
+# layout takes a wider one through ECO_HOLD_MARGIN.
+if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
+    set hold_margin $::env(ECO_HOLD_MARGIN)
+}
 
 proc cell_places {} {
     set places [dict create]
@@ -125,7 +132,11 @@ if {$setup < $setup_margin} {
     open_edits
     allow_slvt_logic
     set before [cell_names]
+    # The delay cells serve hold alone. Setup repair on a long miss once
+    # strung 771 of them onto its paths as buffers.
+    set_dont_use $delay_cells
     repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+    unset_dont_use $delay_cells
     name_new_cells $before eco_func_setup
 }
 read_sdc -mode shift constraints/shift.sdc
@@ -142,7 +153,9 @@ foreach mode {shift capture} {
     if {$setup < 0.0} {
         open_edits
         set before [cell_names]
+        set_dont_use $delay_cells
         repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+        unset_dont_use $delay_cells
         name_new_cells $before eco_${mode}_setup
     }
 }

@@ -5,6 +5,13 @@
 
 source flow/common.tcl
 
+# The macro grids keep to the macros' halo of the floorplan settings.
+set settings_file flow/floorplan_settings.tcl
+if {[info exists ::env(FLOORPLAN_SETTINGS)]} {
+    set settings_file $::env(FLOORPLAN_SETTINGS)
+}
+source $settings_file
+
 read_views SS
 read_db $build_dir/floorplan.odb
 
@@ -57,12 +64,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # straps that cross them; the crossing macros get M5 straps of their
 # own at a finer pitch for their higher density.
 
-define_pdn_grid -name crossing_macros -voltage_domains CORE -macro -cells fakeregfile_64x64 -halo 2.0
+define_pdn_grid -name crossing_macros -voltage_domains CORE -macro -cells fakeregfile_64x64 -halo $macro_halo
 add_pdn_stripe -grid crossing_macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.8 -offset 0.3
 add_pdn_connect -grid crossing_macros -layers {M4 M5}
 add_pdn_connect -grid crossing_macros -layers {M5 M6}
 
-define_pdn_grid -name replay_macros -voltage_domains CORE -macro -cells fakeram7_256x256 -halo 2.0
+define_pdn_grid -name replay_macros -voltage_domains CORE -macro -cells fakeram7_256x256 -halo $macro_halo
 add_pdn_connect -grid replay_macros -layers {M4 M5}
 
 pdngen
