@@ -36,15 +36,22 @@ set north_strip  7.9
 set ingress_field_gap 5.0
 set line_edge_gap     9.0
 
+# Standard cells come within 1 um of a macro. Release 1.0's 2 um halos
+# and the pin gaps took 13,500 um2, 15% of this core, and left the
+# placer 22,000 um2 for 13,800 um2 of cells (62.7%); at 1 um it has
+# 26,100 um2 (52.8%), and the pin gaps hold rows for macro clock buffers.
+set macro_halo 1.0
+
 # ----------------------------------------------------------------------
 # Clock roots
 # ----------------------------------------------------------------------
-# Fractions of the core's width and height. The core mux stands where
-# spine and slice channel cross, the nrx and ltx muxes in the channels of
+# Fractions of the core's width and height. The core mux stands in the
+# spine under the middle of its sinks, which the transmit side pulls East
+# to 0.73 of the width. The nrx and ltx muxes stand in the channels of
 # their crossing columns, and the ring mux under the South pins.
 
 set clock_root_places {
-    core 0.500 0.489
+    core 0.720 0.489
     nrx  0.087 0.500
     ltx  0.904 0.500
     ring 0.500 0.010
