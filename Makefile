@@ -377,9 +377,13 @@ COMPACT_DIR     ?= build/$(COMPACT)
 COMPACT_SETTINGS ?= flow/compact/floorplan_settings.tcl
 COMPACT_DENSITY  ?= 0.60
 COMPACT_MACRO_HOP ?= 60
+
+# The derivative reaches global route about 85 ps short and the ECO stage
+# closes it (runs C21 to C23), so its route guard stands at -100 ps.
+COMPACT_ROUTE_LIMIT ?= -100.0
 COMPACT_VARS = LEVEL=$(COMPACT) BUILD_DIR=$(COMPACT_DIR) NETLIST_FROM=build/$(DESIGN)/synth.v \
                FLOORPLAN_SETTINGS=$(COMPACT_SETTINGS) PLACE_DENSITY=$(COMPACT_DENSITY) ECO_HOLD_MARGIN=7.0 \
-               CTS_MACRO_HOP=$(COMPACT_MACRO_HOP) \
+               CTS_MACRO_HOP=$(COMPACT_MACRO_HOP) ROUTE_WNS_LIMIT=$(COMPACT_ROUTE_LIMIT) \
                DFT_DIR=$(COMPACT_DIR)/dft LATENCY_DIR=$(COMPACT_DIR)/latency \
                MEASURE_DIR=$(COMPACT_DIR)/measure MEASURE_DB=$(COMPACT_DIR)/$(MEASURE_STAGE).odb \
                EQUIVALENCE_DIR=$(COMPACT_DIR)/equivalence \
