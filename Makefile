@@ -17,7 +17,7 @@ CONFIG        ?= signoff/$(LEVEL).toml
 
 FLOORPLAN_SETTINGS ?= flow/floorplan_settings.tcl
 
-export DESIGN LEVEL BUILD_DIR THREADS FLOORPLAN_SETTINGS PLACE_DENSITY ECO_HOLD_MARGIN CTS_MACRO_HOP
+export DESIGN LEVEL BUILD_DIR THREADS FLOORPLAN_SETTINGS PLACE_DENSITY ECO_HOLD_MARGIN CTS_MACRO_HOP CTS_MACRO_BRANCH
 
 # ----------------------------------------------------------------------
 # Own checks and measurements
@@ -131,7 +131,7 @@ $(BUILD_DIR)/place.odb $(BUILD_DIR)/place.def &: $(BUILD_DIR)/place.md5
 # The tree is built in a session with the SS views alone; hold repair
 # follows in a second session that holds every corner and mode.
 $(BUILD_DIR)/cts.md5: $(BUILD_DIR)/place.odb FORCE
-	$(call stamp,$(CTS_INPUTS),$(LAYOUT_VERSION) $(THREADS) $(CTS_MACRO_HOP))
+	$(call stamp,$(CTS_INPUTS),$(LAYOUT_VERSION) $(THREADS) $(CTS_MACRO_HOP) $(CTS_MACRO_BRANCH))
 
 $(BUILD_DIR)/cts_tree.odb: $(BUILD_DIR)/cts.md5
 	$(LAYOUT) flow/cts.tcl > $(BUILD_DIR)/cts.log 2>&1 \
@@ -378,12 +378,20 @@ COMPACT_SETTINGS ?= flow/compact/floorplan_settings.tcl
 COMPACT_DENSITY  ?= 0.60
 COMPACT_MACRO_HOP ?= 60
 
+# The ingress crossing's read clocks stand 100 um from every core leaf.
+# COMPACT_MACRO_BRANCH=u_ingress_fifo gives them a branch of their own from
+# the core tree's first buffer, which brought the core tree within its
+# limits in run C26, but that run reached global route 206 ps short, so
+# the branch is not yet the default.
+COMPACT_MACRO_BRANCH ?=
+
 # The derivative reaches global route about 85 ps short and the ECO stage
 # closes it (runs C21 to C23), so its route guard stands at -100 ps.
 COMPACT_ROUTE_LIMIT ?= -100.0
 COMPACT_VARS = LEVEL=$(COMPACT) BUILD_DIR=$(COMPACT_DIR) NETLIST_FROM=build/$(DESIGN)/synth.v \
                FLOORPLAN_SETTINGS=$(COMPACT_SETTINGS) PLACE_DENSITY=$(COMPACT_DENSITY) ECO_HOLD_MARGIN=7.0 \
-               CTS_MACRO_HOP=$(COMPACT_MACRO_HOP) ROUTE_WNS_LIMIT=$(COMPACT_ROUTE_LIMIT) \
+               CTS_MACRO_HOP=$(COMPACT_MACRO_HOP) CTS_MACRO_BRANCH=$(COMPACT_MACRO_BRANCH) \
+               ROUTE_WNS_LIMIT=$(COMPACT_ROUTE_LIMIT) \
                DFT_DIR=$(COMPACT_DIR)/dft LATENCY_DIR=$(COMPACT_DIR)/latency \
                MEASURE_DIR=$(COMPACT_DIR)/measure MEASURE_DB=$(COMPACT_DIR)/$(MEASURE_STAGE).odb \
                EQUIVALENCE_DIR=$(COMPACT_DIR)/equivalence \

@@ -203,11 +203,38 @@ if {[info exists ::env(CTS_MACRO_HOP)] && $::env(CTS_MACRO_HOP) ne ""} {
 }
 set far_pins [dict create]
 
+# The macro pins of the instances that CTS_MACRO_BRANCH names, in the
+# core domain, get a branch of their own from the root: a chain of buffers
+# from the core mux to the pins' middle, as long as their wanted arrival
+# needs.
+set branch_prefix ""
+if {[info exists ::env(CTS_MACRO_BRANCH)]} {
+    set branch_prefix $::env(CTS_MACRO_BRANCH)
+}
+set branch_pins {}
+
 set before [cell_names]
 set macro_buffers {}
 foreach entry $macro_clock_pins {
     lassign $entry iterm domain
     lassign [$iterm getAvgXY] found x y
+    if {$branch_prefix ne "" && $domain eq "core" && [string match "${branch_prefix}*" [[$iterm getInst] getName]]} {
+        set root_net [[[$block findInst u_clock_mux_core.u_mux] findITerm Y] getNet]
+        foreach sink [$root_net getITerms] {
+            if {[$sink isInputSignal] && [string match cts_all_tree_* [[$sink getInst] getName]]} {
+                set root_buffer [$sink getInst]
+                set root_net [[$root_buffer findITerm Y] getNet]
+                break
+            }
+        }
+        $iterm connect $root_net
+        insert_buffer -buffer_cell [lindex $buffer_sizes 1] -load_pins [get_pins [macro_pin_name $iterm]] \
+            -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+            -buffer_name macro_clock -net_name macro_clock
+        lappend macro_buffers [list $iterm $domain]
+        lappend branch_pins [list [[[[$iterm getNet] getFirstOutput] getInst] getName] $x $y]
+        continue
+    }
     set nearest ""
     set nearest_distance 1e12
     foreach leaf $leaves($domain) {
@@ -253,6 +280,34 @@ dict for {net_name members} $far_pins {
         -location [list [expr {$sum_x / $count / $units}] [expr {$sum_y / $count / $units}]] \
         -buffer_name macro_branch -net_name macro_branch
     puts "cts: $count far macro clock pins share a buffer on $net_name"
+}
+if {[llength $branch_pins]} {
+    estimate_parasitics -placement
+    lassign [$root_buffer getLocation] mux_x mux_y
+    set sum_x 0.0
+    set sum_y 0.0
+    set loads {}
+    foreach pin $branch_pins {
+        lassign $pin buffer_name x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        lappend loads "$buffer_name/A"
+    }
+    set middle_x [expr {$sum_x / [llength $branch_pins]}]
+    set middle_y [expr {$sum_y / [llength $branch_pins]}]
+    set wanted [expr {[mean_register_arrival [domain_registers clk_core] ""] - $macro_advance - 30.0}]
+    set stages [expr {max(1, int(round(($wanted - [rise_arrival "[$root_buffer getName]/Y" ""]) / 30.0)))}]
+    for {set stage $stages} {$stage >= 1} {incr stage -1} {
+        set share [expr {double($stage) / $stages}]
+        set at_x [expr {($mux_x + $share * ($middle_x - $mux_x)) / $units}]
+        set at_y [expr {($mux_y + $share * ($middle_y - $mux_y)) / $units}]
+        insert_buffer -buffer_cell [lindex $buffer_sizes 2] -load_pins [get_pins $loads] \
+            -location [list $at_x $at_y] -buffer_name macro_branch -net_name macro_branch
+        set first [lindex [split [lindex $loads 0] /] 0]
+        set driver [[[[$block findInst $first] findITerm A] getNet] getFirstOutput]
+        set loads [list "[[$driver getInst] getName]/A"]
+    }
+    puts "cts: [llength $branch_pins] macro clock pins of $branch_prefix on a branch of $stages buffers"
 }
 name_new_cells $before cts_all_macro_clock
 detailed_placement
