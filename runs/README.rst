@@ -29,6 +29,7 @@ R5      83c35b0     sign-off      113,608     -1.9       -0.002       +1.6      
 R6      83c35b0     ECO, slack    113,631     +2.3       0.000        +6.4      0      194          16,177
 R11     b95f16e     sign-off      113,631     +2.3       0.000        +6.4      0      0            16,177
 R12     a6157b2     release       113,631     +2.3       0.000        +6.4      0      0            16,177
+R13     e340e30     views         113,631     +2.3       0.000        +6.4      0      0            16,177
 C1      2bcca57     global route  n/a         -162.9     -17.78       n/a       29,630 n/a         n/a
 C2      2bcca57     global route  n/a         -341.4     -77.40       n/a       49,697 n/a         n/a
 C3      2bcca57     global route  n/a         -115.6     -5.28        n/a       52,320 n/a         n/a
@@ -37,6 +38,24 @@ C5      2bcca57     routed        n/a         -247.4     -18.10       +14.2     
 C6      2bcca57     clock tree    n/a         n/a        n/a          n/a       n/a    n/a         n/a
 C7      2bcca57     global route  n/a         -314.9     -38.61       n/a       70,108 n/a         n/a
 C8      83320ea     clock tree    n/a         -112.7     n/a          n/a       n/a    n/a         n/a
+C9      2e8950a     placement     n/a         -749.1     -368.61      n/a       n/a    n/a         n/a
+C10     2e8950a     clock tree    n/a         -79.6      n/a          n/a       n/a    n/a         n/a
+C11     2e8950a     placement     n/a         -732.8     -269.34      n/a       n/a    n/a         n/a
+C12     2e8950a     global route  n/a         n/a        n/a          n/a       fail   n/a         n/a
+C13     2e8950a     global route  n/a         -81.7      -2.40        n/a       45,461 n/a         n/a
+C14     2e8950a     ECO, routed   120,540     +1.3       0.000        +7.05     44,429 0           16,669
+C15     2e8950a     clock tree    n/a         n/a        n/a          n/a       n/a    n/a         n/a
+C16     2e8950a     clock tree    n/a         n/a        n/a          n/a       n/a    n/a         n/a
+C17     2e8950a     clock tree    n/a         n/a        n/a          n/a       n/a    n/a         n/a
+C18     2e8950a     clock tree    n/a         n/a        n/a          n/a       n/a    n/a         n/a
+C19     2e8950a     clock tree    n/a         n/a        n/a          n/a       n/a    n/a         n/a
+C20     2e8950a     clock tree    n/a         n/a        n/a          n/a       n/a    n/a         n/a
+C21     2e8950a     ECO, routed   n/a         +1.8       n/a          +7.10     48,618 0           n/a
+C22     2e8950a     ECO, routed   n/a         -0.8       n/a          +6.93     49,315 0           n/a
+C23     2e8950a     ECO, routed   n/a         +0.2       n/a          +6.80     47,239 0           n/a
+C24     e340e30     global route  n/a         -84.0      n/a          n/a       n/a    n/a         n/a
+C25     200ea4c     sign-off      120,551     -19.0      -0.066       +1.7      47,239 0           16,660
+C26     ad604de     ECO, routed   n/a         -40.5      n/a          +7.10     46,692 0           n/a
 ======  ==========  ============  ==========  =========  ===========  ========  =====  ===========  ==========================
 
 Records
@@ -54,4 +73,7 @@ Records
 - `R10: M4 spacing markers at the SRAM pins <r10_drc_black_boxes.rst>`_
 - `R11: recorded whole sign-off run <r11_closure.rst>`_
 - `R12: release run <r12_release.rst>`_
+- `R13: release 1.0 rebuilt beside the compact derivative <r13_rebuild.rst>`_
 - `C1 to C8: floorplans of the compact derivative <c1_compact_floorplans.rst>`_
+- `C9 to C23 and C26: halos, clock roots and macro clocks of the derivative <c2_compact_closure.rst>`_
+- `C24 and C25: clean-checkout sign-off runs of the derivative <c3_compact_signoff.rst>`_

@@ -1,0 +1,40 @@
+.. ----------------------------------------------------------------------
+.. r13_rebuild.rst
+.. Run R13, release 1.0 rebuilt beside the compact derivative
+.. ----------------------------------------------------------------------
+
+==================================================
+R13: Release 1.0 rebuilt beside the compact derivative
+==================================================
+
+The compact derivative shares release 1.0's flow scripts, and several of
+them gained options for it (floorplan settings file, North strip, fixed
+clock roots, placement density, macro halo of the power grid, macro clock
+hops and branches, the ECO stage's hold margin and its ban on delay cells
+in setup repair). None of the options is set for release 1.0. R13 shows
+that release 1.0 still builds R12's database.
+
+``make all`` ran in a clean clone of commit e340e30 with an empty build
+folder, at four threads, and took 1,392 s. The flow's figures repeated
+R12's exactly: the ECO stage's log lines are the same to the digit (func
+SS +2.31 ps, hold +6.35 ps at FF, 58 nets routed again, no router
+violation), and the final netlist is the same file. The views' checksums,
+against the manifest of R12's views, are given in the following table.
+
+==========================  ============  ==================================
+View                        Same as R12   Note
+==========================  ============  ==================================
+netlist                     yes
+LEF                         yes
+pin order                   yes
+Liberty SS, TT, FF          yes
+SDC func, shift, capture    yes
+GDS                         no            carries the date of its writing
+SPEF SS, TT, FF             no            carries the date of its writing
+==========================  ============  ==================================
+
+Commit ad604de then added the clock branch option to the tree step. In
+the same folder ``make all`` redid only the tree step (its script
+changed), which wrote a database of the same content, so no later stage
+ran again and the netlist stayed the same file. The commits after ad604de
+change the documents alone.
