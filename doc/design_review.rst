@@ -251,34 +251,39 @@ or the reason for none, and the run that covers each.
        against about 1,150 um2 that window_control needs.
      - high
      - The strip is kept for the North port registers only. A 17.7 um spine
-       with a 2.16 um strip, which keeps window_control in the spine, was
-       tried. Where window_control stands is open: placement put it in the
-       North-East corner in every run.
-     - runs C5 and C8
+       with a 2.16 um strip, which keeps window_control in the spine, came
+       out worse at global route (run C8), and a region that held
+       window_control's registers there broke placement (run C9).
+       window_control stands in the North-East corner, where placement puts
+       it, and the flow closes the NAK path's stages there.
+     - runs C5, C8, C9 and C25
    * - D2
      - With the core mux at the plan's first root the core tree reads 332.9
        to 419.9 ps with 87.0 ps of skew, against 380 and 60 ps.
      - high
-     - All four clock muxes are fixed by the floorplan. The core tree then
-       reads 335.8 to 381.4 ps with 45.6 ps of skew, still 1.4 ps over the
-       insertion limit at the tree step. Open.
-     - runs C5 and C7
+     - All four clock muxes are fixed by the floorplan, the core mux under
+       the middle of its sinks, and far macro clock pins hang one level up
+       on shared buffers. The routed core tree still reads 318.9 to
+       390.7 ps with 71.8 ps of skew (run C23). A branch of its own for the
+       ingress read clocks brings it to 367.1 ps and 45.4 ps (run C26), but
+       is not yet the default. Open.
+     - runs C5, C7, C23, C25 and C26
    * - D3
      - The plan gives no routing capacity for the thinner spine and the
        strip. Global routing of run C7 left 70,108 gcell edges over the
        adjusted capacity, against 483 in release 1.0.
      - medium
-     - The settings of run C5 left 36,502 edges with free tracks on every
-       one, and the layout routed with no router violation. Setup after
-       routing is -247.4 ps. Open.
-     - run C5
+     - Halos of 1 um gave the placer 26,100 um2 in place of 22,000 um2.
+       Every routed run since has had no router violation, and the flow's
+       own extraction met setup and hold after the ECO stage (run C23).
+     - runs C5, C10, C23 and C25
    * - D4
      - The plan gave 35 bumps a rail against 48. VSS has 35 bumps in both
        outlines, and only VDD loses 13. No drop was estimated.
      - low
-     - The counts are corrected. The drop is left to the sign-off IR check on
-       a routed derivative, which has not been run.
-     - not run
+     - The counts are corrected. The sign-off IR check reads 1.22% on VDD
+       and 1.38% on VSS, within the 2% limit.
+     - run C25
    * - D5
      - The plan's 13,813 um2 leaves out the taps, and its 75.5% departs from
        the 66% starting utilization without saying so.

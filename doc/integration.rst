@@ -276,3 +276,34 @@ The kit's SRAM views are typical only and serve every corner. Every figure
 that rests on them is an estimate: slack at the macro pins and on the replay
 read, hold at the macro inputs, the macros' power and the IR drop.
 
+
+11. Compact derivative
+======================
+
+replay_egress_compact is the same block on a smaller die, built from the
+same netlist (replay_egress Specification, section 12). Its ports, their
+budgets, the resets, the test mode and the obligations of the neighbours
+are those of the sections above. It is not signed off, and its views are
+delivered for floorplanning only. What differs is given in the following
+table.
+
+=================== ================================ ==================================
+Item                Release 1.0                      Compact derivative
+=================== ================================ ==================================
+die                 274.43 x 372.06 um, 102,104 um2  246.35 x 362.07 um, 89,196 um2
+core                272.27 x 369.90 um               244.19 x 359.91 um
+field               centred, 20 um spine             on the South core edge, 12 um spine
+North pins          above the field's middle         above the field's middle and the
+                                                     7.9 um North strip
+bumps on M9         48 VDD, 35 VSS                   35 VDD, 35 VSS
+views               build/replay_egress/views        build/replay_egress_compact/views
+=================== ================================ ==================================
+
+The pin order keeps release 1.0's edges, layers and bit order, with the
+positions of the new edges. The exact order is delivered as the pin order
+view of the derivative. Its clock trees are later than release 1.0's,
+which the Liberty views carry, and the core tree misses its insertion
+limit (section 12.7 of the specification). The static drop inside the
+derivative is 1.22% on VDD (8.6 mV) and 1.38% on VSS (9.6 mV) with 263 mW
+at TT in run C25, so the chip's grid must stay within the remaining 0.62%
+(4.4 mV) on each rail.

@@ -673,12 +673,13 @@ the four rows of the field, because each row is one slice with its read mux
 in the slice channel and the replay read is one core cycle, and takes the
 height out of the margins and the spine instead.
 
-The cells with scan take 13,813 um2, the taps about 300 um2 and the macros
-52,179 um2. At a utilization of 75.5% the core is 87,812 um2. Its height is set by the field
-and the North strip of section 12.2, 4 x 84 + 12 + 2 x 2 + 7.9 = 359.9 um,
-which is 1,333 rows of 0.27 um (359.91 um). The core is then 243.97 um wide,
-with an aspect ratio of 1.475, and with the 1.08 um core margin the die is
-246.13 x 362.07 um = 89,117 um2.
+The cells with scan take 13,813 um2, the taps about 350 um2 and the macros
+52,179 um2. At a utilization of 75.5% the core is 87,881 um2. Its height is
+set by the field and the North strip of section 12.2,
+4 x 84 + 12 + 2 x 2 + 7.9 = 359.9 um, which is 1,333 rows of 0.27 um
+(359.91 um). The core is then 244.19 um wide, with an aspect ratio of
+1.474, and with the 1.08 um core margin the die is
+246.35 x 362.07 um = 89,196 um2.
 
 12.2 Field, spine and North strip
 ---------------------------------
@@ -688,20 +689,26 @@ gaps, and stands on the South core edge. The spine is 12 um tall and holds
 the bank address registers and the scheduler's last stage, which drive the
 macros' control pins. A 7.9 um strip runs along the North edge above the
 field, under the North pins, for the North port registers. The strip's
-rows hold about 924 um2 inside the macro halos, less than window_control
-needs, and window_control cannot move away from the scheduler's choice
-logic without a longer wire in the cycle that reads the NAK bitmap (section
-5.1, edges 3 and 4). Where window_control is to stand is therefore open.
-In the placed runs it went to the North-East corner of the East band,
-about 100 um from the North pins and from the spine.
+rows hold about 924 um2, less than window_control needs, and placement
+puts window_control in the North-East corner of the East band, next to
+the framer that takes its header fields, about 100 um from the North pins
+and from the spine. The NAK path keeps its stages, and the longer wires
+fall in edges 2 and 3 of section 5.1, which the flow closes.
+
+Standard cells stand within 1 um of every macro. Release 1.0's halos of
+2 um and the pin gaps took about 13,500 um2, 15% of this core, and left the
+placer 22,000 um2 for 13,813 um2 of cells (62.7%). With 1 um halos it has
+26,100 um2 (52.8%), and the 5 um pin gaps hold rows, where the macro clock
+buffers of groups 0 and 3 stand next to their pins. The power grid's macro
+grids keep to the same halo.
 
 12.3 Bands and pins
 -------------------
 
-The bands are (243.97 - 163) / 2 = 40.5 um wide. Each crossing keeps its two
+The bands are (244.19 - 163) / 2 = 40.6 um wide. Each crossing keeps its two
 facing columns of eight macros, 2 x 8.36 + 12 = 28.7 um wide and centred on
 the die's middle, so that bits 0 to 511 stay in the upper half. The ingress
-columns stand 5 um off the field, which leaves a 6.8 um strip along the
+columns stand 5 um off the field, which leaves a 6.9 um strip along the
 West edge for the input registers. The line columns stand 9 um off the East
 edge for the output registers. The rest of each band, 60 um above and below
 the columns, takes native receive in the West and the framer and gearbox in
@@ -713,13 +720,25 @@ West and East edges 514 pins a layer share 350 um, 0.68 um apart.
 
 The placer puts each clock mux where the test nets pull it, and in a dense
 core that was the East band for the core mux, about 100 um from the middle
-of its sinks. Each domain's clock mux is therefore fixed by the floorplan:
-the core mux where the spine and the slice channel cross, the nrx and ltx
-muxes in the channels of their crossing columns, and the ring mux under
-the South pins. The clock ports stay where release 1.0 has them. With these
-roots the core tree came out at 335.8 to 381.4 ps with 45.6 ps of skew at
-the tree step (run C5), against limits of 380 and 60 ps, so the core tree
-has no insertion margin yet.
+of its sinks. Each domain's clock mux is therefore fixed by the floorplan.
+The core tree's sinks have their middle at 0.73 of the core's width,
+because the transmit side and window_control lie in the East, so the core
+mux stands in the spine at 0.72 of the width. The nrx and ltx muxes stand
+in the channels of their crossing columns, and the ring mux under the
+South pins. The clock ports stay where release 1.0 has them.
+
+A macro clock pin hangs on the tree through a buffer of its own beside
+the pin, on the input net of the nearest leaf of its domain, as in
+release 1.0. The ingress crossing's read clock pins stand about 100 um
+from every leaf of the core tree, and on a leaf's input net they come
+45 to 68 ps after the registers. A pin farther than 60 um from every leaf
+therefore hangs one level up, and the far pins of one net share a buffer
+at their middle, so that the net carries one long branch. The core tree
+still misses its limits, as section 12.7 gives. The make variable
+COMPACT_MACRO_BRANCH gives the ingress read clocks a branch of their own
+instead, a chain of buffers from the core tree's first buffer to their
+middle with as many stages as their wanted arrival needs (five in run
+C26).
 
 12.5 Power grid and feed
 ------------------------
@@ -728,23 +747,33 @@ The grid of release 1.0 is laid over the new outline unchanged. The feed
 points follow the chip's bump array at a 50 um pitch on the new die. VDD
 has 35 bumps against 48 in release 1.0, and VSS 35 as before, with the
 same macro powers, so the drop on VDD rises. The top row of VDD bumps
-stands 54 um below the North edge. The drop has not yet been analysed on
-the derivative. The feed points are written by make compact-bumps
-into the derivative's own power sources file.
+stands 54 um below the North edge. The feed points are written by make
+compact-bumps into the derivative's own power sources file.
 
-12.6 Build
-----------
+12.6 Build and closure
+----------------------
 
 Every target of the Makefile runs for the derivative as compact-TARGET, in
 the build folder build/replay_egress_compact with its own floorplan
-settings and sign-off configuration. The netlist is a copy of release 1.0's.
+settings and sign-off configuration. The netlist is a copy of release
+1.0's. The derivative reaches global route about 85 ps short, and its
+route guard stands at -100 ps. The ECO stage repairs hold to a 7 ps
+margin, one more than release 1.0's because the extraction difference of
+section 10.5 equalled the 6 ps margin there.
 
 12.7 Status
 -----------
 
-The outline meets the die goal, and the layout of run C5 routes with no
-router violation, but its setup slack after routing is -247.4 ps at SS in
-func. The cause is the crowding of the slice channel and the spine
-described in section 12.2 and in the record of runs C1 to C8. The
-derivative is not signed off.
-
+The outline meets the die goal. The layout routes with no router
+violation, and the flow's own extraction meets setup and hold in every
+mode. The clean-checkout sign-off run C25 passed 24 checks, hold among
+them (+1.70 ps at FF) and the drop (1.38% on VSS), and failed three:
+setup in func at SS by 19.0 ps on South scan inputs, the port skew of
+clk_core by 2.8 ps, and the slew limit at eight hold cells of the shift
+mode. The core clock tree misses both of its limits: it came out at 318.9
+to 390.7 ps with 71.8 ps of skew, against 380 and 60 ps, set by the
+ingress crossing's read clock pins. With those pins on a branch
+of their own (run C26) the core tree came out at 321.8 to 367.1 ps with
+45.4 ps of skew, but global routing then left native receive's CRC paths
+206 ps short, and the ECO stage 40.5 ps, so the branch is not yet the
+default. The derivative is not signed off.

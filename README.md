@@ -32,11 +32,14 @@ ended in
 
     SIGNOFF PASS replay_egress: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-and every own check passed. The commits after `a6157b2` change documents
-and copy the GDS into the views folder, and leave the design and every
-stage of the flow as they were. Every figure below comes from R12 unless
-its row names another source. Nothing of release 1.0 is open in
-`tb/pending`.
+and every own check passed. The commits after `a6157b2` copy the GDS into
+the views folder, add the compact derivative and give the flow scripts
+options that release 1.0 does not set. Run R13 rebuilt release 1.0 at
+`e340e30` with the same netlist, LEF, pin order, Liberty and SDC views and
+the same flow slacks as R12, and the one later change to a stage that
+release 1.0 runs left its database the same. Every figure below comes
+from R12 unless its row names another source. Nothing of release 1.0 is
+open in `tb/pending`.
 
 The table gives each target of the specification against the figure
 measured. "flow" figures are the flow's own extraction, "sign-off" figures
@@ -73,31 +76,43 @@ are estimates.
 | hand-off views read back | every port | 2,244 port bits in LEF, Liberty SS/TT/FF and pin order | `make check-views` | closed |
 | CI wall time | 30 minutes | 22.4 minutes (1,342 s) in a clean clone with an empty HOME | `.ci/run` at `a6157b2` | closed |
 
-## Compact derivative (release 1.1), not signed off
+## Compact derivative, not signed off
 
 replay_egress_compact is the same netlist, limits, clocks, modes and ports
 on a die of at most 90,000 um2, 12% below release 1.0
-([specification](doc/specification.rst), section 12). It is not signed off
-and release 1.1 is not made. The outline meets the die goal and the layout
-routes, but setup and the core clock tree are open. The figures below come
-from runs C1 to C8 ([record](runs/c1_compact_floorplans.rst)); run C5 used
-the floorplan settings committed at `d541cdd`, and no sign-off
-run has been made on the derivative.
+([specification](doc/specification.rst), section 12). Its field stands on
+the South core edge under a 7.9 um North strip, with a 12 um spine, 1 um
+macro halos and clock muxes fixed under their sinks
+([layout](doc/layout_compact.png)). It is not signed off, and release 1.1
+is not made: run C25, a clean-checkout `make -k compact-signoff` at commit
+`200ea4c`, ended in
+
+    SIGNOFF FAIL replay_egress_compact (not signed off): 24 passed; failed: slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Every figure below comes from C25 unless its row names another run
+([record](runs/c3_compact_signoff.rst)). The commits after `200ea4c` add
+an option that the derivative does not yet use, and documents.
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
-| die area | 90,000 um2 | 89,117 um2 (246.13 x 362.07 um) | floorplan check, C5 | met at the floorplan |
-| aspect ratio | 1.5 | 1.48 | floorplan check, C5 | met |
-| utilization | the die goal's 75.5 % | 75.42 % at the floorplan, 77.60 % placed | floorplan check, C5 | met |
-| routing | no router violation | 0 violations; 36,502 gcell edges over the adjusted capacity at global route | flow, C5 | routed |
-| setup, func, SS | slack >= 0 | -247.4 ps after detailed routing, before the ECO stage | flow, C5 | open |
-| insertion delay, core | 380 ps | 381.4 ps at the tree step | flow, C5 | open |
-| clock skew, core | 60 ps | 45.6 ps at the tree step | flow, C5 | not yet measured on a routed database |
-| hold, IR drop, hold cells, SLVT, views | as release 1.0 | not measured | | open |
-| scan chains, equivalence of the placed netlist | pass | pass | `make compact-placed-checks` | closed at placement |
+| die area | 90,000 um2 | 89,195 um2 (246.35 x 362.07 um) | sign-off goals | closed |
+| setup, every mode, SS | slack >= 0 | -19.0 ps in func (5 of 35,880 endpoints, South scan inputs); shift and capture met by over 130 ps | sign-off slack | open |
+| hold, every mode, SS/TT/FF | slack >= 0 | +1.70 ps at FF | sign-off slack | closed |
+| clock skew, core | 60 ps | 71.78 ps (nrx 27.3, ltx 20.4, ring 2.1) | `make compact-measure` | open |
+| insertion delay, core | 380 ps | 390.70 ps (nrx 280.1, ltx 215.6, ring 245.7); 367.1 ps and 45.4 ps of skew with the ingress read clocks on a branch (run C26) | `make compact-measure` | open |
+| port skew, clk_core | 33.9 ps | 36.7 ps at one write_data register | sign-off clocks | open |
+| slew | 320 ps at SS | 8 pins of shift hold cells over, worst 340.9 ps | sign-off electrical | open |
+| hold-cell area | 7 % | 2.56 % (426.4 um2: macro pins 175.3, shift 111.7, capture 14.6, functional 124.8) | `make compact-measure` | closed |
+| SLVT share | 28 % | 0.78 % | `make compact-measure` | closed |
+| static IR drop | 2 % | VDD 1.22 % (8.57 mV), VSS 1.38 % (9.64 mV), 263.3 mW at TT | sign-off ir | closed (estimate) |
+| utilization, aspect | the die goal's 75.5 %, 1.5 | 75.21 % at the floorplan, 78.73 % routed; 1.47 | `make compact-measure` | closed |
+| DRC, LVS, routing, grid, placement, macros | pass | pass, 0 router violations | sign-off | closed |
+| bench, coverage, mutants, equivalence, gate-level runs | as release 1.0 | pass | sign-off | closed |
 
+Release 1.0 rebuilt unchanged beside the derivative (run R13): the same
+netlist, LEF, pin order, Liberty and SDC views, and the same flow slacks.
 Every target of the Makefile runs for the derivative as `make
-compact-TARGET` in `build/replay_egress_compact/`. The open items stand in
+compact-TARGET` in `build/replay_egress_compact/`. Its open items stand in
 `tb/pending`.
 
 ## Closed and open
