@@ -336,14 +336,12 @@ signoff-early: $(BUILD_DIR)/place.def $(MACRO_VIEWS)
 
 # CI routes at any slack, so that the route check judges the routed
 # layout and tb/pending decides which misses may stand. Release 1.0 and
-# the compact derivative run their flows side by side. The derivative's
-# global route still overflows, so CI takes it as far as placement and
-# proves the placed netlist.
+# the compact derivative run their flows side by side.
 test: $(MACRO_VIEWS)
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage
 	$(MAKE) latency-checks
 	$(MAKE) synth
-	$(MAKE) -j2 --output-sync=recurse flow-checks compact-placed-checks
+	$(MAKE) -j2 --output-sync=recurse flow-checks compact-flow-checks
 
 placed-checks: $(MACRO_VIEWS)
 	$(MAKE) place
