@@ -68,6 +68,19 @@ The hold cells came to 175.3 um2 for macro pins, 111.7 um2 for shift,
 by mode 276.2 um2 in func, 135.6 um2 in shift and 14.6 um2 in capture.
 The drop figures rest on the stated macro powers and are estimates.
 
+The other own scripts passed on the same databases. The scan shift
+simulation passed through all 32 chains, the four-state runs of the RTL
+and the netlist found no unknown control output after reset, and the
+latency checks read 9 core cycles from a NAK to the line crossing and 1
+for the replay read, with both bad cases failing. The equivalence proof
+passed for the synthesized and the final netlist. ``make compact-views``
+wrote the GDS, LEF, Liberty SS, TT and FF, netlist, sign-off SPEF and the
+three SDC files and pin order into build/replay_egress_compact/views with
+a manifest. The manifest's commit line reads "200ea4c with local changes",
+because the record check had rewritten runs/signoff.csv in the clone. The
+read-back check passed with 2,244 pins in every view and failed on both
+broken copies. The own scripts took 1,102 s.
+
 3. Causes of the misses
 =======================
 
