@@ -264,8 +264,9 @@ foreach entry $macro_clock_pins {
         dict lappend far_pins [$net getName] [list $buffer_name $x $y]
     }
 }
-dict for {net_name members} $far_pins {
-    if {[llength $members] < 2} continue
+# The input pins of a list of macro clock buffers, each given with its
+# place, and the middle of those places.
+proc buffer_group {members} {
     set sum_x 0.0
     set sum_y 0.0
     set pins {}
@@ -276,25 +277,21 @@ dict for {net_name members} $far_pins {
         lappend pins "$buffer_name/A"
     }
     set count [llength $members]
+    list $pins [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+}
+
+dict for {net_name members} $far_pins {
+    if {[llength $members] < 2} continue
+    lassign [buffer_group $members] pins middle_x middle_y
     insert_buffer -buffer_cell [lindex $buffer_sizes 2] -load_pins [get_pins $pins] \
-        -location [list [expr {$sum_x / $count / $units}] [expr {$sum_y / $count / $units}]] \
+        -location [list [expr {$middle_x / $units}] [expr {$middle_y / $units}]] \
         -buffer_name macro_branch -net_name macro_branch
-    puts "cts: $count far macro clock pins share a buffer on $net_name"
+    puts "cts: [llength $members] far macro clock pins share a buffer on $net_name"
 }
 if {[llength $branch_pins]} {
     estimate_parasitics -placement
     lassign [$root_buffer getLocation] mux_x mux_y
-    set sum_x 0.0
-    set sum_y 0.0
-    set loads {}
-    foreach pin $branch_pins {
-        lassign $pin buffer_name x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-        lappend loads "$buffer_name/A"
-    }
-    set middle_x [expr {$sum_x / [llength $branch_pins]}]
-    set middle_y [expr {$sum_y / [llength $branch_pins]}]
+    lassign [buffer_group $branch_pins] loads middle_x middle_y
     set wanted [expr {[mean_register_arrival [domain_registers clk_core] ""] - $macro_advance - 30.0}]
     set stages [expr {max(1, int(round(($wanted - [rise_arrival "[$root_buffer getName]/Y" ""]) / 30.0)))}]
     for {set stage $stages} {$stage >= 1} {incr stage -1} {
