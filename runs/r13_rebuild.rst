@@ -33,8 +33,9 @@ GDS                         no            carries the date of its writing
 SPEF SS, TT, FF             no            carries the date of its writing
 ==========================  ============  ==================================
 
-Commit ad604de then added the clock branch option to the tree step. In
-the same folder ``make all`` redid only the tree step (its script
-changed), which wrote a database of the same content, so no later stage
-ran again and the netlist stayed the same file. The commits after ad604de
-change the documents alone.
+Commits ad604de and 01ee2e6 then changed the tree step's script (the
+clock branch option and a refactor of it). After each, ``make all`` in
+the same folder redid only the tree step, which wrote a database of the
+same content (checksum c90dd780...), so no later stage ran again and the
+netlist stayed the same file. The other commits after e340e30 change the
+derivative's settings, CI and the documents.

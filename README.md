@@ -36,7 +36,7 @@ and every own check passed. The commits after `a6157b2` copy the GDS into
 the views folder, add the compact derivative and give the flow scripts
 options that release 1.0 does not set. Run R13 rebuilt release 1.0 at
 `e340e30` with the same netlist, LEF, pin order, Liberty and SDC views and
-the same flow slacks as R12, and the one later change to a stage that
+the same flow slacks as R12, and the two later changes to a stage that
 release 1.0 runs left its database the same. Every figure below comes
 from R12 unless its row names another source. Nothing of release 1.0 is
 open in `tb/pending`.
@@ -91,7 +91,8 @@ is not made: run C25, a clean-checkout `make -k compact-signoff` at commit
 
 Every figure below comes from C25 unless its row names another run
 ([record](runs/c3_compact_signoff.rst)). The commits after `200ea4c` add
-an option that the derivative does not yet use, and documents.
+an option that the derivative does not yet use, run its flow in CI, and
+change documents.
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
