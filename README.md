@@ -74,7 +74,7 @@ are estimates.
 | mutants | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 control | sign-off mutants | closed |
 | figures against the recorded run R11 | within 2 % | within 2 % | sign-off record | closed |
 | hand-off views read back | every port | 2,244 port bits in LEF, Liberty SS/TT/FF and pin order | `make check-views` | closed |
-| CI wall time | 30 minutes | 25.5 minutes (1,529 s) with both levels' flows, in a clean clone with an empty HOME | `.ci/run` at `ad604de` with the CI change of the commit after `f36af47` | closed |
+| CI wall time | 30 minutes | 26.0 minutes (1,558 s) with both levels' flows through routing, in a clean clone with an empty HOME | `.ci/run` at `36326cc` | closed |
 
 ## Compact derivative, not signed off
 
@@ -162,7 +162,7 @@ which tool runs each step.
 |---|---|
 | `make` | RTL to routed database, GDS and hand-off views (GDS, LEF, Liberty per corner, SDC per mode, pin order, netlist, SPEF per corner, and a manifest of their checksums and commit) in `build/replay_egress/views/` |
 | `make check-views`, `make check-views-cases` | the LEF, the Liberty models and the pin table read back against the netlist's ports, and the same check on two broken copies |
-| `make test` | what CI runs (25.5 minutes in a clean clone): sign-off of the RTL, bench, mutants and coverage, the latency checks, then side by side the flows of release 1.0 and of the derivative through detailed routing and the ECO stage, each with its floorplan, scan and route checks, early sign-off on the placed design, and equivalence proof |
+| `make test` | what CI runs (26 minutes in a clean clone): sign-off of the RTL, bench, mutants and coverage, the latency checks, then side by side the flows of release 1.0 and of the derivative through detailed routing and the ECO stage, each with its floorplan, scan and route checks, early sign-off on the placed design, and equivalence proof |
 | `make compact-TARGET` | any target above for the compact derivative |
 | `make signoff` | from a clean checkout, every stage to the GDS and the whole sign-off run (117 minutes at four cores and threads, 93 of them in sign-off), then the project's own measurements and checks and the hand-off views; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make model` | the two protocol models (not in CI) |
