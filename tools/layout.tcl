@@ -38,6 +38,15 @@ proc repair_hold_misses {margin} {
 }
 
 # ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+# The routers take the net first and keep it within the length, in um.
+proc bound_net_length {net length} {
+    set_net_routing -max_length $length [get_nets $net]
+}
+
+# ----------------------------------------------------------------------
 # Views and checks
 # ----------------------------------------------------------------------
 
