@@ -158,10 +158,37 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.md5
 $(BUILD_DIR)/eco.md5: $(BUILD_DIR)/route.odb FORCE
 	$(call stamp,$(ECO_INPUTS),$(LAYOUT_VERSION) $(THREADS) $(ECO_HOLD_MARGIN))
 
-$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(BUILD_DIR)/eco.md5
-	$(LAYOUT) flow/eco.tcl > $(BUILD_DIR)/eco.log 2>&1 \
+# SIGNOFF_ECO names a layout whose ECO stage writes eco.odb, on which a
+# last round repairs what sign-off's own extraction shows at SS.
+ECO_OUTPUT = $(if $(SIGNOFF_ECO),eco,final)
+
+$(BUILD_DIR)/$(ECO_OUTPUT).odb $(BUILD_DIR)/$(ECO_OUTPUT).def $(BUILD_DIR)/$(ECO_OUTPUT).v &: $(BUILD_DIR)/eco.md5
+	ECO_OUTPUT=$(ECO_OUTPUT) $(LAYOUT) flow/eco.tcl > $(BUILD_DIR)/eco.log 2>&1 \
 	    || { tail -20 $(BUILD_DIR)/eco.log; exit 1; }
 	@grep -h "^eco:\|^timing:" $(BUILD_DIR)/eco.log
+
+ifneq ($(SIGNOFF_ECO),)
+# Sign-off extracts the ECO stage's layout through a copy of the
+# configuration that names its DEF.
+ECO_SPEF_OUT    = $(BUILD_DIR)/eco_parasitics
+ECO_SPEF_CONFIG = $(BUILD_DIR)/eco_config/$(LEVEL).toml
+ECO_SPEF        = $(ECO_SPEF_OUT)/parasitics/SS.spef
+
+$(ECO_SPEF): $(BUILD_DIR)/eco.def $(BUILD_DIR)/synth.v $(MACRO_VIEWS) $(wildcard signoff/*.toml) $(SDC_FILES)
+	@mkdir -p $(dir $(ECO_SPEF_CONFIG))
+	sed 's#^def *=.*#def = "$(BUILD_DIR)/eco.def"#' $(CONFIG) > $(ECO_SPEF_CONFIG)
+	grep -q '^def = "$(BUILD_DIR)/eco\.def"' $(ECO_SPEF_CONFIG)
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(ECO_SPEF_CONFIG) --only parasitics --out $(ECO_SPEF_OUT)
+
+$(BUILD_DIR)/eco_signoff.md5: $(ECO_SPEF) FORCE
+	$(call stamp,$(BUILD_DIR)/eco.odb $(ECO_SPEF) flow/eco_signoff.tcl flow/timing.tcl flow/common.tcl \
+	             $(LAYOUT_HOOKS) flow/platform.tcl $(SDC_FILES),$(LAYOUT_VERSION) $(THREADS))
+
+$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(BUILD_DIR)/eco_signoff.md5
+	SIGNOFF_SPEF=$(ECO_SPEF) $(LAYOUT) flow/eco_signoff.tcl > $(BUILD_DIR)/eco_signoff.log 2>&1 \
+	    || { tail -20 $(BUILD_DIR)/eco_signoff.log; exit 1; }
+	@grep -h "^eco_signoff:" $(BUILD_DIR)/eco_signoff.log
+endif
 
 # SRAM Liberty views for sign-off without the kit's power figures, so
 # that each macro draws only the power that the configuration adds.
@@ -376,20 +403,22 @@ COMPACT_SETTINGS ?= flow/compact/floorplan_settings.tcl
 COMPACT_DENSITY  ?= 0.60
 COMPACT_MACRO_HOP ?= 60
 
-# The ingress crossing's read clocks stand 100 um from every core leaf.
-# COMPACT_MACRO_BRANCH=u_ingress_fifo gives them a branch of their own from
-# the core tree's first buffer, which brought the core tree within its
-# limits in run C26, but that run reached global route 206 ps short, so
-# the branch is not yet the default.
-COMPACT_MACRO_BRANCH ?=
+# The ingress crossing's read clocks stand 100 um from every core leaf,
+# so they take a branch of their own from the core tree's first buffer,
+# which brought the core tree within its limits in run C26.
+COMPACT_MACRO_BRANCH ?= u_ingress_fifo
 
-# The derivative reaches global route about 85 ps short and the ECO stage
-# closes it (runs C21 to C23), so its route guard stands at -100 ps.
-COMPACT_ROUTE_LIMIT ?= -100.0
+# With that branch the derivative reaches global route 205.8 ps short on
+# native receive's CRC paths, which sign-off's extraction reads 35 ps
+# better than the flow's. The ECO stage and the last round on sign-off's
+# extraction close them (runs C26 and C29), so the route guard stands at
+# -250 ps.
+COMPACT_ROUTE_LIMIT ?= -250.0
+
 COMPACT_VARS = LEVEL=$(COMPACT) BUILD_DIR=$(COMPACT_DIR) NETLIST_FROM=build/$(DESIGN)/synth.v \
                FLOORPLAN_SETTINGS=$(COMPACT_SETTINGS) PLACE_DENSITY=$(COMPACT_DENSITY) ECO_HOLD_MARGIN=7.0 \
                CTS_MACRO_HOP=$(COMPACT_MACRO_HOP) CTS_MACRO_BRANCH=$(COMPACT_MACRO_BRANCH) \
-               ROUTE_WNS_LIMIT=$(COMPACT_ROUTE_LIMIT) \
+               ROUTE_WNS_LIMIT=$(COMPACT_ROUTE_LIMIT) SIGNOFF_ECO=1 \
                DFT_DIR=$(COMPACT_DIR)/dft LATENCY_DIR=$(COMPACT_DIR)/latency \
                MEASURE_DIR=$(COMPACT_DIR)/measure MEASURE_DB=$(COMPACT_DIR)/$(MEASURE_STAGE).odb \
                EQUIVALENCE_DIR=$(COMPACT_DIR)/equivalence \

@@ -733,12 +733,13 @@ release 1.0. The ingress crossing's read clock pins stand about 100 um
 from every leaf of the core tree, and on a leaf's input net they come
 45 to 68 ps after the registers. A pin farther than 60 um from every leaf
 therefore hangs one level up, and the far pins of one net share a buffer
-at their middle, so that the net carries one long branch. The core tree
-still misses its limits, as section 12.7 gives. The make variable
-COMPACT_MACRO_BRANCH gives the ingress read clocks a branch of their own
-instead, a chain of buffers from the core tree's first buffer to their
-middle with as many stages as their wanted arrival needs (five in run
-C26).
+at their middle, so that the net carries one long branch. On such a
+branch the core tree missed its limits (390.7 ps and 71.8 ps of skew,
+run C25). The ingress read clocks therefore take a branch of their own,
+a chain of buffers from the core tree's first buffer to their middle
+with as many stages as their wanted arrival needs (five in run C26). The
+make variable COMPACT_MACRO_BRANCH names the instance whose macro clock
+pins take it.
 
 12.5 Power grid and feed
 ------------------------
@@ -756,10 +757,21 @@ compact-bumps into the derivative's own power sources file.
 Every target of the Makefile runs for the derivative as compact-TARGET, in
 the build folder build/replay_egress_compact with its own floorplan
 settings and sign-off configuration. The netlist is a copy of release
-1.0's. The derivative reaches global route about 85 ps short, and its
-route guard stands at -100 ps. The ECO stage repairs hold to a 7 ps
-margin, one more than release 1.0's because the extraction difference of
-section 10.5 equalled the 6 ps margin there.
+1.0's. The derivative reaches global route 205.8 ps short on native
+receive's CRC paths, which sign-off's extraction reads about 35 ps better
+than the flow's, and its route guard stands at -250 ps. The ECO stage
+repairs hold to a 7 ps margin, one more than release 1.0's because the
+extraction difference of section 10.5 equalled the 6 ps margin there.
+
+The ECO stage holds three corners, so each port budget counts from one
+reference register for all of them, and at SS that register came 19.2 ps
+before sign-off's (run C25). A last round therefore follows the ECO
+stage. Sign-off extracts the ECO stage's layout, and the round reads that
+SS extraction in a session with the SS views alone, repairs slew to 5%
+below the limit and setup to 3 ps, and routes the changed nets again.
+Nets that are still over the slew limit on the flow's own extraction are
+then routed again within twice their span and 10 um, since a detoured
+wire's slew is not mended by a buffer (run C29).
 
 12.7 Status
 -----------

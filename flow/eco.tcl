@@ -207,9 +207,15 @@ if {$fillers_removed} {
 # Extraction drops the router's patches, so the database is written
 # first.
 
-write_db      $build_dir/final.odb
-write_def     $build_dir/final.def
-write_verilog -remove_cells {FILLER* TAPCELL*} $build_dir/final.v
+# A layout that takes a last round on sign-off's extraction names this
+# stage's result in ECO_OUTPUT.
+set output final
+if {[info exists ::env(ECO_OUTPUT)] && $::env(ECO_OUTPUT) ne ""} {
+    set output $::env(ECO_OUTPUT)
+}
+write_db      $build_dir/$output.odb
+write_def     $build_dir/$output.def
+write_verilog -remove_cells {FILLER* TAPCELL*} $build_dir/$output.v
 
 extract_for_timing
 report_scenes $reports/summary.rpt

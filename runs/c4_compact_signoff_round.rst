@@ -1,0 +1,94 @@
+.. ----------------------------------------------------------------------
+.. c4_compact_signoff_round.rst
+.. Runs C27 to C29, sign-off's extraction in the last round
+.. ----------------------------------------------------------------------
+
+=====================================================================
+C27 to C29: Density, ECO margins and a round on sign-off's extraction
+=====================================================================
+
+The clean-checkout sign-off run C25 failed on three items, and the core
+tree missed its limits in ``make measure``. Run C26 had shown that a
+branch of its own for the ingress read clocks mends the core tree, but
+global routing then left native receive's CRC paths 205.8 ps short and
+the ECO stage 40.5 ps. These runs found out how sign-off reads C26 and
+what closes the rest. Sign-off was run with ``--only
+slack,clocks,electrical`` on each layout, from a copy of the derivative's
+configuration that names the trial's DEF. Every run used four threads.
+
+1. Sign-off on C26
+==================
+
+Sign-off read C26's final layout much better than the flow:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.005676 ns, u_native_receive.check_data[124]$_DFF_P_/QN
+        to u_native_receive.u_crc64_check.share_q[4]$_DFF_P_/D; 1 of 35880 endpoints miss
+   fail slew/func/SS: 5 pins over; worst eco_func_setup_2331/A 0.4683 ns (at most 0.32)
+
+The clocks check passed, so the branch also mends the port skew of
+clk_core, and hold passed in every mode and corner. The CRC paths read
+35 ps better than in the flow's own extraction (-5.7 against -40.5 ps),
+whose capacitance on the detoured wires of the North-West corner is
+higher.
+
+Two more differences were found by timing C25's layout in both ways.
+The flow's ECO session holds three corners, so each port budget counts
+from one reference register for all of them, and at SS that register's
+clock came 19.2 ps earlier than sign-off's (324.8 against 344.0 ps). The
+scan input path to ``count_high[2][3]`` therefore read +2.8 ps in the
+flow and -19.0 ps in sign-off, and -16.4 ps in a session with SS alone.
+The slew misses were long nets into several macros and ECO buffers whose
+wires the router detoured.
+
+2. Runs
+=======
+
+C27 placed the branch layout at a density of 0.55, since half of all
+gcells over capacity lay in the West 100 um. Placed slack fell to -233.2
+ps and global route to -351.4 ps after repair, past the guard, and the
+core tree came out later (334.2 to 386.1 ps). Dropped.
+
+C28 took C26's routed database through an ECO stage that repaired setup
+to 25 ps and slew to 10% below the limit. It added 5,018 buffers and
+routed 35,247 nets again. Sign-off then read -30.5 ps on the CRC paths
+and 7 slew misses up to 455 ps on the new buffers. Dropped.
+
+C29 kept C26's ECO stage and added a last round on sign-off's own SS
+extraction of that stage's layout, in a session with SS alone
+(flow/eco_signoff.tcl). The round read exactly what sign-off had read
+(-6.1 ps, 5 slew pins), repaired slew, then setup to 3 ps, then slew
+again, and routed 19 nets again. One scan link into the North strip,
+already 157.7 um long for a span of 50 um, came back at 195.9 um behind
+a new buffer, and sign-off read 414 ps of slew at
+``share_q[35]/SI``. Repairs on the stage's own extraction only moved it.
+Routing the net again first, within twice its span and 10 um, gave it
+23.0 um and no slew miss. That is now the second round of the stage.
+
+The next table gives sign-off's reading of each layout, in ps.
+
+=====  ======================================  ==============  ======  ===================
+run    layout                                  setup SS func   clocks  slew over 320 ps
+=====  ======================================  ==============  ======  ===================
+C25    C23 settings, clean checkout            -19.0           fail    8 pins, 340.9
+C26    branch, ECO stage                       -5.7            pass    5 pins, 468.3
+C28    C26 route, ECO to 25 ps and 10% slew    -30.5           pass    7 pins, 454.9
+C29    C26 ECO, round on sign-off's SPEF       see below       pass    see below
+=====  ======================================  ==============  ======  ===================
+
+3. Settings
+===========
+
+The derivative now builds with the branch (``COMPACT_MACRO_BRANCH``
+defaults to ``u_ingress_fifo``), a route guard of -250 ps, and
+``SIGNOFF_ECO=1``, under which the ECO stage writes eco.odb, sign-off
+extracts it through a copy of the configuration, and the last round
+writes final.odb. Release 1.0 sets none of these and builds as before.
+A full run at the committed settings from the floorplan on (C29's base,
+in trial folder e4) repeated C26's figures exactly: global route -205.8
+ps, ECO stage -40.51 ps, core tree 327.9 to 366.9 ps at the tree step.
+
+The flow's own extraction of the final layout still reads the CRC paths
+short (-8.5 ps at SS), so tb/pending lists the route check's setup item
+with that reason.
