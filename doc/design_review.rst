@@ -265,9 +265,11 @@ or the reason for none, and the run that covers each.
        the middle of its sinks, and far macro clock pins hang one level up
        on shared buffers. The routed core tree still reads 318.9 to
        390.7 ps with 71.8 ps of skew (run C23). A branch of its own for the
-       ingress read clocks brings it to 367.1 ps and 45.4 ps (run C26), but
-       is not yet the default. Open.
-     - runs C5, C7, C23, C25 and C26
+       ingress read clocks brings it to 367.1 ps and 45.4 ps (run C26) and
+       is now the default. Its CRC paths are closed by a last round on
+       sign-off's extraction, after which the core tree read 367.13 ps and
+       45.36 ps (run C29). Open until a whole sign-off run.
+     - runs C5, C7, C23, C25, C26 and C29
    * - D3
      - The plan gives no routing capacity for the thinner spine and the
        strip. Global routing of run C7 left 70,108 gcell edges over the

@@ -56,6 +56,9 @@ C23     2e8950a     ECO, routed   n/a         +0.2       n/a          +6.80     
 C24     e340e30     global route  n/a         -84.0      n/a          n/a       n/a    n/a         n/a
 C25     200ea4c     sign-off      120,551     -19.0      -0.066       +1.7      47,239 0           16,660
 C26     ad604de     ECO, routed   n/a         -40.5      n/a          +7.10     46,692 0           n/a
+C27     3a4d035     global route  n/a         -351.4     -37.86       n/a       38,202 n/a         n/a
+C28     3a4d035     ECO, routed   n/a         -48.7      n/a          +6.95     46,692 0           n/a
+C29     4d2698a     last round    n/a         -8.5       n/a          n/a       46,692 0           n/a
 ======  ==========  ============  ==========  =========  ===========  ========  =====  ===========  ==========================
 
 Records
@@ -77,3 +80,4 @@ Records
 - `C1 to C8: floorplans of the compact derivative <c1_compact_floorplans.rst>`_
 - `C9 to C23 and C26: halos, clock roots and macro clocks of the derivative <c2_compact_closure.rst>`_
 - `C24 and C25: clean-checkout sign-off runs of the derivative <c3_compact_signoff.rst>`_
+- `C27 to C29: density, ECO margins and a round on sign-off's extraction <c4_compact_signoff_round.rst>`_

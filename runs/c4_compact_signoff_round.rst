@@ -74,8 +74,35 @@ run    layout                                  setup SS func   clocks  slew over
 C25    C23 settings, clean checkout            -19.0           fail    8 pins, 340.9
 C26    branch, ECO stage                       -5.7            pass    5 pins, 468.3
 C28    C26 route, ECO to 25 ps and 10% slew    -30.5           pass    7 pins, 454.9
-C29    C26 ECO, round on sign-off's SPEF       see below       pass    see below
+C29    C26 ECO, round on sign-off's SPEF       met             pass    none
 =====  ======================================  ==============  ======  ===================
+
+On C29's layout sign-off passed slack in every mode and corner, clocks
+and electrical. It failed only on the three rows that tb/pending still
+held for C25, since a pending row under which nothing fails is an error:
+
+.. code-block:: text
+
+   fail pending/slew/*/SS: nothing fails under the pending row
+        replay_egress_compact:electrical:slew/*/SS: remove the row
+   fail pending/setup/func/SS: nothing fails under the pending row
+        replay_egress_compact:slack:setup/func/SS: remove the row
+
+``make compact-measure`` on C29's layout (trial folder e5) passed every
+figure that it takes from the database:
+
+.. code-block:: text
+
+   clk_core_skew              45.36 ps   limit    60.00 ps   PASS
+   clk_core_insertion_delay  367.13 ps   limit   380.00 ps   PASS
+   hold_cell_area_share        2.56 %    limit     7.00 %    PASS
+   slvt_cell_share             9.91 %    limit    28.00 %    PASS
+   floorplan_utilization      75.31 %    limit    74.50 to 76.50 %    PASS
+
+Its drop figure reads sign-off's report, which the partial run does not
+write, so that part failed there as it must. Those rows were removed,
+with the row of the core tree. The rest of sign-off (DRC, LVS, IR, the bench
+and the others) was not run on C29; the clean-checkout run does that.
 
 3. Settings
 ===========

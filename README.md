@@ -90,19 +90,26 @@ is not made: run C25, a clean-checkout `make -k compact-signoff` at commit
     SIGNOFF FAIL replay_egress_compact (not signed off): 24 passed; failed: slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 Every figure below comes from C25 unless its row names another run
-([record](runs/c3_compact_signoff.rst)). The commits after `200ea4c` add
-an option that the derivative does not yet use, run its flow in CI, and
-change documents.
+([record](runs/c3_compact_signoff.rst)). Commit `4d2698a` then gave the
+ingress read clocks their own branch by default and added a last round
+on sign-off's own extraction after the ECO stage
+([record](runs/c4_compact_signoff_round.rst)). Run C29 took that round
+on the layout of run C26, and sign-off passed slack, clocks and
+electrical there (`--only slack,clocks,electrical`, not a whole run).
+`make compact-measure` on the same layout passed the core tree (367.13
+ps, 45.36 ps of skew), hold cells (2.56 %) and SLVT (9.91 %). A whole
+clean-checkout run at `4d2698a` has not yet been recorded, so the rows
+below stay as C25 gave them.
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
 | die area | 90,000 um2 | 89,195 um2 (246.35 x 362.07 um) | sign-off goals | closed |
-| setup, every mode, SS | slack >= 0 | -19.0 ps in func (5 of 35,880 endpoints, South scan inputs); shift and capture met by over 130 ps | sign-off slack | open |
+| setup, every mode, SS | slack >= 0 | -19.0 ps in func (5 of 35,880 endpoints, South scan inputs); shift and capture met by over 130 ps; met in every mode in run C29 | sign-off slack | open until a whole run |
 | hold, every mode, SS/TT/FF | slack >= 0 | +1.70 ps at FF | sign-off slack | closed |
 | clock skew, core | 60 ps | 71.78 ps (nrx 27.3, ltx 20.4, ring 2.1) | `make compact-measure` | open |
-| insertion delay, core | 380 ps | 390.70 ps (nrx 280.1, ltx 215.6, ring 245.7); 367.1 ps and 45.4 ps of skew with the ingress read clocks on a branch (run C26) | `make compact-measure` | open |
-| port skew, clk_core | 33.9 ps | 36.7 ps at one write_data register | sign-off clocks | open |
-| slew | 320 ps at SS | 8 pins of shift hold cells over, worst 340.9 ps | sign-off electrical | open |
+| insertion delay, core | 380 ps | 390.70 ps (nrx 280.1, ltx 215.6, ring 245.7); 367.13 ps and 45.36 ps of skew in run C29 | `make compact-measure` | open until a whole run |
+| port skew, clk_core | 33.9 ps | 36.7 ps at one write_data register; passed in run C29 | sign-off clocks | open until a whole run |
+| slew | 320 ps at SS | 8 pins of shift hold cells over, worst 340.9 ps; none in run C29 | sign-off electrical | open until a whole run |
 | hold-cell area | 7 % | 2.56 % (426.4 um2: macro pins 175.3, shift 111.7, capture 14.6, functional 124.8) | `make compact-measure` | closed |
 | SLVT share | 28 % | 0.78 % | `make compact-measure` | closed |
 | static IR drop | 2 % | VDD 1.22 % (8.57 mV), VSS 1.38 % (9.64 mV), 263.3 mW at TT | sign-off ir | closed (estimate) |
