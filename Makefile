@@ -76,7 +76,7 @@ HOLD_INPUTS      = $(BUILD_DIR)/cts_tree.odb flow/cts_hold.tcl flow/timing.tcl f
                    flow/platform.tcl $(SDC_FILES)
 ROUTE_INPUTS     = $(BUILD_DIR)/cts.odb flow/route.tcl flow/timing.tcl flow/common.tcl $(LAYOUT_HOOKS) flow/platform.tcl \
                    $(SDC_FILES)
-ECO_INPUTS       = $(BUILD_DIR)/route.odb flow/eco.tcl flow/timing.tcl flow/common.tcl $(LAYOUT_HOOKS) flow/platform.tcl \
+ECO_INPUTS       = $(BUILD_DIR)/route.odb flow/eco.tcl flow/eco_edits.tcl flow/timing.tcl flow/common.tcl $(LAYOUT_HOOKS) flow/platform.tcl \
                    $(SDC_FILES)
 
 synth:     $(BUILD_DIR)/synth.v
@@ -181,7 +181,7 @@ $(ECO_SPEF): $(BUILD_DIR)/eco.def $(BUILD_DIR)/synth.v $(MACRO_VIEWS) $(wildcard
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(ECO_SPEF_CONFIG) --only parasitics --out $(ECO_SPEF_OUT)
 
 $(BUILD_DIR)/eco_signoff.md5: $(ECO_SPEF) FORCE
-	$(call stamp,$(BUILD_DIR)/eco.odb $(ECO_SPEF) flow/eco_signoff.tcl flow/timing.tcl flow/common.tcl \
+	$(call stamp,$(BUILD_DIR)/eco.odb $(ECO_SPEF) flow/eco_signoff.tcl flow/eco_edits.tcl flow/timing.tcl flow/common.tcl \
 	             $(LAYOUT_HOOKS) flow/platform.tcl $(SDC_FILES),$(LAYOUT_VERSION) $(THREADS))
 
 $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(BUILD_DIR)/eco_signoff.md5

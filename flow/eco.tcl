@@ -5,6 +5,7 @@
 
 source flow/common.tcl
 source flow/timing.tcl
+source flow/eco_edits.tcl
 
 read_corners
 read_db $build_dir/route.odb
@@ -32,14 +33,6 @@ set setup_margin 2.0
 # layout takes a wider one through ECO_HOLD_MARGIN.
 if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
     set hold_margin $::env(ECO_HOLD_MARGIN)
-}
-
-proc cell_places {} {
-    set places [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    }
-    return $places
 }
 
 # ----------------------------------------------------------------------
@@ -168,35 +161,7 @@ repair_mode capture
 # the router joins them again within the standing routes.
 
 if {$fillers_removed} {
-    detailed_placement
-    global_route -end_incremental
-
-    set touched [dict create]
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-        if {[dict exists $original $name] && [dict get $original $name] eq $now} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set touched [$net getName] $net
-            }
-        }
-    }
-    foreach net [dict values $touched] {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    puts "eco: [dict size $touched] nets routed again"
-
-    detailed_route -output_drc $reports/drc.rpt -verbose 1
-    set channel [open $reports/drc.rpt]
-    puts "eco: [regexp -all -line {^\s*violation type} [read $channel]] router violations left"
-    close $channel
-    filler_placement $filler_masters
-    global_connect
-    check_placement
+    route_edits $original $reports eco
 } else {
     puts "eco: nothing to repair, the routed layout stands"
 }

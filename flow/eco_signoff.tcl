@@ -5,6 +5,7 @@
 
 source flow/common.tcl
 source flow/timing.tcl
+source flow/eco_edits.tcl
 
 # SS alone, so that each port budget counts from the register that
 # sign-off takes at SS. With three corners loaded, one register serves
@@ -33,14 +34,6 @@ proc slew_violations {} {
     regexp -all -line {\(VIOLATED\)} $text
 }
 
-proc cell_places {} {
-    set places [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    }
-    return $places
-}
-
 set setup  [worst_slack max ""]
 set slews  [slew_violations]
 set slews_before $slews
@@ -59,40 +52,6 @@ proc open_edits {} {
     remove_fillers
     global_route
     global_route -start_incremental
-}
-
-proc route_edits {} {
-    global original reports filler_masters
-    set block [ord::get_db_block]
-    detailed_placement
-    global_route -end_incremental
-
-    set touched [dict create]
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-        if {[dict exists $original $name] && [dict get $original $name] eq $now} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set touched [$net getName] $net
-            }
-        }
-    }
-    foreach net [dict values $touched] {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    puts "eco_signoff: [dict size $touched] nets routed again"
-
-    detailed_route -output_drc $reports/drc.rpt -verbose 1
-    set channel [open $reports/drc.rpt]
-    puts "eco_signoff: [regexp -all -line {^\s*violation type} [read $channel]] router violations left"
-    close $channel
-    filler_placement $filler_masters
-    global_connect
-    check_placement
 }
 
 # Slew first, since buffers on long nets also change the paths' delay,
@@ -121,7 +80,7 @@ if {$setup < $setup_margin || $slews > 0} {
     set before [cell_names]
     repair_design -slew_margin $slew_margin -cap_margin $slew_margin
     name_new_cells $before signoff_func_design
-    route_edits
+    route_edits $original $reports eco_signoff
 } else {
     puts "eco_signoff: nothing to repair, the layout stands"
 }
@@ -182,7 +141,7 @@ for {set round 2} {$round <= 3} {incr round} {
         }
         puts [format "eco_signoff: %s routed within %.1f um" $name $length]
     }
-    route_edits
+    route_edits $original $reports eco_signoff
 }
 
 # ----------------------------------------------------------------------
