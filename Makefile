@@ -158,6 +158,17 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.md5
 $(BUILD_DIR)/eco.md5: $(BUILD_DIR)/route.odb FORCE
 	$(call stamp,$(ECO_INPUTS),$(LAYOUT_VERSION) $(THREADS) $(ECO_HOLD_MARGIN))
 
+# SRAM Liberty views for sign-off without the kit's power figures, so
+# that each macro draws only the power that the configuration adds.
+MACRO_MASTERS = fakeram7_256x256 fakeregfile_64x64
+MACRO_VIEWS   = $(foreach master,$(MACRO_MASTERS),$(BUILD_DIR)/macros/$(master).lib)
+
+macro-views: $(MACRO_VIEWS)
+
+$(MACRO_VIEWS) &: flow/macro_views.py
+	python3 flow/macro_views.py $(BUILD_DIR)/macros \
+	    $(foreach master,$(MACRO_MASTERS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(master).lib)
+
 # SIGNOFF_ECO names a layout whose ECO stage writes eco.odb, on which a
 # last round repairs what sign-off's own extraction shows at SS.
 ECO_OUTPUT = $(if $(SIGNOFF_ECO),eco,final)
@@ -189,17 +200,6 @@ $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(BUILD_DI
 	    || { tail -20 $(BUILD_DIR)/eco_signoff.log; exit 1; }
 	@grep -h "^eco_signoff:" $(BUILD_DIR)/eco_signoff.log
 endif
-
-# SRAM Liberty views for sign-off without the kit's power figures, so
-# that each macro draws only the power that the configuration adds.
-MACRO_MASTERS = fakeram7_256x256 fakeregfile_64x64
-MACRO_VIEWS   = $(foreach master,$(MACRO_MASTERS),$(BUILD_DIR)/macros/$(master).lib)
-
-macro-views: $(MACRO_VIEWS)
-
-$(MACRO_VIEWS) &: flow/macro_views.py
-	python3 flow/macro_views.py $(BUILD_DIR)/macros \
-	    $(foreach master,$(MACRO_MASTERS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(master).lib)
 
 # ----------------------------------------------------------------------
 # Hand-off views
