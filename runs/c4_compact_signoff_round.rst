@@ -119,3 +119,20 @@ ps, ECO stage -40.51 ps, core tree 327.9 to 366.9 ps at the tree step.
 The flow's own extraction of the final layout still reads the CRC paths
 short (-8.5 ps at SS), so tb/pending lists the route check's setup item
 with that reason.
+
+4. Clean-checkout runs
+======================
+
+The first clean-checkout ``make -k compact-signoff SIGNOFF_FLAGS=--record``
+at 4d2698a repeated C26's stages and then stopped at sign-off's
+extraction of the ECO layout:
+
+.. code-block:: text
+
+   error run: corner SS: there is no file build/replay_egress_compact/macros/fakeram7_256x256.lib
+
+Make expands a rule's prerequisites where it reads the rule, and the
+SRAM views were defined further down, so the extraction ran before they
+existed. The trial folders had the views from earlier runs. Commit
+2c869af defines them first, and the clean-checkout run was started again
+at that commit.

@@ -97,9 +97,11 @@ on sign-off's own extraction after the ECO stage
 on the layout of run C26, and sign-off passed slack, clocks and
 electrical there (`--only slack,clocks,electrical`, not a whole run).
 `make compact-measure` on the same layout passed the core tree (367.13
-ps, 45.36 ps of skew), hold cells (2.56 %) and SLVT (9.91 %). A whole
-clean-checkout run at `4d2698a` has not yet been recorded, so the rows
-below stay as C25 gave them.
+ps, 45.36 ps of skew), hold cells (2.56 %) and SLVT (9.91 %). A first
+clean-checkout run at `4d2698a` stopped at sign-off's extraction of the
+ECO layout, because the Makefile named the SRAM views before defining
+them. A whole clean-checkout run at `2c869af` has not yet been recorded,
+so the rows below stay as C25 gave them.
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
