@@ -39,3 +39,10 @@ the same folder redid only the tree step, which wrote a database of the
 same content (checksum c90dd780...), so no later stage ran again and the
 netlist stayed the same file. The other commits after e340e30 change the
 derivative's settings, CI and the documents.
+
+Commits 4d2698a to c9c9bab changed the ECO stage's script (an output
+name that only the derivative sets, and the routing of changed nets moved
+into a file of its own) and added a layout procedure. In the same folder
+at c9c9bab, ``make eco`` redid every stage from the placement, whose
+inputs include that procedure's file, and the ECO stage wrote a final
+database of the same checksum as before (81a3a68f...).
