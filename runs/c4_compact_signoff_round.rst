@@ -136,3 +136,26 @@ SRAM views were defined further down, so the extraction ran before they
 existed. The trial folders had the views from earlier runs. Commit
 2c869af defines them first, and the clean-checkout run was started again
 at that commit.
+
+Run C30 is the clean-checkout ``make -k compact-signoff
+SIGNOFF_FLAGS=--record`` at 2c869af, started from an empty build folder
+in a fresh clone with an empty HOME. It repeated C29's last round
+exactly (-6.1 ps and 5 slew pins before, 19 nets routed again, two nets
+bounded in round 2, none left for round 3). After 4,795 s of sign-off it
+had printed these results, and the run had not ended:
+
+.. code-block:: text
+
+   PASS  lock, size, structure, placement, design, equiv, grid, crossings,
+         lvs, bench, coverage, power, macros, parasitics
+   PASS  electrical   19 of 19 items passed, 1924 s
+   PASS  slack        63 of 63 items passed, 1929 s
+   PASS  corners      14 of 14 items passed, 1929 s
+   PASS  ir           2 of 2 items passed, 1954 s
+   PASS  rtl, routing, gatesim
+   PASS  drc          3 of 3 items passed, 4633 s
+   PASS  mutants      2 of 2 items passed, 4795 s
+
+The clocks, sdc and remaining checks, the summary line, the record row
+and the project's own scripts after it had not been read. So C30 is not
+yet a sign-off.

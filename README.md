@@ -100,8 +100,11 @@ electrical there (`--only slack,clocks,electrical`, not a whole run).
 ps, 45.36 ps of skew), hold cells (2.56 %) and SLVT (9.91 %). A first
 clean-checkout run at `4d2698a` stopped at sign-off's extraction of the
 ECO layout, because the Makefile named the SRAM views before defining
-them. A whole clean-checkout run at `2c869af` has not yet been recorded,
-so the rows below stay as C25 gave them.
+them. The clean-checkout run C30 at `2c869af` had passed every sign-off
+check that it had reported (slack in every mode and corner, electrical,
+IR, DRC, LVS, bench, mutants and 14 more), but it had not ended. The
+clocks check, the summary and the project's own scripts were not read, so
+the rows below stay as C25 gave them.
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
