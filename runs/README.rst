@@ -59,7 +59,7 @@ C26     ad604de     ECO, routed   n/a         -40.5      n/a          +7.10     
 C27     3a4d035     global route  n/a         -351.4     -37.86       n/a       38,202 n/a         n/a
 C28     3a4d035     ECO, routed   n/a         -48.7      n/a          +6.95     46,692 0           n/a
 C29     4d2698a     last round    n/a         -8.5       n/a          n/a       46,692 0           n/a
-C30     2c869af     sign-off      n/a         -8.5       n/a          n/a       46,692 0           n/a
+C30     2c869af     sign-off part n/a         -8.5       n/a          n/a       46,692 0           n/a
 ======  ==========  ============  ==========  =========  ===========  ========  =====  ===========  ==========================
 
 Records
