@@ -30,6 +30,7 @@ R6      83c35b0     ECO, slack    113,631     +2.3       0.000        +6.4      
 R11     b95f16e     sign-off      113,631     +2.3       0.000        +6.4      0      0            16,177
 R12     a6157b2     release       113,631     +2.3       0.000        +6.4      0      0            16,177
 R13     e340e30     views         113,631     +2.3       0.000        +6.4      0      0            16,177
+R14     9355735     views         113,631     +2.3       0.000        +6.4      0      0            16,177
 C1      2bcca57     global route  n/a         -162.9     -17.78       n/a       29,630 n/a         n/a
 C2      2bcca57     global route  n/a         -341.4     -77.40       n/a       49,697 n/a         n/a
 C3      2bcca57     global route  n/a         -115.6     -5.28        n/a       52,320 n/a         n/a
@@ -60,6 +61,7 @@ C27     3a4d035     global route  n/a         -351.4     -37.86       n/a       
 C28     3a4d035     ECO, routed   n/a         -48.7      n/a          +6.95     46,692 0           n/a
 C29     4d2698a     last round    n/a         -8.5       n/a          n/a       46,692 0           n/a
 C30     2c869af     sign-off part n/a         -8.5       n/a          n/a       46,692 0           n/a
+C31     9355735     sign-off      124,326     +5.6       0.000        +2.9      46,692 0           16,980
 ======  ==========  ============  ==========  =========  ===========  ========  =====  ===========  ==========================
 
 Records
@@ -77,8 +79,9 @@ Records
 - `R10: M4 spacing markers at the SRAM pins <r10_drc_black_boxes.rst>`_
 - `R11: recorded whole sign-off run <r11_closure.rst>`_
 - `R12: release run <r12_release.rst>`_
-- `R13: release 1.0 rebuilt beside the compact derivative <r13_rebuild.rst>`_
+- `R13 and R14: release 1.0 rebuilt beside the compact derivative <r13_rebuild.rst>`_
 - `C1 to C8: floorplans of the compact derivative <c1_compact_floorplans.rst>`_
 - `C9 to C23 and C26: halos, clock roots and macro clocks of the derivative <c2_compact_closure.rst>`_
 - `C24 and C25: clean-checkout sign-off runs of the derivative <c3_compact_signoff.rst>`_
-- `C27 to C29: density, ECO margins and a round on sign-off's extraction <c4_compact_signoff_round.rst>`_
+- `C27 to C30: density, ECO margins and a round on sign-off's extraction <c4_compact_signoff_round.rst>`_
+- `C31: release run of the compact derivative <c5_compact_release.rst>`_

@@ -159,3 +159,7 @@ had printed these results, and the run had not ended:
 The clocks, sdc and remaining checks, the summary line, the record row
 and the project's own scripts after it had not been read. So C30 is not
 yet a sign-off.
+
+Run C31 repeated it at commit 9355735, whose changes since 2c869af are
+documents only, on a new machine. It went to the end and passed (see its
+own record).

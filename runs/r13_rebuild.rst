@@ -47,8 +47,8 @@ at c9c9bab, ``make eco`` redid every stage from the placement, whose
 inputs include that procedure's file, and the ECO stage wrote a final
 database of the same checksum as before (81a3a68f...).
 
-At commit 9355735, on a newly installed machine of the same kind,
-``make all`` ran in an empty build folder at four threads and took
+Run R14, at commit 9355735 on a newly installed machine of the same kind,
+was ``make all``. It ran in an empty build folder at four threads and took
 1,350 s. The ECO stage's log lines were the same as R12's (58 nets routed
 again, no router violation), and the final database had the same
 checksum (81a3a68f...). The views were written again in the same run.

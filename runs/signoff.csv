@@ -16,16 +16,16 @@ replay_egress,timed_endpoints,125298
 replay_egress,wire_length_um,1.88213e+06
 replay_egress_compact,bench_line_busy_pct,100
 replay_egress_compact,bench_native_accept_pct,100
-replay_egress_compact,cell_area_um2,16660.3
+replay_egress_compact,cell_area_um2,16979.5
 replay_egress_compact,core_area_um2,87885.7
 replay_egress_compact,die_area_um2,89195.2
 replay_egress_compact,excepted_endpoints,7232
 replay_egress_compact,exceptions,27
-replay_egress_compact,hold_slack_ns,0.001702
+replay_egress_compact,hold_slack_ns,0.002907
 replay_egress_compact,max_delays_ns,25.8113
 replay_egress_compact,period_ns,0.6779
-replay_egress_compact,power_mw,263.285
-replay_egress_compact,setup_slack_ns,-0.019041
+replay_egress_compact,power_mw,265.032
+replay_egress_compact,setup_slack_ns,0.005646
 replay_egress_compact,synth_cells,85316
 replay_egress_compact,timed_endpoints,125298
-replay_egress_compact,wire_length_um,2.29388e+06
+replay_egress_compact,wire_length_um,2.28283e+06
