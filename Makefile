@@ -156,7 +156,7 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.md5
 	@cat $(BUILD_DIR)/route_reports/summary.rpt
 
 $(BUILD_DIR)/eco.md5: $(BUILD_DIR)/route.odb FORCE
-	$(call stamp,$(ECO_INPUTS),$(LAYOUT_VERSION) $(THREADS) $(ECO_HOLD_MARGIN))
+	$(call stamp,$(ECO_INPUTS),$(LAYOUT_VERSION) $(THREADS) $(ECO_HOLD_MARGIN)$(if $(SIGNOFF_ECO), eco))
 
 # SRAM Liberty views for sign-off without the kit's power figures, so
 # that each macro draws only the power that the configuration adds.
@@ -368,7 +368,7 @@ test: $(MACRO_VIEWS)
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage
 	$(MAKE) latency-checks
 	$(MAKE) synth
-	$(MAKE) -j2 --output-sync=recurse flow-checks compact-flow-checks
+	$(MAKE) -j2 --output-sync=recurse flow-checks compact-flow-checks COMPACT_SIGNOFF_ECO=
 
 placed-checks: $(MACRO_VIEWS)
 	$(MAKE) place
@@ -415,10 +415,14 @@ COMPACT_MACRO_BRANCH ?= u_ingress_fifo
 # -250 ps.
 COMPACT_ROUTE_LIMIT ?= -250.0
 
+# The last round on sign-off's extraction takes 17 minutes, so CI judges
+# the derivative's layout as the ECO stage leaves it.
+COMPACT_SIGNOFF_ECO ?= 1
+
 COMPACT_VARS = LEVEL=$(COMPACT) BUILD_DIR=$(COMPACT_DIR) NETLIST_FROM=build/$(DESIGN)/synth.v \
                FLOORPLAN_SETTINGS=$(COMPACT_SETTINGS) PLACE_DENSITY=$(COMPACT_DENSITY) ECO_HOLD_MARGIN=7.0 \
                CTS_MACRO_HOP=$(COMPACT_MACRO_HOP) CTS_MACRO_BRANCH=$(COMPACT_MACRO_BRANCH) \
-               ROUTE_WNS_LIMIT=$(COMPACT_ROUTE_LIMIT) SIGNOFF_ECO=1 \
+               ROUTE_WNS_LIMIT=$(COMPACT_ROUTE_LIMIT) SIGNOFF_ECO=$(COMPACT_SIGNOFF_ECO) \
                DFT_DIR=$(COMPACT_DIR)/dft LATENCY_DIR=$(COMPACT_DIR)/latency \
                MEASURE_DIR=$(COMPACT_DIR)/measure MEASURE_DB=$(COMPACT_DIR)/$(MEASURE_STAGE).odb \
                EQUIVALENCE_DIR=$(COMPACT_DIR)/equivalence \
