@@ -268,8 +268,9 @@ or the reason for none, and the run that covers each.
        ingress read clocks brings it to 367.1 ps and 45.4 ps (run C26) and
        is now the default. Its CRC paths are closed by a last round on
        sign-off's extraction, after which the core tree read 367.13 ps and
-       45.36 ps (run C29). Open until a whole sign-off run.
-     - runs C5, C7, C23, C25, C26 and C29
+       45.36 ps (run C29), and the clean-checkout sign-off run C31 passed
+       with the same tree.
+     - runs C5, C7, C23, C25, C26, C29 and C31
    * - D3
      - The plan gives no routing capacity for the thinner spine and the
        strip. Global routing of run C7 left 70,108 gcell edges over the
@@ -283,9 +284,9 @@ or the reason for none, and the run that covers each.
      - The plan gave 35 bumps a rail against 48. VSS has 35 bumps in both
        outlines, and only VDD loses 13. No drop was estimated.
      - low
-     - The counts are corrected. The sign-off IR check reads 1.22% on VDD
-       and 1.38% on VSS, within the 2% limit.
-     - run C25
+     - The counts are corrected. The sign-off IR check reads 1.21% on VDD
+       and 1.73% on VSS, within the 2% limit (run C31).
+     - runs C25 and C31
    * - D5
      - The plan's 13,813 um2 leaves out the taps, and its 75.5% departs from
        the 66% starting utilization without saying so.

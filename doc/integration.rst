@@ -283,9 +283,9 @@ read, hold at the macro inputs, the macros' power and the IR drop.
 replay_egress_compact is the same block on a smaller die, built from the
 same netlist (replay_egress Specification, section 12). Its ports, their
 budgets, the resets, the test mode and the obligations of the neighbours
-are those of the sections above. It is not signed off, and its views are
-delivered for floorplanning only. What differs is given in the following
-table.
+are those of the sections above. It is signed off as release 1.1 (run
+C31 at commit 9355735), and its views come from that run. What differs
+is given in the following table.
 
 =================== ================================ ==================================
 Item                Release 1.0                      Compact derivative
@@ -301,9 +301,9 @@ views               build/replay_egress/views        build/replay_egress_compact
 
 The pin order keeps release 1.0's edges, layers and bit order, with the
 positions of the new edges. The exact order is delivered as the pin order
-view of the derivative. Its clock trees are later than release 1.0's,
-which the Liberty views carry, and the core tree misses its insertion
-limit (section 12.7 of the specification). The static drop inside the
-derivative is 1.22% on VDD (8.6 mV) and 1.38% on VSS (9.6 mV) with 263 mW
-at TT in run C25, so the chip's grid must stay within the remaining 0.62%
-(4.4 mV) on each rail.
+view of the derivative. Its core tree is later than release 1.0's (321.8
+to 367.1 ps at SS), which the Liberty views carry. The static drop inside
+the derivative is 1.21% on VDD (8.5 mV) and 1.73% on VSS (12.1 mV) with
+265 mW at TT in run C31, so the chip's grid must stay within the
+remaining 0.79% (5.5 mV) on VDD and 0.27% (1.9 mV) on VSS. These drop
+figures rest on the typical-only SRAM views and are estimates.

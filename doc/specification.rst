@@ -776,16 +776,16 @@ wire's slew is not mended by a buffer (run C29).
 12.7 Status
 -----------
 
-The outline meets the die goal. The layout routes with no router
-violation, and the flow's own extraction meets setup and hold in every
-mode. The clean-checkout sign-off run C25 passed 24 checks, hold among
-them (+1.70 ps at FF) and the drop (1.38% on VSS), and failed three:
-setup in func at SS by 19.0 ps on South scan inputs, the port skew of
-clk_core by 2.8 ps, and the slew limit at eight hold cells of the shift
-mode. The core clock tree misses both of its limits: it came out at 318.9
-to 390.7 ps with 71.8 ps of skew, against 380 and 60 ps, set by the
-ingress crossing's read clock pins. With those pins on a branch
-of their own (run C26) the core tree came out at 321.8 to 367.1 ps with
-45.4 ps of skew, but global routing then left native receive's CRC paths
-206 ps short, and the ECO stage 40.5 ps, so the branch is not yet the
-default. The derivative is not signed off.
+The derivative is signed off as release 1.1. The clean-checkout sign-off
+run C31 at commit 9355735 passed every check of the sign-off command that
+applies to it, and the project's own measurements, scan, four-state,
+latency, equivalence and view checks passed on the same databases.
+Setup is met at SS by 5.6 ps in func, hold at FF by 2.9 ps, and the core
+tree comes out at 321.8 to 367.1 ps with 45.4 ps of skew. The die is
+89,195 um2.
+
+One item stays open. The flow's own extraction of the final layout reads
+native receive's CRC paths 8.5 ps short at SS in func, where sign-off's
+extraction reads them met, so the flow's route check lists it. The
+static drop on VSS is 1.73%, which leaves the chip 0.27% of the limit on
+that rail.

@@ -115,3 +115,13 @@ the South-East of the core (12.1 mV at 205.9, 61.0 um). Its cause was not
 analysed. It stays within the 2% limit but leaves the chip only 0.27% on
 VSS. The drop and every figure at the SRAM pins rest on the typical-only
 SRAM views, so they are estimates.
+
+5. CI
+=====
+
+CI (``.ci/run`` in a clean clone with an empty HOME) at 9355735 took
+2,906 s alone on the machine, 17 minutes of which went to sign-off's
+extraction of the derivative's ECO layout and the last round. Commit
+3909158 stops CI's run of the derivative at the ECO stage, where the
+flow's own extraction reads the listed CRC paths 40.51 ps short and meets
+every other item. CI then passed in 1,737 s.
