@@ -8,6 +8,8 @@
 # ----------------------------------------------------------------------
 
 SYNTHESIS         = gatesyn tools/synth.tcl
+# A small patch module of an ECO, synthesized alone
+SYNTHESIS_PATCH   = gatesyn tools/synth_patch.tcl
 SYNTHESIS_VERSION = $(shell gatesyn --version 2>/dev/null)
 # Prints the note that names a clock relaxed by one long path
 SYNTHESIS_NOTES   = grep -h "FLOW-040"
