@@ -31,6 +31,7 @@ PLACED_DB      = $(BUILD_DIR)/place.odb
 include mk/checks.mk
 include mk/measure.mk
 include mk/equivalence.mk
+include mk/eco1.mk
 
 .DEFAULT_GOAL := all
 
@@ -173,6 +174,8 @@ $(MACRO_VIEWS) &: flow/macro_views.py
 # last round repairs what sign-off's own extraction shows at SS.
 ECO_OUTPUT = $(if $(SIGNOFF_ECO),eco,final)
 
+# Release 1.2 takes its final database from the stages of mk/eco1.mk.
+ifneq ($(LEVEL),$(ECO1))
 $(BUILD_DIR)/$(ECO_OUTPUT).odb $(BUILD_DIR)/$(ECO_OUTPUT).def $(BUILD_DIR)/$(ECO_OUTPUT).v &: $(BUILD_DIR)/eco.md5
 	ECO_OUTPUT=$(ECO_OUTPUT) $(LAYOUT) flow/eco.tcl > $(BUILD_DIR)/eco.log 2>&1 \
 	    || { tail -20 $(BUILD_DIR)/eco.log; exit 1; }
@@ -199,6 +202,7 @@ $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(BUILD_DI
 	SIGNOFF_SPEF=$(ECO_SPEF) $(LAYOUT) flow/eco_signoff.tcl > $(BUILD_DIR)/eco_signoff.log 2>&1 \
 	    || { tail -20 $(BUILD_DIR)/eco_signoff.log; exit 1; }
 	@grep -h "^eco_signoff:" $(BUILD_DIR)/eco_signoff.log
+endif
 endif
 
 # ----------------------------------------------------------------------
@@ -363,12 +367,14 @@ signoff-early: $(BUILD_DIR)/place.def $(MACRO_VIEWS)
 
 # CI routes at any slack, so that the route check judges the routed
 # layout and tb/pending decides which misses may stand. Release 1.0 and
-# the compact derivative run their flows side by side.
+# the compact derivative run their flows side by side, and release 1.2's
+# checks follow on release 1.0's database.
 test: $(MACRO_VIEWS)
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage
 	$(MAKE) latency-checks
 	$(MAKE) synth
 	$(MAKE) -j2 --output-sync=recurse flow-checks compact-flow-checks COMPACT_SIGNOFF_ECO=
+	$(MAKE) eco1-checks
 
 placed-checks: $(MACRO_VIEWS)
 	$(MAKE) place

@@ -308,3 +308,60 @@ or the reason for none, and the run that covers each.
      - The figure is corrected.
      - documents
 
+
+4. Release 1.2
+==============
+
+The change of release 1.2 (replay_egress Specification, section 13) was
+reviewed against the requirements and the interface by a reviewer who had
+no part in it. The findings are listed in the following table with the fix
+and the run or test that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - NAK of flit s taken at 100 and its ack at 101. The choice at 103
+       picks s, and the cancel drops it, so s never reaches the line. The
+       interface still gave 1.0's outcome (sent in full), and the bench
+       allowed a copy, so a bench without the cancel would pass.
+     - high
+     - The interface gives both outcomes by release, with the port-level
+       rule (ack one cycle after the NAK: never sent again, two or more:
+       may be sent, header in the crossing within 6 cycles of the ack).
+       Release 1.2's bench expects no copy in that case.
+     - bench runs selective_naks and timer_replay on release 1.2, and the
+       same bench failing on release 1.0's RTL
+   * - E2
+     - The cancel starts from issued_seq and oldest at x = 132 to 143 um,
+       while the tx_issue loads stand at x = 221 to 266 um. About 150 ps
+       of compare and a wire of about 100 um sit ahead of paths that had
+       157.3 ps of slack, and the start cells cannot be resized.
+     - medium
+     - The compare stands beside the registers it reads, and the gates
+       that drive tx_issue stand beside its loads. Timing repair buffers
+       the long net and may give start cells on failing paths a faster
+       flavour of the same footprint.
+     - ECO timing stage and sign-off of release 1.2
+   * - E3
+     - The issued_valid tree also drives the scan input of
+       tx_data[492]. Moved to tx_issue, that chain position would shift
+       the cancel's logic in place of the previous flop.
+     - low
+     - Scan inputs and enables stay on their nets, and only functional
+       pins are traced.
+     - scan shift simulation of release 1.2
+   * - E4
+     - Three statements were wrong: the gearbox's issue spacing allows 8
+       flits in 18 cycles, 24% over the line rate rather than 39%; the
+       spare flops are registers with tied clocks; the read register
+       still takes the cancelled halves, with tx_valid low.
+     - low
+     - Corrected in section 13.
+     - none needed

@@ -317,6 +317,8 @@ list.
 New flits have replay = 0 in the header, and both kinds of replay have
 replay = 1. TX_NEW_FLITS, TX_SELECTIVE_REPLAYS and TX_TIMER_REPLAYS count
 the flits issued of each kind. Restart flits are counted in none of them.
+From release 1.2 a replay that is cancelled at the issue stage (section 9)
+is neither sent nor counted.
 
 4.3 Replay timer
 ----------------
@@ -652,6 +654,16 @@ NAK bit set for a flit that the timer replay reaches            The timer replay
 ack that frees a flit whose read has started                    The flit is sent in full with its stored data. The read holds
                                                                 its bank group for both halves, and the writer cannot reach the
                                                                 slot before the read ends.
+ack that frees a flit at the edge at which its replay is        Releases 1.0 and 1.1: the flit is sent in full once more and
+chosen                                                          counted. Release 1.2: the replay is cancelled in the next cycle,
+                                                                and the flit is neither sent nor counted. The macro still reads
+                                                                it, and the data is dropped.
+ack taken one core cycle after the NAK of the same flit         Releases 1.0 and 1.1: the flit can be sent once more. Release
+                                                                1.2: it is never sent again.
+ack taken two or more core cycles after the NAK of the same     The scheduler can choose the flit before the ack reaches the
+flit                                                            window, and it is then sent in full. From release 1.2 its header
+                                                                enters the line crossing no later than 6 core cycles after the
+                                                                edge at which the ack is taken.
 ack of a sequence not yet sent                                  Ignored and counted in ACKS_IGNORED.
 timer expiry during a timer replay                              The replay pointer returns to oldest.
 timer expiry on the edge at which a new flit is issued          The new flit is part of the go-back.

@@ -789,3 +789,190 @@ native receive's CRC paths 8.5 ps short at SS in func, where sign-off's
 extraction reads them met, so the flow's route check lists it. The
 static drop on VSS is 1.73%, which leaves the chip 0.27% of the limit on
 that rail.
+
+13. Release 1.2: replay cancel
+==============================
+
+13.1 Change
+-----------
+
+Release 1.2 is release 1.0's layout with one functional change, made on
+the routed database, and with spare cells for a later metal-only change.
+Its level is replay_egress_eco1. The change removes the copy of finding M1
+of the design review. The scheduler chooses at edge 4 of section 5.1 from
+the window state of edge 3. An ack taken at the North pins at core edge N
+reaches the message register at N + 1 and moves oldest at N + 2, so a
+replay chosen at N + 2 can be a flit that the same edge frees. Release 1.0
+sends that flit whole, and the far end discards it as a duplicate.
+
+In release 1.2 the issue stage cancels it. In the cycle after the choice,
+issued_seq is compared with oldest, which by then holds the ack. A selective
+or timer replay whose sequence lies behind oldest is cancelled: tx_issue
+stays low, so tx_valid stays low and the gearbox's block count never takes
+the flit, and the replay counters do not count it. The read register still
+takes the two halves, which nothing uses. The flit lies at most
+one window ahead of oldest while it waits, and at most one window behind
+oldest once freed, so bit 11 of issued_seq - oldest tells the two apart.
+New and restart flits are never cancelled. The choice edge and the bank
+claims are unchanged, so the macro still reads the flit, and the data is
+dropped. A cancelled replay takes one flit slot of the core side. The
+gearbox's issue spacing allows 8 flits in 18 core cycles, 655.6 M flits a
+second against the line's 529.4 M, 24% more than the line needs, so the
+line loses nothing.
+
+A replay chosen at N + 1 or earlier is not cancelled, because the gearbox
+has already counted its blocks and planned the next issue from them. Its
+header enters the line crossing five edges after the choice, at N + 6 at
+the latest. Every later choice reads a window in which the ack has
+cleared the flit's NAK bit and moved the replay pointer. The bound is
+therefore k = 6. An ack taken at the North pins at core edge N stops every
+replay of a flit that it frees from entering the line crossing after edge
+N + 6, where a flit enters the crossing with the beat that holds its
+header. A flit is still sent whole or not at all, with both halves from
+one bank group. The outcome by timing is given in the following table,
+with the ack at N.
+
+=====================================  ======================================
+Replay chosen at edge                  Outcome in release 1.2
+=====================================  ======================================
+N + 3 or later                         Not chosen, the window holds the ack
+N + 2                                  Cancelled at the issue stage
+N + 1 or earlier                       Sent whole, header in the crossing by
+                                       N + 6, discarded by the far end
+=====================================  ======================================
+
+At the ports, a replayed flit whose ack was taken at N leaves ltx_data
+no later than the line crossing allows for a beat written at N + 6. With
+the crossing otherwise empty, a beat written at core edge W is on
+ltx_data within 6 clk_ltx cycles after W (the write pointer's register and
+two synchronizer stages, the read request, the macro read and the output
+register, with one cycle for the synchronizer's resolution). Each beat
+ahead of it in the crossing adds one clk_ltx cycle.
+
+The NAK path keeps its 9 core cycles, and the replay read its one core
+cycle. Line busy and native accept stay at 100%.
+
+13.2 Timing of the change
+-------------------------
+
+The cancel starts from registers, issued_seq and oldest, and ends on the
+tx_issue net, whose loads are the read register's issue stage and the
+gearbox's block count and ready. The scheduler's loop through issued_valid
+and line_free keeps its own net, so its path, the longest of the block,
+is not touched. In release 1.0's final database the paths from
+issued_valid to the tx_issue loads have 157.3 ps of slack at SS in func
+(the gearbox's pending_flits), and those to the replay counters' event
+registers 194.8 ps. The cancel puts an 11-bit compare and two gates, about
+150 ps at SS, ahead of them. issued_seq and oldest each take one more load,
+and their tightest paths, into the NAK outcome reductions, have 16.4 ps
+and 10.8 ps. These figures are the flow's own extraction of run R15's
+final database.
+
+13.3 Sources of each release
+----------------------------
+
+Releases 1.0 and 1.1 are built from rtl/ and tb/ through design.json, and
+release 1.0's sources are not edited. Release 1.2 is the patch
+eco/replay_egress_eco1.patch, which make applies to a copy of rtl/ and tb/
+under the level's build folder, with a copy of design.json that names the
+copied files. Each sign-off configuration names its own design file, so
+signoff/replay_egress.toml and signoff/replay_egress_compact.toml judge
+release 1.0's RTL and bench, and signoff/replay_egress_eco1.toml judges
+release 1.2's. The patch changes window_control and the testbench, and
+nothing else.
+
+13.4 ECO flow
+-------------
+
+The flow starts from release 1.0's final database, as make builds it, and
+keeps every cell of it in place. Each stage writes a database, and make
+starts again from the stage whose inputs changed.
+
+===== ================ ===========================================================
+Step  Stage            Work
+===== ================ ===========================================================
+1     sources          patch applied to the copy of the sources
+2     synthesis        the changed RTL synthesized as release 1.0 was, the
+                       reference of the equivalence checks
+3     netlist          the cancel logic, synthesized from its own small module
+                       (eco/replay_cancel.sv), added to the start database with
+                       the two issue gates, input buffers and repeaters, and the
+                       tx_issue and event branches moved to it (netlist.odb)
+4     cells            spare clusters added, and every new cell legalized into
+                       free sites with every start cell locked (cells.odb)
+5     wires            the nets whose pins changed lose their wires and are
+                       routed again within the standing routes (wires.odb)
+6     repair           setup and hold repair with a hold margin of 7 ps, start
+                       cells locked and untouchable (final.odb)
+7     last round       repair on sign-off's own extraction, if it is needed
+8     views            GDS, LEF, Liberty, netlist, SPEF, SDC and pin order
+===== ================ ===========================================================
+
+Each branch of the change has one gate beside its loads: tx_issue comes
+from a NOR2 of issued_valid's complement and the cancel, and its
+complement from an OR2 of the same two, so that neither waits for the
+other. The compare stands beside the registers it reads, and each
+register feeds it through a buffer of its own, so that the patch's wires
+stay off the scheduler's paths from issued_seq and oldest (10.8 and
+16.4 ps of slack in release 1.0). The cancel crosses the macro field to
+the issue gates, about 100 um, through repeaters placed every 30 um.
+The repair may give a start or patch cell on a failing path a faster
+flavour of the same cell (RVT to LVT to SLVT), which keeps its footprint,
+place and wires; it may not move or resize a start cell.
+
+The loads to move are found by tracing the buffer tree of issued_valid.
+Every branch whose gates reach only the issue stage's and the gearbox's
+registers takes the new tx_issue at its first buffer, in the polarity it
+had, and the branches that reach the selective and timer event registers
+take the gated events. Scan inputs and enables stay on their nets. A gate
+that reaches both kinds of register stops the stage.
+
+13.5 Spare cells
+----------------
+
+The spares take about 1% of release 1.0's 16,177 um2 of standard cells.
+They come in clusters of 13 cells, 1.458 um2 each, so 1% asks for 111
+clusters. The mix of one cluster is given in the following table. The kit
+has no two-input multiplexer, so AO22x1 with an inverter of the cluster
+serves as one.
+
+============== ===== ===================================
+Cell           Count Use
+============== ===== ===================================
+TIELOx1        1     holds every input of the cluster
+NAND2x1        2     logic
+NOR2x1         2     logic
+INVx1          2     logic, multiplexer select
+BUFx2          1     buffer
+AOI21x1        1     logic
+OAI21x1        1     logic
+XOR2x1         1     compare and parity
+AO22x1         1     multiplexer
+SDFHx1         1     register, scan flop
+============== ===== ===================================
+
+Every spare is an RVT cell, and none is SLVT or a delay cell, so none
+counts as a hold cell. Every input, the flop's clock included, is tied to
+the cluster's tie cell, and every output is left open, so the spare flops
+stay off the clock trees and out of the scan chains. A unit's region is
+where its registers stand. Half of the clusters go to the control units
+(window_control, the replay buffer's control registers, and the ring node
+with the register file) and half to the datapath units (native receive,
+framer, gearbox and line transmit), each half shared by the units'
+register area, with a floor of 6 clusters for a control unit and 3 for a
+datapath unit. The floors raise the count to 114 clusters, 1,482 cells
+and 166.2 um2, 1.03% of the other standard cells. Each cluster stands at a
+register of its unit, taken evenly along a serpentine over 10 um bands of
+the region, and the legalizer puts its cells into the nearest free sites.
+The spares are named spare_UNIT_N_KIND_I, and make eco1-spares reports
+them by cell type and by unit region and checks these rules.
+
+13.6 Frozen items
+-----------------
+
+The sign-off configuration of release 1.2 names release 1.0's final
+database as the start and keeps its placement (no start cell moved or
+removed), pins, pin order, outline and clock tree. The change adds no
+register. The spare flops are registers, but their clock pins are tied
+low, so no sink joins a clock tree. The exceptions, each with its
+reason, stand in the configuration.

@@ -17,6 +17,9 @@ DFT_DIR     ?= build/dft
 SIM_TIMEOUT ?= 1800
 
 PLACED_DB    = $(BUILD_DIR)/place.odb
+
+# Spare scan registers, which lie on no chain
+SCAN_SPARES ?=
 CHAIN_LIST   = $(BUILD_DIR)/scan_chains.txt
 SYNTH_NET    = $(BUILD_DIR)/synth.v
 CELL_MODELS  = $(DFT_DIR)/cells.v
@@ -68,6 +71,7 @@ endef
 
 define scan_run
 { python3 scripts/scan_chain_table.py $(2)/place.v $(CHAIN_LIST) -o $(2)/scan_chain_table_pkg.sv \
+    $(foreach pattern,$(SCAN_SPARES),--spare '$(pattern)') \
   && timeout $(SIM_TIMEOUT) $(SIM_RUN) $(SIM_GATES) $(SIM_LIBRARY) $(CELL_MODELS) $(MACRO_MODELS) \
       $(2)/scan_chain_table_pkg.sv $(2)/place.v tests/scan/scan_shift_tb.sv $(SIM_TOP) scan_shift_tb; \
 } > $(2)/check.log 2>&1

@@ -6,6 +6,7 @@
 """Scan chains of a flat netlist traced against the chain list."""
 
 import argparse
+import fnmatch
 import re
 import sys
 from collections import defaultdict
@@ -149,6 +150,8 @@ def main():
     parser.add_argument('chain_list')
     parser.add_argument('--chains', type=int, default=32)
     parser.add_argument('-o', '--output', required=True)
+    parser.add_argument('--spare', action='append', default=[],
+                        help='pattern of spare registers, which lie on no chain')
     arguments = parser.parse_args()
 
     instances, loads = read_netlist(arguments.netlist)
@@ -174,11 +177,22 @@ def main():
             print(f'scan_chain_table: chain {chain} ({domains.get(chain)}): {problem}')
         rows.append((chain, domains[chain], len(members), inverted or 0))
 
-    traced = sum(row[2] for row in rows)
-    print(f'scan_chain_table: {traced} of {scanned} scan registers traced in {arguments.chains} chains')
-    if traced != scanned:
+    # Spare registers stand apart: none may be on a chain, and each is
+    # left out of the count that the chains must cover.
+    spares = {name for name, (master, _) in instances.items()
+              if SCAN_MASTER.match(master) and any(fnmatch.fnmatchcase(name, pattern) for pattern in arguments.spare)}
+    on_chains = {member for chain in range(arguments.chains) for member in listed[chain]}
+    for name in sorted(spares & on_chains):
         failures += 1
-        print(f'scan_chain_table: {scanned - traced} scan registers lie on no chain')
+        print(f'scan_chain_table: spare register {name} is listed on a chain')
+    if spares:
+        print(f'scan_chain_table: {len(spares)} spare scan registers, on no chain')
+
+    traced = sum(row[2] for row in rows)
+    print(f'scan_chain_table: {traced} of {scanned - len(spares)} scan registers traced in {arguments.chains} chains')
+    if traced != scanned - len(spares):
+        failures += 1
+        print(f'scan_chain_table: {scanned - len(spares) - traced} scan registers lie on no chain')
     if failures:
         sys.exit(f'scan_chain_table: fail, {failures} problems')
 

@@ -30,4 +30,5 @@ if {[info exists ::env(SCAN_CASE)] && $::env(SCAN_CASE) ne ""} {
 }
 
 file mkdir [file dirname $::env(DFT_NETLIST)]
-write_verilog $::env(DFT_NETLIST)
+# A routed database holds fill, which has no model and no function
+write_verilog -remove_cells {FILLER*} $::env(DFT_NETLIST)
