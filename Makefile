@@ -325,9 +325,10 @@ signoff-ir: $(MACRO_VIEWS)
 
 # The picture in doc/ is committed; it is made again only on request.
 PICTURE ?= doc/layout.png
+PICTURE_MARKS ?=
 
 picture: $(GDS) flow/picture.py
-	$(PYTHON_EXE) flow/picture.py $(GDS) $(PICTURE) 640
+	$(PYTHON_EXE) flow/picture.py $(GDS) $(PICTURE) 640 $(PICTURE_MARKS)
 
 # ----------------------------------------------------------------------
 # Checks
@@ -373,8 +374,8 @@ test: $(MACRO_VIEWS)
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage
 	$(MAKE) latency-checks
 	$(MAKE) synth
-	$(MAKE) -j2 --output-sync=recurse flow-checks compact-flow-checks COMPACT_SIGNOFF_ECO=
-	$(MAKE) eco1-checks
+	$(MAKE) -j3 --output-sync=recurse flow-checks compact-flow-checks eco1-early-checks COMPACT_SIGNOFF_ECO=
+	$(MAKE) eco1-layout-checks
 
 placed-checks: $(MACRO_VIEWS)
 	$(MAKE) place

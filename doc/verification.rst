@@ -280,6 +280,49 @@ Interface. ``ACKS_IGNORED`` counts only the ack of the stale pair, and a flit ac
 at the edge at which its replay is chosen may go out once more, as a flit whose read has
 started does (Interface, section 9).
 
+4.1 Release 1.2
+---------------
+
+Release 1.2's bench is this bench with the patch of its sources
+(replay_egress Specification, section 13.3), and it keeps every check
+above. It adds one check to every run and changes the expectation of the
+race in which an ack lands at the edge of the replay choice, which
+releases 1.0 and 1.1 may send once more and release 1.2 cancels
+(replay_egress Interface, section 9).
+
+Every replay that leaves the line after the bench's ack of its flit was
+taken at core edge N is checked against the bound of section 13.1: its
+header may leave ltx_data at most 6 clk_ltx cycles after core edge N + 6,
+plus one cycle for each beat ahead of it. The crossing cannot be seen, so
+the run of valid beats just before the header, at most 64, stands in for
+the beats ahead. That run holds every beat read between the header's
+write and its exit, so the check never fails a correct design, but it is
+loose whenever the line is busy.
+
+``selective_naks`` takes the ack at -1, 0, 1, 2, 3 and 4 cycles from the
+NAK, at 0 in the NAK's own message. At 1 the ack moves oldest at the edge
+of the choice, so the flit must not reach the line, must not be counted
+in ``TX_SELECTIVE_REPLAYS`` and must not reach the far end. At -1 and 0
+no replay may come, and at 2 to 4 exactly one. In the timer sweep of
+``timer_replay`` and the replay read race of ``window_full``, the first
+two attempts with an expiry must show no replay of the freed flit, and
+every later one must show one. The second attempt rests on the reading
+that an expiry at the edge at which the ack moves oldest still counts,
+which the interface does not list.
+
+Run against release 1.0's RTL, release 1.2's bench fails
+``selective_naks`` (one replay, counted, one duplicate at the far end at
+delay 1), ``timer_replay`` (the freed flit replayed at offset 0) and
+``window_full`` (the same at offset -1, and once the per-flit check: the
+header left 7 line cycles after its bound with no beat ahead). The
+per-flit check fired only there, because release 1.0's copy enters the
+crossing one core cycle late, and the check sees that only when a line
+edge falls in that cycle and the crossing is nearly empty. The directed
+cases are the ones that reliably catch release 1.0. On release 1.2 the
+worst replay left exactly 6 line cycles after its bound with no beat
+ahead, so the check stands at its limit. All 12 runs pass on release 1.2
+in 11.8 s, against 11.1 s for release 1.0's bench.
+
 5. Figures
 ==========
 

@@ -3,6 +3,7 @@
 # Layout picture of the streamed block
 # ----------------------------------------------------------------------
 
+import re
 import sys
 
 import klayout.db as db
@@ -12,10 +13,30 @@ SIGNAL_LAYERS = {"M4": 40, "M5": 50, "M6": 60, "M7": 70}
 SIGNAL_WIDTH_UM = 0.1
 
 
+MARK_UM = 2.4
+MARKED = (("change", "eco_", 0xd02020), ("spares", "spare_", 0x20a040))
+
+
+# Places of the DEF's components whose names start with a prefix, in um
+def component_places(def_file, prefix):
+    places = []
+    units = 1000.0
+    pattern = re.compile(r"^\s*-\s+(\S+)\s+\S+.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+    with open(def_file) as lines:
+        for line in lines:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            match = pattern.match(line)
+            if match and match.group(1).startswith(prefix):
+                places.append((int(match.group(2)) / units, int(match.group(3)) / units))
+    return places
+
+
 def main(arguments):
-    if len(arguments) != 3:
-        sys.exit("usage: picture.py GDS PNG WIDTH")
+    if len(arguments) not in (3, 4):
+        sys.exit("usage: picture.py GDS PNG WIDTH [DEF]")
     gds_file, png_file, width = arguments[0], arguments[1], int(arguments[2])
+    def_file = arguments[3] if len(arguments) == 4 else None
 
     source = db.Layout()
     source.read(gds_file)
@@ -47,6 +68,16 @@ def main(arguments):
         ("M5 and M7", wires["M5"] + wires["M7"], 0x7090e0, 0x7090e0, 0),
         ("macros", macros, 0x606a7a, 0x202830, 0),
     ]
+    # An ECO's new cells and spares are marked by squares larger than the
+    # cells, so that they show at the picture's scale.
+    if def_file:
+        for name, prefix, color in MARKED:
+            marks = db.Region()
+            for x, y in component_places(def_file, prefix):
+                marks.insert(db.DBox(x, y, x + MARK_UM, y + MARK_UM).to_itype(source.dbu))
+            layers.append((name, marks.merged(), color, color, 0))
+            print(f"picture: {marks.count()} marks of {name}")
+
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")

@@ -26,7 +26,7 @@ ECO1_VARS = LEVEL=$(ECO1) BUILD_DIR=$(ECO1_DIR) DESIGN_JSON=$(ECO1_JSON) ECO_HOL
             PLACED_DB=$(ECO1_DIR)/final.odb CHAIN_LIST=build/$(DESIGN)/scan_chains.txt SCAN_SPARES='spare_*' \
             MEASURE_DIR=$(ECO1_DIR)/measure MEASURE_DB=$(ECO1_DIR)/final.odb \
             EQUIVALENCE_DIR=$(ECO1_DIR)/equivalence \
-            PICTURE=doc/layout_eco1.png
+            PICTURE=doc/layout_eco1.png PICTURE_MARKS=$(ECO1_DIR)/final.def
 
 .PHONY: eco1-sources
 
@@ -60,21 +60,28 @@ $(ECO1_JSON): $(ECO1_DIR)/sources.md5
 eco1-%: $(ECO1_JSON)
 	$(MAKE) $(ECO1_VARS) $*
 
-.PHONY: eco1-signoff eco1-checks
+.PHONY: eco1-signoff eco1-checks eco1-early-checks eco1-layout-checks
 
 # Sign-off of release 1.2, then the project's own scripts and the spare
 # report on the same databases
 eco1-signoff: $(ECO1_JSON)
+	$(MAKE) eco
 	$(MAKE) $(ECO1_VARS) macro-views synth
 	$(MAKE) $(ECO1_VARS) signoff spares spares-cases
 
-# What CI runs of release 1.2 on its release 1.0 database: the bench of
-# the changed RTL, the netlist change and placement, and the proof of
-# the changed netlist
-eco1-checks: $(ECO1_JSON)
+# What CI runs of release 1.2: the bench of the changed RTL and its
+# synthesis, which need no layout, then on release 1.0's final database
+# the netlist change and placement, the proof of the changed netlist and
+# the spare report
+eco1-checks: eco1-early-checks eco1-layout-checks
+
+eco1-early-checks: $(ECO1_JSON)
 	$(MAKE) $(ECO1_VARS) macro-views
 	$(SIGNOFF) run signoff/$(ECO1).toml --only design,bench --out build/signoff/$(ECO1).bench
-	$(MAKE) $(ECO1_VARS) synth $(ECO1_DIR)/cells.odb
+	$(MAKE) $(ECO1_VARS) synth
+
+eco1-layout-checks: $(ECO1_JSON)
+	$(MAKE) $(ECO1_VARS) $(ECO1_DIR)/cells.odb
 	$(MAKE) $(ECO1_VARS) EQUIVALENCE_DB=$(ECO1_DIR)/cells.odb equivalence
 	$(MAKE) $(ECO1_VARS) SPARES_DB=$(ECO1_DIR)/cells.odb spares spares-cases
 

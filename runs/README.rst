@@ -14,7 +14,11 @@ each run that decided something follows the table. Runs C1 to C8 are the
 compact derivative's floorplans, judged at the stage given; their slack
 is the last the flow reported there, their overflow column gives the
 gcell edges over the adjusted capacity at global route, and the hold of
-C5 is the routed database's worst hold at SS.
+C5 is the routed database's worst hold at SS. Runs E1 to E9 are release
+1.2's ECO stages on release 1.0's final database, made in the working
+tree on top of the commit given, with the slack at the end of the
+repair stage; R15 is release 1.0's ``make all`` that gave them their
+start.
 
 ======  ==========  ============  ==========  =========  ===========  ========  =====  ===========  ==========================
 run     commit      stage         cells       WNS (ps)   TNS (ns)     hold      ovfl   DRC          std-cell area (um2)
@@ -62,6 +66,16 @@ C28     3a4d035     ECO, routed   n/a         -48.7      n/a          +6.95     
 C29     4d2698a     last round    n/a         -8.5       n/a          n/a       46,692 0           n/a
 C30     2c869af     sign-off part n/a         -8.5       n/a          n/a       46,692 0           n/a
 C31     9355735     sign-off      124,326     +5.6       0.000        +2.9      46,692 0           16,980
+R15     3ff828d     views         113,631     +2.3       0.000        +6.4      0      0            16,177
+E1      c0db7ad     ECO repair    n/a         -718.6     n/a          n/a       n/a    n/a         n/a
+E2      c0db7ad     ECO repair    n/a         -461.9     n/a          n/a       n/a    0           n/a
+E3      c0db7ad     ECO repair    n/a         -305.3     n/a          n/a       n/a    0           n/a
+E4      c0db7ad     ECO repair    n/a         -103.6     n/a          +7.09     n/a    0           n/a
+E5      c0db7ad     ECO repair    n/a         -70.7      n/a          +7.09     n/a    0           n/a
+E6      c0db7ad     ECO repair    n/a         -34.3      n/a          +7.09     n/a    0           n/a
+E7      c0db7ad     ECO repair    n/a         -11.5      n/a          +7.09     n/a    0           n/a
+E8      c0db7ad     ECO repair    n/a         -1.0       n/a          +7.09     n/a    0           n/a
+E9      c0db7ad     ECO repair    115,188     +2.0       0.000        +7.09     n/a    0           16,350
 ======  ==========  ============  ==========  =========  ===========  ========  =====  ===========  ==========================
 
 Records
@@ -85,3 +99,4 @@ Records
 - `C24 and C25: clean-checkout sign-off runs of the derivative <c3_compact_signoff.rst>`_
 - `C27 to C30: density, ECO margins and a round on sign-off's extraction <c4_compact_signoff_round.rst>`_
 - `C31: release run of the compact derivative <c5_compact_release.rst>`_
+- `E1 to E9: netlist change of release 1.2 and its timing <e1_eco_closure.rst>`_
