@@ -307,3 +307,36 @@ the derivative is 1.21% on VDD (8.5 mV) and 1.73% on VSS (12.1 mV) with
 265 mW at TT in run C31, so the chip's grid must stay within the
 remaining 0.79% (5.5 mV) on VDD and 0.27% (1.9 mV) on VSS. These drop
 figures rest on the typical-only SRAM views and are estimates.
+
+12. Release 1.2
+===============
+
+Release 1.2 is release 1.0's routed block with one functional change and
+spare cells, made on release 1.0's final database (replay_egress
+Specification, section 13). Every cell of release 1.0 keeps its place,
+and the ports, pins, outline, clock trees, timing budgets, resets, test
+mode and the obligations of the neighbours are those of the sections
+above. What changes for the chip is given in the following table.
+
+=================== ================================ ==================================
+Item                Release 1.0                      Release 1.2
+=================== ================================ ==================================
+replay at the ack   a replay chosen at the edge at   cancelled at the issue stage,
+edge                which an ack frees its flit is   neither sent nor counted
+                    sent once more and counted
+ack after the NAK   the flit may be sent once more   an ack taken one core cycle after
+                                                     the NAK stops the replay; later,
+                                                     the header enters the line
+                                                     crossing by 6 cycles after the ack
+TX_SELECTIVE and    count chosen replays             count replays sent
+TX_TIMER replays
+spare cells         none                             114 clusters, 1,482 cells, with
+                                                     every input tied low
+views               build/replay_egress/views        build/replay_egress_eco1/views
+=================== ================================ ==================================
+
+The far end sees fewer duplicates and no other change of the line
+format. A metal-only change later can use the spares: each cluster holds
+a tie cell, two NAND2, two NOR2, two inverters, a buffer, an AOI21, an
+OAI21, an XOR2, an AO22 and a scan flop, and the spare report
+(``make eco1-spares``) lists them by unit region.

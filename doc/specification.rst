@@ -862,11 +862,23 @@ and line_free keeps its own net, so its path, the longest of the block,
 is not touched. In release 1.0's final database the paths from
 issued_valid to the tx_issue loads have 157.3 ps of slack at SS in func
 (the gearbox's pending_flits), and those to the replay counters' event
-registers 194.8 ps. The cancel puts an 11-bit compare and two gates, about
-150 ps at SS, ahead of them. issued_seq and oldest each take one more load,
-and their tightest paths, into the NAK outcome reductions, have 16.4 ps
-and 10.8 ps. These figures are the flow's own extraction of run R15's
-final database.
+registers 194.8 ps. The cancel puts a 9-bit compare and a gate, about
+150 ps at SS, and a wire of about 100 um across the upper macro field
+ahead of them, since issued_seq and oldest stand at x = 132 to 143 um and
+the loads at x = 221 to 266 um. issued_seq and oldest each take one more
+load, and their tightest paths, into the NAK outcome reductions, have
+16.4 ps and 10.8 ps. These figures are the flow's own extraction of run
+R15's final database.
+
+After the ECO stages (run E9) the flow's extraction reads the cancel's
+worst path, from oldest_q[1] to the issue stage's issue_kind_q[0], at
++13.4 ps at SS, and sign-off's extraction of the same layout reads its
+worst, from issued_seq[0] to the gearbox's owed_change[4], at +24.8 ps.
+The flow's worst path of the block, +2.0 ps, runs from issued_seq[1]
+into the NAK outcome reductions. On sign-off's extraction the block's
+worst setup path stays release 1.0's, from
+u_window_control.nak_bitmap[26] to u_replay_buffer.fetch_pos[0], at
++3.6 ps against +3.64 ps in release 1.0.
 
 13.3 Sources of each release
 ----------------------------
