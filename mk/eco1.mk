@@ -24,7 +24,7 @@ ECO1_HOLD_MARGIN ?= 7.0
 ECO1_VARS = LEVEL=$(ECO1) BUILD_DIR=$(ECO1_DIR) DESIGN_JSON=$(ECO1_JSON) ECO_HOLD_MARGIN=$(ECO1_HOLD_MARGIN) \
             DFT_DIR=$(ECO1_DIR)/dft LATENCY_DIR=$(ECO1_DIR)/latency \
             PLACED_DB=$(ECO1_DIR)/final.odb CHAIN_LIST=build/$(DESIGN)/scan_chains.txt SCAN_SPARES='spare_*' \
-            MEASURE_DIR=$(ECO1_DIR)/measure MEASURE_DB=$(ECO1_DIR)/final.odb \
+            MEASURE_DIR=$(ECO1_DIR)/measure MEASURE_DB=$(ECO1_DIR)/final.odb MEASURE_SPARES='spare_*' \
             EQUIVALENCE_DIR=$(ECO1_DIR)/equivalence \
             PICTURE=doc/layout_eco1.png PICTURE_MARKS=$(ECO1_DIR)/final.def
 

@@ -67,15 +67,15 @@ C29     4d2698a     last round    n/a         -8.5       n/a          n/a       
 C30     2c869af     sign-off part n/a         -8.5       n/a          n/a       46,692 0           n/a
 C31     9355735     sign-off      124,326     +5.6       0.000        +2.9      46,692 0           16,980
 R15     3ff828d     views         113,631     +2.3       0.000        +6.4      0      0            16,177
-E1      c0db7ad     ECO repair    n/a         -718.6     n/a          n/a       n/a    n/a         n/a
-E2      c0db7ad     ECO repair    n/a         -461.9     n/a          n/a       n/a    0           n/a
-E3      c0db7ad     ECO repair    n/a         -305.3     n/a          n/a       n/a    0           n/a
-E4      c0db7ad     ECO repair    n/a         -103.6     n/a          +7.09     n/a    0           n/a
-E5      c0db7ad     ECO repair    n/a         -70.7      n/a          +7.09     n/a    0           n/a
-E6      c0db7ad     ECO repair    n/a         -34.3      n/a          +7.09     n/a    0           n/a
-E7      c0db7ad     ECO repair    n/a         -11.5      n/a          +7.09     n/a    0           n/a
-E8      c0db7ad     ECO repair    n/a         -1.0       n/a          +7.09     n/a    0           n/a
-E9      c0db7ad     ECO repair    115,188     +2.0       0.000        +7.09     n/a    0           16,350
+E1      3ff828d     ECO repair    n/a         -718.6     n/a          n/a       n/a    n/a         n/a
+E2      3ff828d     ECO repair    n/a         -461.9     n/a          n/a       n/a    0           n/a
+E3      3ff828d     ECO repair    n/a         -305.3     n/a          n/a       n/a    0           n/a
+E4      3ff828d     ECO repair    n/a         -103.6     n/a          +7.09     n/a    0           n/a
+E5      3ff828d     ECO repair    n/a         -70.7      n/a          +7.09     n/a    0           n/a
+E6      3ff828d     ECO repair    n/a         -34.3      n/a          +7.09     n/a    0           n/a
+E7      3ff828d     ECO repair    n/a         -11.5      n/a          +7.09     n/a    0           n/a
+E8      3ff828d     ECO repair    n/a         -1.0       n/a          +7.09     n/a    0           n/a
+E9      3ff828d     ECO repair    115,188     +2.0       0.000        +7.09     n/a    0           16,350
 ======  ==========  ============  ==========  =========  ===========  ========  =====  ===========  ==========================
 
 Records
@@ -93,7 +93,7 @@ Records
 - `R10: M4 spacing markers at the SRAM pins <r10_drc_black_boxes.rst>`_
 - `R11: recorded whole sign-off run <r11_closure.rst>`_
 - `R12: release run <r12_release.rst>`_
-- `R13 and R14: release 1.0 rebuilt beside the compact derivative <r13_rebuild.rst>`_
+- `R13 to R15: release 1.0 rebuilt beside the compact derivative and release 1.2 <r13_rebuild.rst>`_
 - `C1 to C8: floorplans of the compact derivative <c1_compact_floorplans.rst>`_
 - `C9 to C23 and C26: halos, clock roots and macro clocks of the derivative <c2_compact_closure.rst>`_
 - `C24 and C25: clean-checkout sign-off runs of the derivative <c3_compact_signoff.rst>`_

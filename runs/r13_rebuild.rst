@@ -1,6 +1,6 @@
 .. ----------------------------------------------------------------------
 .. r13_rebuild.rst
-.. Run R13, release 1.0 rebuilt beside the compact derivative
+.. Runs R13 to R15, release 1.0 rebuilt
 .. ----------------------------------------------------------------------
 
 ==================================================
@@ -52,3 +52,12 @@ was ``make all``. It ran in an empty build folder at four threads and took
 1,350 s. The ECO stage's log lines were the same as R12's (58 nets routed
 again, no router violation), and the final database had the same
 checksum (81a3a68f...). The views were written again in the same run.
+
+Run R15, at commit 3ff828d on a newly installed machine of the same kind,
+was ``make all`` in an empty build folder at four threads and took
+1,254 s. The final database had the same checksum (81a3a68f...), and the
+netlist, LEF, pin order and the three Liberty models had the checksums of
+R12's manifest (a0e0eae1..., d01e0f63..., 9d9f85a8..., b0e18d09...,
+6cf9c3c4... and 720d1a42...). R15's final database is the start of
+release 1.2's ECO stages (runs E1 to E10). The clean checkout of run E10
+at 34969dd rebuilt it again, with the same checksum.

@@ -8,7 +8,8 @@
 # the domain, macro clock pins included, so it is a global figure and
 # not the launch-capture skew that report_clock_skew gives.
 # Parasitics come from MEASURE_SPEF if it is set, else from extraction
-# of a routed database, else from the placement.
+# of a routed database, else from the placement. MEASURE_SPARES names
+# spare registers, which are left out.
 
 set measure_name report_clock_trees
 source scripts/measure_common.tcl
@@ -85,6 +86,29 @@ foreach inst [$block getInsts] {
     }
 }
 set sinks [lsort -unique $sinks]
+
+# Spare registers, named by the patterns of MEASURE_SPARES, hang on no
+# tree, since their clock pins are tied, and are left out.
+if {[info exists ::env(MEASURE_SPARES)] && $::env(MEASURE_SPARES) ne ""} {
+    set kept {}
+    set spares 0
+    foreach pin $sinks {
+        set name [get_full_name [get_cells -of_objects $pin]]
+        set spare 0
+        foreach pattern $::env(MEASURE_SPARES) {
+            if {[string match $pattern $name]} {
+                set spare 1
+            }
+        }
+        if {$spare} {
+            incr spares
+        } else {
+            lappend kept $pin
+        }
+    }
+    set sinks $kept
+    puts "$measure_name: $spares spare register clock pins left out"
+}
 if {![dict size $macro_pins]} {
     measure_error "the database holds no macro clock pin"
 }
