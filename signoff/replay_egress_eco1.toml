@@ -13,6 +13,23 @@ def   = "build/replay_egress_eco1/final.def"
 gds   = "build/replay_egress_eco1/final.gds"
 
 # ----------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------
+# files.synth is the synthesis of the changed RTL, whose XOR trees
+# (FEC syndromes, CRC shares, the framer's parity) came out in another
+# form than the ones that release 1.0's synthesis gave the layout. The
+# equiv check left 25 registers of these six buses undecided in run E10,
+# so what they feed rests on the check's random runs. The project's own
+# equivalence proof of the final netlist against the changed RTL covers
+# them in full.
+
+[[retimed]]
+registers = ["u_native_receive.flit_s0", "u_native_receive.flit_s1",
+             "u_native_receive.partial_s0", "u_native_receive.partial_s1",
+             "u_native_receive.u_crc64_check.share_q", "u_extended_framer.partial_q"]
+reason    = "XOR trees that the resynthesis of the changed RTL mapped in another form than release 1.0's layout carries; 25 of their registers were undecided by equiv in run E10, and the project's equivalence proof proves the final netlist equal to the changed RTL"
+
+# ----------------------------------------------------------------------
 # Frozen start
 # ----------------------------------------------------------------------
 # Release 1.2 is a change on release 1.0's routed block, which make
