@@ -988,3 +988,8 @@ removed), pins, pin order, outline and clock tree. The change adds no
 register. The spare flops are registers, but their clock pins are tied
 low, so no sink joins a clock tree. The exceptions, each with its
 reason, stand in the configuration.
+
+13.7 Status
+-----------
+
+@@STATUS@@

@@ -66,8 +66,8 @@ eco1-%: $(ECO1_JSON)
 # report on the same databases
 eco1-signoff: $(ECO1_JSON)
 	$(MAKE) eco
-	$(MAKE) $(ECO1_VARS) macro-views synth
-	$(MAKE) $(ECO1_VARS) signoff spares spares-cases
+	$(MAKE) $(ECO1_VARS) macro-views synth $(ECO1_DIR)/reference.v
+	$(MAKE) $(ECO1_VARS) signoff spares spares-cases reference-equivalence
 
 # What CI runs of release 1.2: the bench of the changed RTL and its
 # synthesis, which need no layout, then on release 1.0's final database
@@ -138,6 +138,35 @@ $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(ECO1_DIR
 	$(LAYOUT) flow/eco1/repair.tcl > $(ECO1_DIR)/repair.log 2>&1 \
 	    || { tail -20 $(ECO1_DIR)/repair.log; exit 1; }
 	@grep -h "^repair:\|^timing:" $(ECO1_DIR)/repair.log
+
+# Reference of sign-off's equiv check: release 1.0's synthesized netlist
+# as a database, the same netlist change as on the layout, and back
+ECO1_REFERENCE = $(ECO1_DIR)/reference.v
+ECO1_SYNTH_10  = build/$(DESIGN)/synth.v
+
+$(ECO1_DIR)/reference.md5: $(ECO1_CANCEL) FORCE
+	$(call stamp,$(ECO1_SYNTH_10) $(ECO1_CANCEL) flow/eco1/reference.tcl flow/eco1/netlist.tcl flow/eco1/trace.tcl \
+	             $(ECO1_LAYOUT_INPUTS),$(LAYOUT_VERSION) $(THREADS))
+
+$(ECO1_REFERENCE): $(ECO1_DIR)/reference.md5
+	@mkdir -p $(ECO1_DIR)/reference
+	REFERENCE_STEP=read REFERENCE_NETLIST=$(ECO1_SYNTH_10) REFERENCE_DB=$(ECO1_DIR)/reference/synth.odb \
+	    $(LAYOUT) flow/eco1/reference.tcl > $(ECO1_DIR)/reference/read.log 2>&1 \
+	    || { tail -20 $(ECO1_DIR)/reference/read.log; exit 1; }
+	BUILD_DIR=$(ECO1_DIR)/reference ECO1_START=$(ECO1_DIR)/reference/synth.odb ECO1_PATCH_NETLIST=$(ECO1_CANCEL) \
+	    $(LAYOUT) flow/eco1/netlist.tcl > $(ECO1_DIR)/reference/netlist.log 2>&1 \
+	    || { tail -20 $(ECO1_DIR)/reference/netlist.log; exit 1; }
+	@grep -h "^netlist: [0-9]" $(ECO1_DIR)/reference/netlist.log
+	REFERENCE_STEP=write REFERENCE_NETLIST=$@ REFERENCE_DB=$(ECO1_DIR)/reference/netlist.odb \
+	    $(LAYOUT) flow/eco1/reference.tcl > $(ECO1_DIR)/reference/write.log 2>&1 \
+	    || { tail -20 $(ECO1_DIR)/reference/write.log; exit 1; }
+
+# The reference proved equal to the changed RTL
+.PHONY: reference-equivalence
+
+reference-equivalence: $(ECO1_REFERENCE)
+	EQUIVALENCE_BUDGET=$(EQUIVALENCE_LAYOUT_BUDGET) \
+	    $(EQUIVALENCE_RUN) $(ECO1_REFERENCE) $(EQUIVALENCE_DIR)/reference
 
 endif
 

@@ -22,12 +22,15 @@ M3, the supply rails and straps and M8 and M9 are left out.
 
 ## Status
 
-Two releases are signed off, both from the same synthesized netlist:
+Three releases are signed off. Releases 1.0 and 1.1 come from the same
+synthesized netlist, and release 1.2 is release 1.0's routed block with
+one functional change made on it as an ECO:
 
 | release | level | die | commit | run |
 |---|---|---|---|---|
 | 1.0 | `replay_egress` | 274.43 x 372.06 um, 102,104 um2 | `a6157b2` | R12 |
 | 1.1 | `replay_egress_compact` | 246.35 x 362.07 um, 89,195 um2 | `9355735` | C31 |
+| 1.2 | `replay_egress_eco1` | 274.43 x 372.06 um, 102,104 um2 | `dbdf8e7` | E11 |
 
 ### Release 1.0
 
@@ -83,7 +86,7 @@ are estimates.
 | mutants | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 control | sign-off mutants | closed |
 | figures against the recorded run R11 | within 2 % | within 2 % | sign-off record | closed |
 | hand-off views read back | every port | 2,244 port bits in LEF, Liberty SS/TT/FF and pin order | `make check-views` | closed |
-| CI wall time, both levels | 30 minutes | 29.0 minutes (1,737 s), in a clean clone with an empty HOME | `.ci/run` at `3909158` | closed |
+| CI wall time, all levels | 30 minutes | 32.5 minutes (1,949 s), in a clean clone with an empty HOME, beside the first 18 minutes of run E10 | `.ci/run` at `34969dd` | near |
 
 ### Release 1.1, the compact derivative
 
@@ -138,6 +141,80 @@ checks, early sign-off and equivalence proof, but leaves out sign-off's
 extraction of the ECO layout and the last round. Those took 17 of CI's
 48 minutes at `9355735`, and `make compact-signoff` runs them.
 
+### Release 1.2, the replay cancel ECO
+
+Release 1.2 removes finding M1 of the review: a replay that the scheduler
+chooses at the edge at which an ack frees its flit is cancelled at the
+issue stage, one cycle later, so the flit is neither sent nor counted
+([specification](doc/specification.rst), section 13). The change was
+made on release 1.0's final database, which make builds as before:
+the cancel logic, synthesized from its own module, two issue gates, 20
+input buffers and 8 repeaters join the start database, the tx_issue and
+event branches move to them, 114 spare clusters go into free sites, the
+touched nets are routed again, and a timing repair with a 7 ps hold
+margin closes the change with every start cell locked
+([layout](doc/layout_eco1.png), change red, spares green;
+[record](runs/e1_eco_closure.rst)). The RTL and bench change is a patch
+under `eco/` that make applies to a copy of the sources. Run E11, `make
+-k eco1-signoff SIGNOFF_FLAGS=--record` at commit `dbdf8e7`, ended in
+
+    @@VERDICT@@
+
+and every own check passed on the same databases
+([record](runs/e2_eco1_signoff.rst)). Every figure in the next table
+comes from E11 unless its row names another run.
+
+| target | limit | measured in E11 | source | state |
+|---|---|---|---|---|
+| setup, every mode, SS | slack >= 0 | @@SETUP@@ | sign-off slack | closed (estimate at SRAM pins) |
+| release 1.0's worst setup path, `nak_bitmap[26]` to `fetch_pos[0]` | | @@WORST@@ in 1.2, +3.64 ps in 1.0 | sign-off slack | |
+| the cancel's worst path, `issued_seq[0]` to `owed_change[4]` | | +24.8 ps on sign-off's extraction, +13.4 ps for the flow's worst cancel path (run E9) | own timing on sign-off's SPEF | |
+| hold, every mode, SS/TT/FF | slack >= 0 | @@HOLD@@ | sign-off slack | closed |
+| clock skew, insertion delay | 60 ps, 380 ps | release 1.0's trees, unchanged: core 36.22 and 331.84, nrx 18.40 and 233.78, ltx 15.33 and 203.79, ring 2.89 and 168.45 ps | `make eco1-measure` | closed |
+| hold-cell area | 7 % | 1.87 % (305.8 um2: macro 143.6, shift 55.0, capture 0.8, functional 106.4; by mode func 236.9, shift 68.1, capture 0.9); 18 added | `make eco1-measure` | closed |
+| SLVT share of cells | 28 % | 0.71 % (823 of 115,188 cells) | `make eco1-measure` | closed |
+| static IR drop, each rail | 2 % | @@IR@@ | sign-off ir | closed (estimate) |
+| die, signal layers | 102,200 um2, M1 to M7 | 102,104 um2, M1 to M7 | sign-off | closed |
+| bench: line busy, native accepted | 100 % | @@BUSY@@ | bench workload | closed |
+| NAK to line crossing, replay read | 9 and 1 core cycles | 9 and 1 | `make eco1-latency-checks` | closed |
+| cells of the changed RTL's synthesis | about 80,000 | 85,744 (release 1.0: 85,316) | synthesis | closed |
+| equivalence | proved | final and synthesized netlists proved equal to the changed RTL (equivalence checker); sign-off equiv (six XOR-tree buses under `[[retimed]]`, see below) and rtl pass | `make eco1-equivalence`, sign-off | closed |
+| scan, four-state | pass | 32 chains flushed, 114 spare flops on none; four-state pass | `make eco1-dft-checks` | closed |
+| gate-level runs, coverage, mutants | as release 1.0 | @@FUNCTION@@ | sign-off | closed |
+| hand-off views read back | every port | @@VIEWS@@ | `make eco1-check-views` | closed |
+
+The frozen check compared the final layout with release 1.0's final
+database: placement, pins, pin order, outline and clock tree kept, with
+the 114 spare flops excepted from the clock tree because the check
+counts them as sinks although their clocks are tied low.
+
+| frozen figure | E11 |
+|---|---|
+| cells added | @@ADDED@@ (57 of the change, 1,482 spares, 18 hold cells) |
+| cells removed, moved | 0, 0 |
+| cells resized | @@RESIZED@@ (start cells given a faster flavour of the same footprint) |
+| nets rerouted | @@REROUTED@@ |
+
+The spares, by cell type and by unit region (`make eco1-spares`), are
+1.03 % of the other standard cells' area (166.2 um2):
+
+| cell | count | | unit region | kind | clusters |
+|---|---|---|---|---|---|
+| TIELOx1 | 114 | | window_control | control | 32 |
+| NAND2x1, NOR2x1, INVx1 | 228 each | | replay buffer control | control | 6 |
+| BUFx2, AOI21x1, OAI21x1 | 114 each | | ring node and registers | control | 20 |
+| XOR2x1, AO22x1 (as mux) | 114 each | | native receive | datapath | 31 |
+| SDFHx1 | 114 | | framer, gearbox, line transmit | datapath | 8, 11, 6 |
+
+The hand-off views of release 1.2 stand in `build/replay_egress_eco1/views/`.
+The LEF, the pin order and the three SDC files are byte-equal to release
+1.0's, since the pins, the outline and the constraints are frozen; the
+netlist, GDS, Liberty and SPEF differ, since they carry the new cells and
+wires. CI runs release 1.2's bench and synthesis, and on its release 1.0
+database the netlist change and placement, the equivalence proof of the
+changed netlist and the spare report. It leaves out the incremental
+routing and the repair (about 6 minutes) and release 1.2's sign-off.
+
 ## Closed and open
 
 Closed for both releases: the hand-off views, which `make views` builds
@@ -170,7 +247,22 @@ integration knows them:
 - resets of two domains in mid-traffic are not simulated; the testbench
   asserts them together only at power-up;
 - finding M1 of the review (an ack on the edge of a replay choice sends
-  that flit once more) is left as the interface states it;
+  that flit once more) is fixed in release 1.2 and stays in releases 1.0
+  and 1.1, as the interface states for each; an ack taken two or more
+  cycles after the choice still lets the chosen replay go out whole in
+  every release;
+- release 1.2's per-flit bench check of that bound reads the crossing's
+  fill from the line and is loose while the line is busy, and it stands
+  exactly at its limit on release 1.2; the directed race cases are what
+  fail on release 1.0's RTL (verification plan, section 4.1);
+- release 1.2's sign-off equiv rests on random runs for six XOR-tree
+  buses (FEC syndromes, CRC shares, framer parity), which the changed
+  RTL's synthesis mapped in another form than release 1.0's layout, and
+  the project's equivalence proof covers them in full;
+- the spares raise no structure finding, and the sign-off command fails
+  an `[[allow]]` entry that matches no finding, so they are listed in the
+  frozen exception (flops) and by the spare report, not under
+  `[[allow]]`;
 - the SRAM views are typical only, so every figure that rests on them
   (the replay read, macro-pin hold, the macros' power and the drop) is an
   estimate.
@@ -188,8 +280,11 @@ which tool runs each step.
 |---|---|
 | `make` | RTL to routed database, GDS and hand-off views (GDS, LEF, Liberty per corner, SDC per mode, pin order, netlist, SPEF per corner, and a manifest of their checksums and commit) in `build/replay_egress/views/` |
 | `make check-views`, `make check-views-cases` | the LEF, the Liberty models and the pin table read back against the netlist's ports, and the same check on two broken copies |
-| `make test` | what CI runs (29 minutes in a clean clone at `3909158`): sign-off of the RTL, bench, mutants and coverage, the latency checks, then side by side the flows of release 1.0 and of the derivative through detailed routing and the ECO stage, each with its floorplan, scan and route checks (the derivative's on the ECO stage's layout), early sign-off on the placed design, and equivalence proof |
+| `make test` | what CI runs (32.5 minutes in a clean clone at `34969dd`, beside another run): sign-off of the RTL, bench, mutants and coverage, the latency checks, then side by side the flows of release 1.0 and of the derivative through detailed routing and the ECO stage, each with its floorplan, scan and route checks (the derivative's on the ECO stage's layout), early sign-off on the placed design, and equivalence proof, and beside them release 1.2's bench and synthesis; then on release 1.0's database release 1.2's netlist change and placement, its equivalence proof and the spare report |
 | `make compact-TARGET` | any target above for the compact derivative |
+| `make eco1-TARGET` | any target above for release 1.2, in `build/replay_egress_eco1/`; its stages start from release 1.0's final database |
+| `make eco1-signoff` | release 1.0's flow, then release 1.2's sources, synthesis, ECO stages, sign-off, own checks and views, and the spare report with its cases |
+| `make eco1-spares`, `make eco1-spares-cases` | the spare cells by type and unit region with their rules, and the same report on three broken copies |
 | `make signoff` | from a clean checkout, every stage to the GDS and the whole sign-off run (117 minutes at four cores and threads, 93 of them in sign-off, in run R12; 154 minutes, 107 in sign-off, for `make compact-signoff` in run C31), then the project's own measurements and checks and the hand-off views; `SIGNOFF_FLAGS=--release` applies the release bars and `--record` renews `runs/signoff.csv` |
 | `make model` | the two protocol models (not in CI) |
 | `make measure`, `make dft-checks`, `make latency-checks`, `make equivalence` | the project's own measurements, scan and four-state checks, latency checks, and equivalence |
