@@ -266,6 +266,21 @@ An ack can still land while a read already issued is under way. The pipeline
 model shows that this is safe, because the writer cannot use the group until
 the half 1 read is done.
 
+4.4 Cancel at the Issue Stage, Release 1.2
+------------------------------------------
+
+Release 1.2 keeps the scheduler choosing from the registered window and
+cancels the replay one edge later instead, at the issue stage, where the
+registered ``oldest`` already holds the ack (replay_egress Specification,
+section 13). The model holds it as the constant ``ISSUE_CANCEL`` with
+``CHOICE_BYPASS`` false, which ``make -C model`` checks as the variant
+``pipeline_issue_cancel``: the macro still reads the chosen flit, and a
+replay whose flit lies behind ``oldest`` is not issued. The variant passes
+with 76,295 states and 2,992,903 rules fired (92 s with two threads), and
+the variant ``pipeline_cancel_off``, which issues every choice, fails with
+"replay issued for a slot freed at its choice". The new register of the
+choice's kind raised the base model to 73,951 states.
+
 5. Decisions for the Specification
 ==================================
 

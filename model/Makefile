@@ -14,10 +14,17 @@ MODEL_CFLAGS = -std=c11 -O2 -mcx16
 
 MODELS = replay_messages window_pipeline
 
+# Variants that must pass as well: release 1.2's cancel at the issue
+# stage in place of the bypass at the choice
+VARIANTS = pipeline_issue_cancel
+
+EDIT_pipeline_issue_cancel      = s/^  CHOICE_BYPASS : true;/  CHOICE_BYPASS : false;/; s/^  ISSUE_CANCEL : false;/  ISSUE_CANCEL : true;/
+BASE_pipeline_issue_cancel      = window_pipeline
+
 .PHONY: all negative clean
 .SECONDARY:
 
-all: $(MODELS:%=$(BUILD)/%.pass)
+all: $(MODELS:%=$(BUILD)/%.pass) $(VARIANTS:%=$(BUILD)/%.pass)
 
 # ----------------------------------------------------------------------
 # Verifiers
@@ -49,7 +56,7 @@ $(BUILD)/%.pass: $(BUILD)/%.verifier
 
 NEGATIVE = replay_no_quiet replay_quiet_ack_path replay_ack_before_restart \
            replay_overfill replay_no_timer replay_no_acks \
-           pipeline_no_bypass pipeline_overfill pipeline_no_read_priority
+           pipeline_no_bypass pipeline_overfill pipeline_no_read_priority pipeline_cancel_off
 
 negative: $(NEGATIVE:%=$(BUILD)/%.fail)
 
@@ -80,6 +87,10 @@ BASE_replay_no_acks             = replay_messages
 EDIT_pipeline_no_bypass         = s/^  CHOICE_BYPASS : true;/  CHOICE_BYPASS : false;/
 EXPECT_pipeline_no_bypass       = replay chosen for a slot freed at the same edge
 BASE_pipeline_no_bypass         = window_pipeline
+
+EDIT_pipeline_cancel_off        = s/^  CHOICE_BYPASS : true;/  CHOICE_BYPASS : false;/; s/^  ISSUE_CANCEL : false;/  ISSUE_CANCEL : true;/; s/^    issued := false;/    issued := true;/
+EXPECT_pipeline_cancel_off      = replay issued for a slot freed at its choice
+BASE_pipeline_cancel_off        = window_pipeline
 
 EDIT_pipeline_overfill          = s/^    elsif flit_in & window_count() < WINDOW then$$/    elsif flit_in \& window_count() <= WINDOW then/; s/^    & (!flit_in | (!write_half1 & window_count() < WINDOW))$$/    \& (!flit_in | !write_half1)/
 EXPECT_pipeline_overfill        = held slots hold their flit

@@ -16,6 +16,11 @@ const
   -- replays a slot freed at that edge.
   CHOICE_BYPASS : true;
 
+  -- Release 1.2: with CHOICE_BYPASS false, the issue stage, one edge after
+  -- the choice, cancels a replay whose flit the registered oldest no
+  -- longer holds. The macro still reads it, and nothing is sent.
+  ISSUE_CANCEL : false;
+
 type
   seq_t      : 0..SEQ_SPACE-1;
   distance_t : 0..SEQ_SPACE;
@@ -42,8 +47,9 @@ var
   nak_bits   : array [slot_t] of boolean;
 
   -- bank address register (read of half 0 at the next edge)
-  choice_valid : boolean;
-  choice_seq   : seq_t;
+  choice_valid  : boolean;
+  choice_seq    : seq_t;
+  choice_replay : boolean;
 
   -- read of half 1 at the next edge
   half1_valid : boolean;
@@ -236,6 +242,7 @@ var
   written     : boolean;
   data1       : seq_t;
   s           : seq_t;
+  issued      : boolean;
 begin
   -- scheduler
   kind := NONE;
@@ -283,10 +290,22 @@ begin
     new_replay := new_oldest;
   end;
 
-  -- the chosen flit must still be held once this edge frees slots
-  if kind = SELECTIVE | kind = TIMER then
+  -- the chosen flit must still be held once this edge frees slots, or
+  -- be cancelled at the issue stage
+  if (kind = SELECTIVE | kind = TIMER) & !ISSUE_CANCEL then
     assert seq_diff(chosen, new_oldest) < seq_diff(new_sent, new_oldest)
       "replay chosen for a slot freed at the same edge";
+  end;
+
+  -- issue stage: a replay of a flit behind the registered oldest stops
+  issued := choice_valid;
+  if ISSUE_CANCEL & choice_valid & choice_replay
+     & seq_diff(choice_seq, oldest) >= seq_diff(sent_limit, oldest) then
+    issued := false;
+  end;
+  if choice_valid & choice_replay & issued then
+    assert seq_diff(choice_seq, oldest) < seq_diff(sent_limit, oldest) | !ISSUE_CANCEL
+      "replay issued for a slot freed at its choice";
   end;
 
   -- bank groups read at this edge, half 0 and half 1
@@ -304,7 +323,7 @@ begin
       far_expected := seq_add(far_expected, 1);
     end;
   end;
-  if choice_valid then
+  if issued then
     half1_data := slot_data[choice_seq % WINDOW][0];
     half1_seq := choice_seq;
     half1_valid := true;
@@ -338,9 +357,11 @@ begin
   if kind != NONE then
     choice_valid := true;
     choice_seq := chosen;
+    choice_replay := kind = SELECTIVE | kind = TIMER;
   else
     choice_valid := false;
     undefine choice_seq;
+    choice_replay := false;
   end;
 
   -- acknowledgement source, acks of delivered flits and NAKs of unacked ones
@@ -385,6 +406,7 @@ begin
   end;
   choice_valid := false;
   undefine choice_seq;
+  choice_replay := false;
   half1_valid := false;
   undefine half1_seq;
   undefine half1_data;
