@@ -76,6 +76,9 @@ E6      3ff828d     ECO repair    n/a         -34.3      n/a          +7.09     
 E7      3ff828d     ECO repair    n/a         -11.5      n/a          +7.09     n/a    0           n/a
 E8      3ff828d     ECO repair    n/a         -1.0       n/a          +7.09     n/a    0           n/a
 E9      3ff828d     ECO repair    115,188     +2.0       0.000        +7.09     n/a    0           16,350
+E10     34969dd     sign-off part 115,188     n/a        n/a          n/a       n/a    0           16,350
+E11     dbdf8e7     sign-off part 115,188     n/a        n/a          n/a       n/a    0           16,350
+E12     694037d     sign-off      115,188     +3.6       0.000        +4.3      n/a    0           16,350
 ======  ==========  ============  ==========  =========  ===========  ========  =====  ===========  ==========================
 
 Records
@@ -100,3 +103,4 @@ Records
 - `C27 to C30: density, ECO margins and a round on sign-off's extraction <c4_compact_signoff_round.rst>`_
 - `C31: release run of the compact derivative <c5_compact_release.rst>`_
 - `E1 to E9: netlist change of release 1.2 and its timing <e1_eco_closure.rst>`_
+- `E10 to E12: sign-off runs of release 1.2 <e2_eco1_signoff.rst>`_

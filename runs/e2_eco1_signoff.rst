@@ -1,18 +1,21 @@
 .. ----------------------------------------------------------------------
 .. e2_eco1_signoff.rst
-.. Runs E10 and E11, the sign-off runs of release 1.2
+.. Runs E10 to E12, the sign-off runs of release 1.2
 .. ----------------------------------------------------------------------
 
 ==============================================
-E10 and E11: Sign-off runs of release 1.2
+E10 to E12: Sign-off runs of release 1.2
 ==============================================
 
 E10 was ``make -k eco1-signoff SIGNOFF_FLAGS=--record`` in a clean clone
 of commit 34969dd, with an empty build folder and an empty HOME, at four
-threads and four sign-off jobs. E11 is the same command in the same
-clone, pulled to commit dbdf8e7, whose changes from 34969dd touch no
-input of a layout stage, so make found every stage up to date and went
-straight to the sign-off command.
+threads and four sign-off jobs. E11 and E12 are the same command in the
+same clone, pulled to commits dbdf8e7 and 694037d. Their changes from
+34969dd touch no input of a layout stage, so make found every stage up
+to date and went straight to the sign-off command, after E12's new
+reference stage. The clone was moved beside the project's other
+checkouts for E11, so that the lock check found the locked limits; E10
+read lock as not applicable.
 
 1. Flow
 =======
@@ -59,16 +62,38 @@ between the two forms. The rtl check, which compares the final netlist
 with the changed RTL, passed, with 879 of 54,072 points resting on random
 cycles, and the project's equivalence proof had proved the final netlist
 equal to the changed RTL in full (run E9's database, 147 s). Commit
-dbdf8e7 lists the six buses under ``[[retimed]]``, so that what they feed
-rests on the equiv check's random runs, and the run was stopped.
+dbdf8e7 listed the six buses under ``[[retimed]]``, and the run was
+stopped.
 
 3. E11
 ======
 
-@@E11@@
+E11 left the same 25 registers undecided, since a retimed register's own
+next state is still compared and only what it feeds rests on random
+runs. The check runs ABC's fraig and SAT with a fixed conflict limit of
+50,000, so more patience does not reach them either. Commit 694037d
+dropped the retimed entry and gave the check another reference: release
+1.0's synthesized netlist, with the same netlist change that the netlist
+stage makes on the layout, written by make's reference stage. On run
+E9's layout the equiv check alone passed against it, and the project's
+equivalence proof showed the reference equal to the changed RTL in 17 s.
+E11 was stopped after 38 minutes, with every other check passed so far
+(lock, size, structure, placement, frozen, crossings, lvs, bench, rtl,
+grid).
 
-4. Not checked here
-===================
+4. E12
+======
+
+E12 was under way when this record was written. Its sign-off command
+had passed lock, size, structure, design, crossings, equiv (6 of 6
+items, against the reference), placement, frozen, rtl, bench, coverage,
+lvs, grid, parasitics, electrical, slack, corners, macros, power, ir and
+gatesim. Setup reads +3.6 ps at SS in func, on release 1.0's worst path
+from nak_bitmap[26] to fetch_pos[0], and hold +4.3 ps at FF in every
+mode. The static drop is 1.23 % on VDD and 1.17 % on VSS.
+
+5. Not checked here
+====================
 
 The run was made with ``--record``, not ``--release``. The drc check
 runs on the windows that the command draws. The SRAM figures rest on
