@@ -207,12 +207,17 @@ severity, the fix, and the run that covers it.
        the edge at which an acknowledgement frees that flit, so an
        acknowledged flit is sent once more.
      - low
-     - No fix. Every candidate fix cost 30 to 80 ps on the scheduler path,
-       the longest of the block. The read keeps the bank group for both
-       halves, so the flit is sent whole with its own data, and the far end
-       discards it as a duplicate. The outcome is stated in the interface.
+     - Releases 1.0 and 1.1: no fix. Every candidate fix at the choice cost
+       30 to 80 ps on the scheduler path, the longest of the block. The
+       read keeps the bank group for both halves, so the flit is sent
+       whole with its own data, and the far end discards it as a
+       duplicate. Release 1.2: the issue stage cancels the replay one cycle
+       after the choice (Specification, section 13), signed off in run
+       E12. The interface states the outcome of each release.
      - bench runs selective_naks and timer_replay: acknowledgements taken on
-       each cycle around the replay choice, the far end discarding the copy.
+       each cycle around the replay choice, the far end discarding the copy
+       in releases 1.0 and 1.1 and no copy in release 1.2; window pipeline
+       model variant pipeline_issue_cancel; run E12.
 
 2. Checked and found sound
 ==========================
@@ -348,7 +353,9 @@ and the run or test that covers each.
        that drive tx_issue stand beside its loads. Timing repair buffers
        the long net and may give start cells on failing paths a faster
        flavour of the same footprint.
-     - ECO timing stage and sign-off of release 1.2
+     - runs E1 to E9 (+2.0 ps on the flow's extraction, +24.8 ps for the cancel
+       path on sign-off's extraction of E9's layout) and E12 (+3.6 ps, the
+       worst of the block)
    * - E3
      - The issued_valid tree also drives the scan input of
        tx_data[492]. Moved to tx_issue, that chain position would shift

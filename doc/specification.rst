@@ -1005,7 +1005,12 @@ reason, stand in the configuration.
 13.7 Status
 -----------
 
-Release 1.2's sign-off run E12 at commit 694037d was under way when this
-was written, with every check that had ended passed: setup +3.6 ps at
-SS in func, hold +4.3 ps at FF in every mode, and the frozen check
-against release 1.0's final database.
+The change is signed off as release 1.2. Run E12, make -k eco1-signoff
+with --record at commit 694037d, passed every check of the sign-off
+command that applies to it, and the project's own measurements, scan,
+four-state, latency, equivalence, view and spare checks passed on the
+same databases. Setup is met at SS by 3.6 ps in func, on release 1.0's
+worst path, hold at FF by 4.3 ps in every mode, and the frozen check
+found no start cell moved or removed, with 1,557 cells added, 23 resized
+and 442 nets rerouted. The clock trees, pins, pin order and outline are
+release 1.0's.

@@ -84,13 +84,48 @@ grid).
 4. E12
 ======
 
-E12 was under way when this record was written. Its sign-off command
-had passed lock, size, structure, design, crossings, equiv (6 of 6
-items, against the reference), placement, frozen, rtl, bench, coverage,
-lvs, grid, parasitics, electrical, slack, corners, macros, power, ir and
-gatesim. Setup reads +3.6 ps at SS in func, on release 1.0's worst path
-from nak_bitmap[26] to fetch_pos[0], and hold +4.3 ps at FF in every
-mode. The static drop is 1.23 % on VDD and 1.17 % on VSS.
+E12 went through the new reference stage (49 patch cells added, 22 pins
+moved on release 1.0's synthesized netlist) and the whole sign-off
+command, then the project's own scripts. It took 7,070 s, 97 minutes of
+them in the sign-off command, and ended in
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 355 s
+   PASS  frozen       6 of 6 items passed, 450 s
+           note: clock_tree: frozen.except allows 114 changes
+   PASS  drc          3 of 3 items passed, 5397 s
+   PASS  mutants      2 of 2 items passed, 5488 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS replay_egress_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The project's measurements, scan shift through every chain, four-state
+runs, latency checks, equivalence proofs (synthesis 12 s, final netlist,
+reference 12 s), views with their read-back check and broken cases, and
+the spare report with its three cases all passed on the same databases.
+The figures, against release 1.0's run R12, are given in the following
+table.
+
+=================================  ===============  ===============
+Figure                             R12 (1.0)        E12 (1.2)
+=================================  ===============  ===============
+setup, func SS                     +3.64 ps         +3.61 ps
+hold, FF every mode                +3.34 ps         +4.27 ps
+cells placed                       113,631          115,188
+standard-cell area                 16,177 um2       16,349 um2
+hold-cell share                    1.88 %           1.87 %
+SLVT share                         0.69 %           0.71 %
+static drop VDD, VSS               1.23 %, 1.17 %   1.23 %, 1.17 %
+power at TT                        251.3 mW         251.3 mW
+mutants caught, all and control    28/30, 17/20     28/30, 17/20
+cells added, removed, resized      n/a              1,557, 0, 23
+cells moved, nets rerouted         n/a              0, 442
+=================================  ===============  ===============
+
+The LEF, the pin order and the three SDC files of release 1.2's views
+have the checksums of release 1.0's (d01e0f63... for the LEF,
+9d9f85a8... for the pin order). The netlist, the Liberty models, the
+SPEF and the GDS differ, since they carry the new cells and wires.
 
 5. Not checked here
 ====================

@@ -29,3 +29,18 @@ replay_egress_compact,setup_slack_ns,0.005646
 replay_egress_compact,synth_cells,85316
 replay_egress_compact,timed_endpoints,125298
 replay_egress_compact,wire_length_um,2.28283e+06
+replay_egress_eco1,bench_line_busy_pct,100
+replay_egress_eco1,bench_native_accept_pct,100
+replay_egress_eco1,cell_area_um2,16349.5
+replay_egress_eco1,core_area_um2,100712
+replay_egress_eco1,die_area_um2,102104
+replay_egress_eco1,excepted_endpoints,7232
+replay_egress_eco1,exceptions,27
+replay_egress_eco1,hold_slack_ns,0.004268
+replay_egress_eco1,max_delays_ns,25.8113
+replay_egress_eco1,period_ns,0.6779
+replay_egress_eco1,power_mw,251.294
+replay_egress_eco1,setup_slack_ns,0.003614
+replay_egress_eco1,synth_cells,85365
+replay_egress_eco1,timed_endpoints,125298
+replay_egress_eco1,wire_length_um,1.88401e+06

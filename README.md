@@ -158,30 +158,30 @@ margin closes the change with every start cell locked
 under `eco/` that make applies to a copy of the sources. Run E12, `make
 -k eco1-signoff SIGNOFF_FLAGS=--record` at commit `694037d`, ended in
 
-    (run under way: lock, size, structure, design, crossings, equiv, placement, frozen, rtl, bench, coverage, lvs, grid, parasitics, electrical, slack, corners, macros, power, ir and gatesim had passed when this was written)
+    SIGNOFF PASS replay_egress_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-and the project's own checks follow on the same databases
+and every own check passed on the same databases
 ([record](runs/e2_eco1_signoff.rst)). Every figure in the next table
 comes from E12 unless its row names another run.
 
 | target | limit | measured in E12 | source | state |
 |---|---|---|---|---|
-| setup, every mode, SS | slack >= 0 | +3.6 ps in func, shift +2,253 ps, capture +520 ps | sign-off slack | closed (estimate at SRAM pins) |
+| setup, every mode, SS | slack >= 0 | +3.6 ps in func (flow: +2.0 ps), shift +2,253 ps, capture +520 ps | sign-off slack | closed (estimate at SRAM pins) |
 | release 1.0's worst setup path, `nak_bitmap[26]` to `fetch_pos[0]` | | +3.6 ps in 1.2, +3.64 ps in 1.0 | sign-off slack | |
 | the cancel's worst path, `issued_seq[0]` to `owed_change[4]` | | +24.8 ps on sign-off's extraction, +13.4 ps for the flow's worst cancel path (run E9) | own timing on sign-off's SPEF | |
-| hold, every mode, SS/TT/FF | slack >= 0 | +4.3 ps at FF in every mode, +15.3 ps at TT, +20.4 ps at SS | sign-off slack | closed |
+| hold, every mode, SS/TT/FF | slack >= 0 | +4.3 ps at FF in every mode (flow: +7.09 ps), +15.3 ps at TT, +20.4 ps at SS | sign-off slack | closed |
 | clock skew, insertion delay | 60 ps, 380 ps | release 1.0's trees, unchanged: core 36.22 and 331.84, nrx 18.40 and 233.78, ltx 15.33 and 203.79, ring 2.89 and 168.45 ps | `make eco1-measure` | closed |
 | hold-cell area | 7 % | 1.87 % (305.8 um2: macro 143.6, shift 55.0, capture 0.8, functional 106.4; by mode func 236.9, shift 68.1, capture 0.9); 18 added | `make eco1-measure` | closed |
 | SLVT share of cells | 28 % | 0.71 % (823 of 115,188 cells) | `make eco1-measure` | closed |
-| static IR drop, each rail | 2 % | VDD 1.23 % (8.59 mV), VSS 1.17 % (8.22 mV) | sign-off ir | closed (estimate) |
+| static IR drop, each rail | 2 % | VDD 1.23 % (8.58 mV), VSS 1.17 % (8.22 mV), 251.3 mW at TT | sign-off ir | closed (estimate) |
 | die, signal layers | 102,200 um2, M1 to M7 | 102,104 um2, M1 to M7 | sign-off | closed |
-| bench: line busy, native accepted | 100 % | bench passed, figures to follow from E12 | bench workload | closed |
+| bench: line busy, native accepted | 100 % | 100.00 %, 100.00 % | bench workload | closed |
 | NAK to line crossing, replay read | 9 and 1 core cycles | 9 and 1 | `make eco1-latency-checks` | closed |
 | cells of the changed RTL's synthesis | about 80,000 | 85,744 (release 1.0: 85,316) | synthesis | closed |
 | equivalence | proved | the final netlist, the changed RTL's synthesis and the reference proved equal to the changed RTL (equivalence checker); sign-off equiv against the reference and rtl pass | `make eco1-equivalence`, sign-off | closed |
 | scan, four-state | pass | 32 chains flushed, 114 spare flops on none; four-state pass | `make eco1-dft-checks` | closed |
-| gate-level runs, coverage, mutants | as release 1.0 | gate-level runs 24 of 24, coverage passed; mutants to follow from E12 | sign-off | closed |
-| hand-off views read back | every port | to follow from E12 | `make eco1-check-views` | closed |
+| gate-level runs, coverage, mutants | as release 1.0 | 24 of 24; lines 99.61 %, branches 99.02 %; 28 of 30, 17 of 20 control | sign-off | closed |
+| hand-off views read back | every port | 2,244 port bits in LEF, Liberty SS/TT/FF and pin order | `make eco1-check-views` | closed |
 
 The frozen check compared the final layout with release 1.0's final
 database: placement, pins, pin order, outline and clock tree kept, with
@@ -190,10 +190,10 @@ counts them as sinks although their clocks are tied low.
 
 | frozen figure | E12 |
 |---|---|
-| cells added | 1,557 (run E9 with sign-off's frozen check alone) (57 of the change, 1,482 spares, 18 hold cells) |
+| cells added | 1,557 (57 of the change, 1,482 spares, 18 hold cells) |
 | cells removed, moved | 0, 0 |
-| cells resized | 23 (same run) (start cells given a faster flavour of the same footprint) |
-| nets rerouted | 442 (same run) |
+| cells resized | 23 (start cells given a faster flavour of the same footprint) |
+| nets rerouted | 442 |
 
 The spares, by cell type and by unit region (`make eco1-spares`), are
 1.03 % of the other standard cells' area (166.2 um2):
@@ -225,7 +225,8 @@ edge, layer, position and clock); the integration notes; the outcome of
 every pair of requests that meet in the interface; and the derivation of
 the main sizes and margins in the specification.
 
-Nothing is open against a limit. One item of the derivative's flow stands
+Nothing is open against a limit, and nothing of release 1.2 stands in
+`tb/pending`. One item of the derivative's flow stands
 in `tb/pending`: the flow's own extraction of its final layout reads
 native receive's CRC paths 8.46 ps short at SS in func, where sign-off's
 extraction reads them met (+5.65 ps), so CI's route check accepts that
