@@ -9,16 +9,17 @@
 # must have a cluster, and each control unit must have more clusters
 # for its register area than every datapath unit. SPARES_CASE names a
 # script under tests/cases that breaks one rule first.
+#
+# SPARES_MAP names the spare map of a metal-only change. A spare in the
+# map is used and may take logic nets on its inputs, but must stand
+# where the map puts it and drive a net of its own with a load. Every
+# other spare keeps the rules above.
 
 set measure_name report_spares
 source scripts/measure_common.tcl
 
 set block [open_database]
 set units_per_um [$block getDefUnits]
-if {[info exists ::env(SPARES_CASE)] && $::env(SPARES_CASE) ne ""} {
-    puts "case: $::env(SPARES_CASE)"
-    source $::env(SPARES_CASE)
-}
 
 set control_units  {window_control replay_buffer ring_node}
 set datapath_units {native_receive extended_framer line_gearbox line_transmit}
@@ -47,11 +48,133 @@ proc fail {message} {
 }
 
 # ----------------------------------------------------------------------
+# Spare map
+# ----------------------------------------------------------------------
+# Rows are gate, master, spare, x and y of the spare's centre in um,
+# and the distance to the gate's place. The map gives places to two
+# decimals, hence the 0.01 um tolerance.
+
+set spare_map [dict create]
+set map_gates [dict create]
+set map_tolerance 0.01
+
+proc map_row {gate master spare x y distance {origin "case"}} {
+    global spare_map map_gates
+    foreach value [list $x $y $distance] {
+        if {![string is double -strict $value]} {
+            measure_error "$origin: $value is not a number"
+        }
+    }
+    if {[dict exists $map_gates $gate]} {
+        fail "map rows of $gate take both [dict get $map_gates $gate] and $spare"
+        return
+    }
+    if {[dict exists $spare_map $spare]} {
+        fail "map rows of [dict get $spare_map $spare gate] and $gate take the same spare $spare"
+        return
+    }
+    dict set map_gates $gate $spare
+    dict set spare_map $spare [dict create gate $gate master $master x $x y $y]
+}
+
+set map_given [expr {[info exists ::env(SPARES_MAP)] && $::env(SPARES_MAP) ne ""}]
+if {$map_given} {
+    set map_path $::env(SPARES_MAP)
+    if {![file isfile $map_path]} {
+        measure_error "the spare map $map_path does not exist"
+    }
+    set channel [open $map_path]
+    set header [gets $channel]
+    set columns [regexp -all -inline {\S+} [string range $header 1 end]]
+    if {[string index $header 0] ne "#" || $columns ne {gate master spare x_um y_um distance_um}} {
+        measure_error "$map_path does not start with the header of a spare map"
+    }
+    set number 1
+    while {[gets $channel line] >= 0} {
+        incr number
+        set fields [regexp -all -inline {\S+} $line]
+        if {[llength $fields] == 0 || [string index [lindex $fields 0] 0] eq "#"} continue
+        if {[llength $fields] != 6} {
+            measure_error "$map_path:$number: unparsed line"
+        }
+        map_row {*}$fields $map_path:$number
+    }
+    close $channel
+    puts "$measure_name: [dict size $spare_map] used spares in $map_path"
+}
+
+# Centre of a spare in um, as the map gives it
+proc spare_place {spare} {
+    global block units_per_um
+    set box [[$block findInst $spare] getBBox]
+    list [format %.3f [expr {([$box xMin] + [$box xMax]) / 2.0 / $units_per_um}]] \
+        [format %.3f [expr {([$box yMin] + [$box yMax]) / 2.0 / $units_per_um}]]
+}
+
+# For the cases, which use a spare as the change would
+proc connect_spare {spare pin register register_pin} {
+    global block
+    set inst [$block findInst $spare]
+    set load [[$block findInst $register] findITerm $register_pin]
+    set net [odb::dbNet_create $block ${spare}_out]
+    $inst setDoNotTouch 0
+    $load disconnect
+    $load connect $net
+    [$inst findITerm $pin] connect $net
+    return $net
+}
+
+if {[info exists ::env(SPARES_CASE)] && $::env(SPARES_CASE) ne ""} {
+    puts "case: $::env(SPARES_CASE)"
+    source $::env(SPARES_CASE)
+}
+set with_map [expr {$map_given || [dict size $spare_map] > 0}]
+
+# ----------------------------------------------------------------------
 # Spares and their connections
 # ----------------------------------------------------------------------
 
+# A used spare's output must carry a load and no other driver, and
+# must stay off every tie net.
+proc check_used_output {iterm gate} {
+    global used_nets
+    set name [[$iterm getInst] getName]
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        fail "$name/$pin of $gate drives nothing"
+        return
+    }
+    set net_name [$net getName]
+    set loads 0
+    foreach other [$net getITerms] {
+        if {$other eq $iterm} continue
+        if {[[$other getMTerm] getIoType] eq "INPUT"} {
+            incr loads
+        } else {
+            fail "$name/$pin of $gate shares $net_name with [[$other getInst] getName]/[[$other getMTerm] getName]"
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            fail "$name/$pin of $gate shares $net_name with the input [$bterm getName]"
+        } else {
+            incr loads
+        }
+    }
+    if {[regexp {^spare_.+_\d+_tie$} $net_name]} {
+        fail "$name/$pin of $gate drives the tie net $net_name"
+    } elseif {$loads == 0} {
+        fail "$name/$pin of $gate drives $net_name, which has no load"
+    }
+    lappend used_nets [list $gate $name $net_name $loads]
+}
+
 set by_kind  [dict create]
 set by_unit  [dict create]
+set used_by_kind [dict create]
+set used_by_unit [dict create]
+set used_nets {}
 set clusters [dict create]
 set spare_area 0.0
 set other_area 0.0
@@ -83,6 +206,23 @@ foreach inst [$block getInsts] {
     if {![$inst isPlaced]} {
         fail "$name is not placed"
     }
+    set used [dict exists $spare_map $name]
+    if {$used} {
+        set row [dict get $spare_map $name]
+        set gate [dict get $row gate]
+        dict incr used_by_kind $master_name
+        dict incr used_by_unit $unit
+        if {$kind eq "tielo"} {
+            fail "map row of $gate takes $name, which holds its cluster's inputs"
+        }
+        if {$master_name ne [dict get $row master]} {
+            fail "$name is $master_name, the map gives [dict get $row master] for $gate"
+        }
+        lassign [spare_place $name] x y
+        if {abs($x - [dict get $row x]) > $map_tolerance || abs($y - [dict get $row y]) > $map_tolerance} {
+            fail "$name stands at $x $y, the map puts $gate at [dict get $row x] [dict get $row y]"
+        }
+    }
     set tie_net ${unit}_${cluster}_tie
     foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
@@ -96,9 +236,15 @@ foreach inst [$block getInsts] {
             continue
         }
         if {[$mterm getIoType] eq "INPUT"} {
-            if {$net eq "NULL" || [$net getName] ne "spare_$tie_net"} {
+            if {$used} {
+                if {$net eq "NULL"} {
+                    fail "$name/$pin is open"
+                }
+            } elseif {$net eq "NULL" || [$net getName] ne "spare_$tie_net"} {
                 fail "$name/$pin is not on its cluster's tie net"
             }
+        } elseif {$used} {
+            check_used_output $iterm $gate
         } elseif {$net ne "NULL"} {
             fail "$name/$pin drives [$net getName]"
         }
@@ -106,6 +252,15 @@ foreach inst [$block getInsts] {
 }
 if {$count == 0} {
     measure_error "no spare cells in the database"
+}
+
+dict for {spare row} $spare_map {
+    set inst [$block findInst $spare]
+    if {$inst eq "NULL"} {
+        fail "map row of [dict get $row gate] names $spare, which is not in the database"
+    } elseif {![regexp {^spare_(.+)_(\d+)_([a-z0-9]+)_(\d+)$} $spare]} {
+        fail "map row of [dict get $row gate] names $spare, which is no spare"
+    }
 }
 
 # A tie net that reaches anything but its own cluster's spares
@@ -163,6 +318,28 @@ puts ""
 puts [format "%-24s %8s" "cell" "count"]
 foreach master_name [lsort [dict keys $by_kind]] {
     puts [format "%-24s %8d" $master_name [dict get $by_kind $master_name]]
+}
+
+if {$with_map} {
+    puts ""
+    puts [format "%-16s %6s %6s %6s" unit used left total]
+    dict for {unit pattern} $unit_patterns {
+        set total [value_or $by_unit $unit 0]
+        set used [value_or $used_by_unit $unit 0]
+        puts [format "%-16s %6d %6d %6d" $unit $used [expr {$total - $used}] $total]
+    }
+    puts ""
+    puts [format "%-24s %6s %6s %6s" cell used left total]
+    foreach master_name [lsort [dict keys $by_kind]] {
+        set total [dict get $by_kind $master_name]
+        set used [value_or $used_by_kind $master_name 0]
+        puts [format "%-24s %6d %6d %6d" $master_name $used [expr {$total - $used}] $total]
+    }
+    puts ""
+    puts [format "%-16s %-34s %-34s %6s" gate spare net loads]
+    foreach entry [lsort -index 0 $used_nets] {
+        puts [format "%-16s %-34s %-34s %6d" {*}$entry]
+    }
 }
 
 set share [expr {100.0 * $spare_area / $other_area}]

@@ -112,12 +112,13 @@ def reach(net, polarity, instances, loads):
 # inverts, until scan_out[i]. The registers found must be those of the
 # chain list, in its order.
 
-def trace_chain(chain, instances, loads, limit):
+def trace_chain(chain, instances, loads, limit, chain_nets):
     net = f'scan_in[{chain}]'
     polarity = 0
     members = []
     while True:
         registers, nets = reach(net, polarity, instances, loads)
+        chain_nets.update(name for name, _ in nets)
         ports = [(name, inverted) for name, inverted in nets if name.startswith('scan_out[')]
         if len(registers) > 1:
             names = ', '.join(name for name, _ in registers[:3])
@@ -160,10 +161,17 @@ def main():
     if sorted(listed) != list(range(arguments.chains)):
         sys.exit(f'scan_chain_table: the chain list holds chains {sorted(listed)}')
 
+    spares = {name for name, (master, _) in instances.items()
+              if SCAN_MASTER.match(master) and any(fnmatch.fnmatchcase(name, pattern) for pattern in arguments.spare)}
+
     failures = 0
     rows = []
+    traced_members = {}
+    chain_nets = {}
     for chain in range(arguments.chains):
-        members, inverted, problem = trace_chain(chain, instances, loads, scanned)
+        chain_nets[chain] = set()
+        members, inverted, problem = trace_chain(chain, instances, loads, scanned, chain_nets[chain])
+        traced_members[chain] = members
         if not problem and len(listed[chain]) != lengths[chain]:
             problem = f'lists {len(listed[chain])} registers under length {lengths[chain]}'
         if not problem and members != listed[chain]:
@@ -177,18 +185,25 @@ def main():
             print(f'scan_chain_table: chain {chain} ({domains.get(chain)}): {problem}')
         rows.append((chain, domains[chain], len(members), inverted or 0))
 
-    # Spare registers stand apart: none may be on a chain, and each is
-    # left out of the count that the chains must cover.
-    spares = {name for name, (master, _) in instances.items()
-              if SCAN_MASTER.match(master) and any(fnmatch.fnmatchcase(name, pattern) for pattern in arguments.spare)}
+    # Spare registers stand apart: none may be listed on a chain or have
+    # its SI or QN on a net that a chain passes, and each is left out of
+    # the count that the chains must cover.
+    before_spares = failures
     on_chains = {member for chain in range(arguments.chains) for member in listed[chain]}
     for name in sorted(spares & on_chains):
         failures += 1
         print(f'scan_chain_table: spare register {name} is listed on a chain')
-    if spares:
+    for name in sorted(spares):
+        pins = instances[name][1]
+        for chain in range(arguments.chains):
+            joined = [pin for pin in ('SI', 'QN') if pins.get(pin) in chain_nets[chain]]
+            if joined:
+                failures += 1
+                print(f'scan_chain_table: spare register {name} is traced on chain {chain} at {" and ".join(joined)}')
+    if spares and failures == before_spares:
         print(f'scan_chain_table: {len(spares)} spare scan registers, on no chain')
 
-    traced = sum(row[2] for row in rows)
+    traced = sum(1 for chain in range(arguments.chains) for name in traced_members[chain] if name not in spares)
     print(f'scan_chain_table: {traced} of {scanned - len(spares)} scan registers traced in {arguments.chains} chains')
     if traced != scanned - len(spares):
         failures += 1
