@@ -32,6 +32,8 @@ include mk/checks.mk
 include mk/measure.mk
 include mk/equivalence.mk
 include mk/eco1.mk
+include mk/eco2.mk
+include mk/eco2_checks.mk
 
 .DEFAULT_GOAL := all
 
@@ -174,8 +176,9 @@ $(MACRO_VIEWS) &: flow/macro_views.py
 # last round repairs what sign-off's own extraction shows at SS.
 ECO_OUTPUT = $(if $(SIGNOFF_ECO),eco,final)
 
-# Release 1.2 takes its final database from the stages of mk/eco1.mk.
-ifneq ($(LEVEL),$(ECO1))
+# Releases 1.2 and 1.3 take their final databases from the stages of
+# mk/eco1.mk and mk/eco2.mk.
+ifeq ($(filter $(LEVEL),$(ECO1) $(ECO2)),)
 $(BUILD_DIR)/$(ECO_OUTPUT).odb $(BUILD_DIR)/$(ECO_OUTPUT).def $(BUILD_DIR)/$(ECO_OUTPUT).v &: $(BUILD_DIR)/eco.md5
 	ECO_OUTPUT=$(ECO_OUTPUT) $(LAYOUT) flow/eco.tcl > $(BUILD_DIR)/eco.log 2>&1 \
 	    || { tail -20 $(BUILD_DIR)/eco.log; exit 1; }

@@ -23,7 +23,7 @@ EQUIVALENCE_LAYOUT_BUDGET ?= 360
 
 EQUIVALENCE_RUN = DESIGN_JSON=$(DESIGN_JSON) THREADS=$(THREADS) $(EQUIVALENCE)
 
-.PHONY: equivalence equivalence-netlist equivalence-cases
+.PHONY: equivalence equivalence-synth equivalence-netlist equivalence-cases
 
 # ----------------------------------------------------------------------
 # Layout netlist
@@ -49,6 +49,11 @@ equivalence: $(BUILD_DIR)/synth.v equivalence-netlist
 	    $(EQUIVALENCE_RUN) $(BUILD_DIR)/synth.v $(EQUIVALENCE_DIR)/synth
 	EQUIVALENCE_BUDGET=$(EQUIVALENCE_LAYOUT_BUDGET) \
 	    $(EQUIVALENCE_RUN) $(EQUIVALENCE_NETLIST) $(EQUIVALENCE_DIR)/layout
+
+# The synthesized netlist alone, for a level whose layout CI leaves out
+equivalence-synth: $(BUILD_DIR)/synth.v
+	EQUIVALENCE_BUDGET=$(EQUIVALENCE_SYNTH_BUDGET) \
+	    $(EQUIVALENCE_RUN) $(BUILD_DIR)/synth.v $(EQUIVALENCE_DIR)/synth
 
 # Every case changes one gate of the layout netlist, so each must end
 # in a found difference (exit 1). An undecided proof or a refused run
