@@ -23,9 +23,9 @@ ECO2_PORTS  = eco/block_revision.ports
 ECO2_TESTS  = +test=reset_core_ltx +test=reset_nrx_core
 
 # Spares are taken within 40 um of the logic they join. New wires stay
-# on M2 to M5, the layers that the touched nets already use, and a
-# spare whose tie net has wires above M5 is not taken, so that cutting
-# its tie reaches no mask that the change does not use (specification,
+# on M2 to M5, and wires that a net leaves on a lost pin are taken off
+# down to M5, the highest layer of the touched nets near the change. A
+# spare whose tie net has wires above M5 is not taken (specification,
 # section 14.4).
 ECO2_REACH        ?= 40
 ECO2_LAYERS       ?= M1 M2 M3 M4 M5
@@ -103,8 +103,16 @@ ifeq ($(LEVEL),$(ECO2))
 
 ECO2_LAYOUT_INPUTS = flow/common.tcl flow/platform.tcl $(LAYOUT_HOOKS)
 
+# Release 1.2's final DEF as signed off (runs E9, E10, E12 and E13). A
+# metal-only change must fit the base layers of the wafers already
+# made, so a start that make rebuilt in any other form stops the flow.
+ECO2_START_DEF     = $(basename $(ECO2_START)).def
+ECO2_START_DEF_MD5 = 270217d1b7c36f981ab4165ee747ff8d
+
 # Spare mapping: each gate of the change onto a free spare
 $(ECO2_DIR)/map.md5: $(ECO2_START) FORCE
+	@[ "$$(md5sum < $(ECO2_START_DEF) | cut -d' ' -f1)" = "$(ECO2_START_DEF_MD5)" ] \
+	    || { echo "map: fail, $(ECO2_START_DEF) is not release 1.2's signed-off layout ($(ECO2_START_DEF_MD5))"; exit 1; }
 	$(call stamp,$(ECO2_START) $(ECO2_GATES) $(ECO2_PORTS) flow/eco2/map.tcl $(ECO2_LAYOUT_INPUTS),$(LAYOUT_VERSION) $(THREADS) $(ECO2_REACH) $(ECO2_LAYERS))
 
 $(ECO2_DIR)/map.odb $(ECO2_DIR)/spare_map.txt $(ECO2_DIR)/map_nets.txt &: $(ECO2_DIR)/map.md5
@@ -115,11 +123,19 @@ $(ECO2_DIR)/map.odb $(ECO2_DIR)/spare_map.txt $(ECO2_DIR)/map_nets.txt &: $(ECO2
 	@grep -h "^map: [0-9]" $(ECO2_DIR)/map.log
 	@cat $(ECO2_DIR)/spare_map.txt
 
-# Routing of the touched nets, every other wire held
+# Routing of the touched nets, every other wire held. A touched net
+# first loses its wires on the pins it lost, and keeps the rest.
 $(ECO2_DIR)/wires.md5: $(ECO2_DIR)/map.odb FORCE
-	$(call stamp,$(ECO2_DIR)/map.odb $(ECO2_DIR)/map_nets.txt flow/eco2/wires.tcl $(ECO2_LAYOUT_INPUTS),$(LAYOUT_VERSION) $(THREADS) $(ECO2_WIRES_LAYERS))
+	$(call stamp,$(ECO2_DIR)/map.odb $(ECO2_DIR)/map_nets.txt $(ECO2_DIR)/map_cuts.txt flow/eco2/cuts.tcl \
+	             flow/eco2/cut_wires.py flow/eco2/wires.tcl $(ECO2_LAYOUT_INPUTS),$(LAYOUT_VERSION) $(THREADS) $(ECO2_LAYERS) $(ECO2_WIRES_LAYERS))
 
 $(ECO2_DIR)/wires.odb: $(ECO2_DIR)/wires.md5
+	$(LAYOUT) flow/eco2/cuts.tcl > $(ECO2_DIR)/cuts.log 2>&1 \
+	    || { tail -20 $(ECO2_DIR)/cuts.log; exit 1; }
+	@grep -h "^cuts:" $(ECO2_DIR)/cuts.log
+	python3 flow/eco2/cut_wires.py $(ECO2_DIR)/map.def $(ECO2_DIR)/cut_pins.txt $(ECO2_DIR)/kept_pins.txt \
+	    $(ECO2_DIR)/cut.def $(ECO2_LAYERS) > $(ECO2_DIR)/cut_wires.log
+	@cat $(ECO2_DIR)/cut_wires.log
 	WIRES_LAYERS="$(ECO2_WIRES_LAYERS)" $(LAYOUT) flow/eco2/wires.tcl > $(ECO2_DIR)/wires.log 2>&1 \
 	    || { tail -20 $(ECO2_DIR)/wires.log; exit 1; }
 	@grep -h "^wires:" $(ECO2_DIR)/wires.log

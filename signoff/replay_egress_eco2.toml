@@ -32,7 +32,7 @@ gds   = "build/replay_egress_eco2/final.gds"
 [frozen]
 start  = "build/replay_egress_eco1/final.def"
 keep   = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+layers = ["V7", "M8", "V8", "M9", "V9", "Pad"]
 
 # ----------------------------------------------------------------------
 # Modes

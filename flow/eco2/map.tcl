@@ -290,6 +290,7 @@ if {$target eq "spares"} {
 
 set placed [dict create]
 set regions [dict create]
+set cuts {}
 set map_rows {}
 set touched [dict create]
 
@@ -432,6 +433,7 @@ while {[llength $pending]} {
         }
         if {[$iterm getNet] ne "NULL"} {
             dict set touched [[$iterm getNet] getName] 1
+            lappend cuts [list [[$iterm getNet] getName] [$inst getName] $pin]
             $iterm disconnect
         }
         $iterm connect [gate_net $net]
@@ -453,6 +455,7 @@ foreach port [dict keys $moved_pins] {
         set old [$iterm getNet]
         if {$old ne "NULL"} {
             dict set touched [$old getName] 1
+            lappend cuts [list [$old getName] [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
             $iterm disconnect
         }
         $iterm connect [gate_net $port]
@@ -475,6 +478,11 @@ foreach row $map_rows {
 close $channel
 set channel [open $build_dir/map_nets.txt w]
 puts $channel [join [lsort [dict keys $touched]] "\n"]
+close $channel
+set channel [open $build_dir/map_cuts.txt w]
+foreach cut $cuts {
+    puts $channel $cut
+}
 close $channel
 
 puts "map: [llength $map_rows] gates mapped onto $target, $moved pins moved, [dict size $touched] nets touched"

@@ -5,12 +5,15 @@
 # Only the nets that the mapping touched are routed. Every other signal
 # net is made special for the router, with a copy of its wires as
 # special wires, so the router neither moves it nor reroutes it, and it
-# gets its own wires back afterwards. New wires stay on WIRES_LAYERS.
+# gets its own wires back afterwards. A touched net keeps its wires but
+# those on the pins it lost (flow/eco2/cut_wires.py), and the router
+# adds what joins its new pins. New wires stay on WIRES_LAYERS, and a
+# touched net's wires on the other layers must stand afterwards.
 
 source flow/common.tcl
 
 read_views SS
-read_db $build_dir/map.odb
+read_def $build_dir/cut.def
 
 set block   [ord::get_db_block]
 set reports $build_dir/wires_reports
@@ -40,11 +43,10 @@ close $channel
 set had_wires 0
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
         incr had_wires
     }
 }
-puts "wires: [dict size $touched] nets touched, $had_wires of them had wires"
+puts "wires: [dict size $touched] nets touched, $had_wires of them keep their wires"
 
 # ----------------------------------------------------------------------
 # Held nets
@@ -104,6 +106,34 @@ foreach net [$block getNets] {
 }
 puts "wires: [dict size $held] nets held, $shape_count shapes"
 
+proc shape_layers {shape} {
+    if {[lindex $shape 0] eq "via"} {
+        return [list [[[lindex $shape 1] getBottomLayer] getName] [[[lindex $shape 1] getTopLayer] getName]]
+    }
+    return [list [[lindex $shape 1] getName]]
+}
+
+proc outside_shapes {net} {
+    global layers
+    set kept {}
+    foreach shape [wire_shapes $net] {
+        foreach layer [shape_layers $shape] {
+            if {$layer ne "M1" && $layer ni $layers} {
+                lappend kept $shape
+                break
+            }
+        }
+    }
+    lsort $kept
+}
+
+set outside_before [dict create]
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        dict set outside_before $name [outside_shapes $net]
+    }
+}
+
 # ----------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------
@@ -157,8 +187,12 @@ if {$changed} {
     fail "$changed held nets changed"
 }
 
-# New wires stay on the change's layers
+# New wires stay on the change's layers. A touched net may lose wires
+# on other layers where the router redraws the part of it that led to
+# a lost pin or to a new one, and each such layer is reported, since it
+# is a mask that the change uses.
 set outside 0
+set removed [dict create]
 dict for {name net} $touched {
     if {[$net getWire] eq "NULL"} {
         if {[llength [$net getITerms]] > 1} {
@@ -167,27 +201,36 @@ dict for {name net} $touched {
         }
         continue
     }
-    foreach shape [wire_shapes $net] {
-        if {[lindex $shape 0] eq "via"} {
-            set used [list [[[lindex $shape 1] getBottomLayer] getName] [[[lindex $shape 1] getTopLayer] getName]]
-        } else {
-            set used [list [[lindex $shape 1] getName]]
+    set before [expr {[dict exists $outside_before $name] ? [dict get $outside_before $name] : {}}]
+    set after [outside_shapes $net]
+    foreach shape $after {
+        if {$shape ni $before} {
+            puts "wires: net $name has a new wire off the change's layers: [lmap item $shape { expr {[string match _*_p_odb* $item] ? [$item getName] : $item} }]"
+            incr outside
         }
-        foreach layer $used {
-            if {$layer ne "M1" && $layer ni $layers} {
-                puts "wires: net $name has wires on $layer"
-                incr outside
+    }
+    foreach shape $before {
+        if {$shape ni $after} {
+            foreach layer [shape_layers $shape] {
+                dict set removed $layer [expr {[dict exists $removed $layer] ? [dict get $removed $layer] + 1 : 1}]
             }
+            puts "wires: net $name lost [lmap item $shape { expr {[string match _*_p_odb* $item] ? [$item getName] : $item} }]"
         }
     }
 }
+set channel [open $reports/layers.rpt w]
+dict for {layer count} $removed {
+    puts $channel "$layer $count"
+    puts "wires: $count wires or vias of touched nets taken off $layer"
+}
+close $channel
 if {$outside} {
     fail "$outside wires or nets outside the change's layers"
 }
 if {$violations} {
     fail "$violations router violations"
 }
-puts "wires: held nets unchanged, touched nets on M1 and [join $layers {, }]"
+puts "wires: held nets unchanged, new wires on M1 and [join $layers {, }]"
 
 write_db $build_dir/wires.odb
 write_def $build_dir/wires.def
