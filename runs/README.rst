@@ -79,6 +79,7 @@ E9      3ff828d     ECO repair    115,188     +2.0       0.000        +7.09     
 E10     34969dd     sign-off part 115,188     n/a        n/a          n/a       n/a    0           16,350
 E11     dbdf8e7     sign-off part 115,188     n/a        n/a          n/a       n/a    0           16,350
 E12     694037d     sign-off      115,188     +3.6       0.000        +4.3      n/a    0           16,350
+E13     0191ea7     release       115,188     +3.6       0.000        +4.3      n/a    0           16,350
 ======  ==========  ============  ==========  =========  ===========  ========  =====  ===========  ==========================
 
 Records
@@ -104,3 +105,4 @@ Records
 - `C31: release run of the compact derivative <c5_compact_release.rst>`_
 - `E1 to E9: netlist change of release 1.2 and its timing <e1_eco_closure.rst>`_
 - `E10 to E12: sign-off runs of release 1.2 <e2_eco1_signoff.rst>`_
+- `E13: release run of release 1.2 <e3_eco1_release.rst>`_
