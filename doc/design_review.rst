@@ -372,3 +372,95 @@ and the run or test that covers each.
      - low
      - Corrected in section 13.
      - none needed
+
+5. Release 1.3
+==============
+
+The change of release 1.3 (replay_egress Specification, section 14) was
+reviewed against the requirements and the interface by a reviewer who had
+no part in it. F1 is the case that asked for the release, and F2 to F8
+are the reviewer's. The findings are listed in the following table with
+the fix and the run or test that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Releases 1.0, 1.1 and 1.2 all read BLOCK_ID = 0x5245_0001, so
+       software cannot tell whether a part sends the copy of finding M1,
+       although the interface gives release 1.2 another outcome.
+     - medium
+     - BLOCK_ID bits 7:0 hold a revision, 0x02 in release 1.3, made from
+       spare cells by a metal-only change. The interface gives each
+       release's value and what software must assume of 0x01.
+     - the bench's BLOCK_ID check in every run, failing on release 1.2's
+       RTL (run E17); equivalence proof of the final netlist
+   * - F2
+     - The flow starts from release 1.2's database as make rebuilds it. A
+       rebuild that differs by one filler or one M6 wire from the layout
+       that was signed off would give masks that do not fit wafers with
+       release 1.2's base layers, and every check would still pass.
+     - high
+     - The mapping stage stops unless the start DEF has release 1.2's
+       signed-off checksum (270217d1...), and the frozen check compares
+       the final layout with that start.
+     - mapping stage guard; sign-off frozen check (run E18)
+   * - F3
+     - The interface said that revision 0x02 means an acknowledged flit is
+       never sent again. A replay chosen one cycle before the ack's edge
+       is still sent, as section 13.1 gives.
+     - high
+     - The interface and section 14.1 state what 0x02 adds: the replay
+       chosen at the ack's edge is cancelled. The far end discards
+       duplicates in every release.
+     - bench runs selective_naks and timer_replay
+   * - F4
+     - addr_nonzero also steers the read multiplexer into result_value,
+       whose paths had 30.3 ps, and the new selects fan out over 8
+       clusters with no repeater and no figure for it.
+     - medium
+     - The decode takes two loads only, a buffer for each polarity, and the
+       timing stage reports the paths through the new nets and into
+       result_value on the flow's extraction.
+     - timing stage (run E16: change 28.6 ps, block 2.0 ps); sign-off
+       slack (run E18)
+   * - F5
+     - Sign-off compares the final netlist with a reference built from
+       the same gates and port table, so a swapped net in the port table
+       would pass it.
+     - medium
+     - The project's proof shows the final netlist and the reference each
+       equal to release 1.3's RTL, and section 14.1 names the release's
+       design file and configuration.
+     - equivalence proofs (run E16, E18)
+   * - F6
+     - Section 14.3 said a later revision change touches M1 to M3 only,
+       but this flow routes a touched net's new branches on M2 to M5 and
+       may redraw its wires higher.
+     - medium
+     - Section 14.3 says section 14.4 applies to a later change too, and
+       the masks of release 1.3 are given as measured.
+     - frozen check of each release
+   * - F7
+     - The spare text said every cluster keeps a free inverter and 100
+       clusters stay on their ties. Cluster 3 keeps none, and 106
+       clusters stay.
+     - low
+     - Corrected in section 14.3 and 14.2.
+     - spare report (run E18)
+   * - F8
+     - The mask list of the plan, M1 to M5, did not hold: the router
+       redrew an M6 stub of one touched net and an M6 and M7 jog of
+       another.
+     - medium
+     - The touched nets keep their wires but those on lost pins, and the
+       configuration keeps V7 to M9 and Pad. The change uses M1 to M7 and
+       V1 to V6, with M6, M7, V5 and V6 losing shapes only, which stands
+       as a limit of the flow.
+     - wires stage report; frozen check (run E18)

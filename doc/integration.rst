@@ -340,3 +340,37 @@ format. A metal-only change later can use the spares: each cluster holds
 a tie cell, two NAND2, two NOR2, two inverters, a buffer, an AOI21, an
 OAI21, an XOR2, an AO22 and a scan flop, and the spare report
 (``make eco1-spares``) lists them by unit region.
+
+13. Release 1.3
+===============
+
+Release 1.3 is release 1.2's routed block with a revision field in
+BLOCK_ID, made by a change of wires and vias alone from release 1.2's
+spare cells (replay_egress Specification, section 14). Every cell keeps
+its type, size and place, and the ports, pins, outline, clock trees,
+timing budgets, resets, test mode and the obligations of the neighbours
+are those of release 1.2. A wafer with release 1.2's base layers takes
+release 1.3's metal masks.
+
+Software tells the releases apart by BLOCK_ID, as the following table
+gives. Releases 1.0, 1.1 and 1.2 read the same value, so software must
+treat a part that reads 0x5245_0001 as one that sends the replay chosen
+at the edge at which an ack frees its flit once more. The far end
+discards that copy as a duplicate, as it discards every copy of a replay
+chosen before its ack, in every release. Revision 0x02 or more means that
+the replay chosen at the ack's edge is cancelled.
+
+======== ============= ==================================== =======================================
+Release  BLOCK_ID      Replay at the ack's edge             Views
+======== ============= ==================================== =======================================
+1.0      0x5245_0001   sent once more                       build/replay_egress/views
+1.1      0x5245_0001   sent once more                       build/replay_egress_compact/views
+1.2      0x5245_0001   cancelled                            build/replay_egress_eco1/views
+1.3      0x5245_0002   cancelled                            build/replay_egress_eco2/views
+======== ============= ==================================== =======================================
+
+The masks of the change are M1 to M7 and V1 to V6, of which M6, M7, V5
+and V6 only lose shapes. V7 to V9, M8, M9, Pad and every base layer are
+release 1.2's. The revision bits are set by the A2 input of eight AO22
+spares in the ring node's region, each on its cluster's tie cell or an
+inverter of it, so a later metal change can set any bit of the revision.

@@ -498,7 +498,7 @@ few core cycles old.
 ====== ======================= ====== ============ =====================================================
 Addr   Name                    Access Reset        Content
 ====== ======================= ====== ============ =====================================================
-0x00   BLOCK_ID                RO     0x5245_0001  constant
+0x00   BLOCK_ID                RO     see below    [31:16] block code 0x5245, [15:8] 0, [7:0] revision
 0x01   SCRATCH                 RW     0            [31:0] free for software
 0x02   REPLAY_TIMEOUT          RW     0x0000_0800  [15:0] replay timeout in core cycles, 0 disables the replay timer
 0x04   WINDOW_STATUS           RO     0            [11:0] next_seq, [27:16] oldest
@@ -520,6 +520,22 @@ Addr   Name                    Access Reset        Content
 0x15   NRX_DUPLICATES          RO     0            duplicate flits
 0x16   RESTARTS                RO     0            restart handshakes completed
 ====== ======================= ====== ============ =====================================================
+
+BLOCK_ID is a constant of each release, given in the following table. A
+revision of 0x02 or more means that a replay chosen at the edge at which
+an ack frees its flit is cancelled (section 9). A part that reads revision
+0x01 must be taken to send such a replay once more, as releases 1.0 and
+1.1 do. In every release a replay chosen before the ack can still be
+sent, so the far end discards duplicates whatever the revision.
+
+======== ============= ====================================================
+Release  BLOCK_ID      Replay of a flit freed at the edge of its choice
+======== ============= ====================================================
+1.0      0x5245_0001   sent once more, discarded by the far end
+1.1      0x5245_0001   sent once more, discarded by the far end
+1.2      0x5245_0001   cancelled at the issue stage
+1.3      0x5245_0002   cancelled at the issue stage
+======== ============= ====================================================
 
 A read returns all fields of a register from one core cycle. A core counter
 is updated one core cycle after its event. The events of NAKS_ACCEPTED and
@@ -655,11 +671,11 @@ ack that frees a flit whose read has started                    The flit is sent
                                                                 its bank group for both halves, and the writer cannot reach the
                                                                 slot before the read ends.
 ack that frees a flit at the edge at which its replay is        Releases 1.0 and 1.1: the flit is sent in full once more and
-chosen                                                          counted. Release 1.2: the replay is cancelled in the next cycle,
-                                                                and the flit is neither sent nor counted. The macro still reads
-                                                                it, and the data is dropped.
-ack taken one core cycle after the NAK of the same flit         Releases 1.0 and 1.1: the flit can be sent once more. Release
-                                                                1.2: it is never sent again.
+chosen                                                          counted. From release 1.2: the replay is cancelled in the next
+                                                                cycle, and the flit is neither sent nor counted. The macro still
+                                                                reads it, and the data is dropped.
+ack taken one core cycle after the NAK of the same flit         Releases 1.0 and 1.1: the flit can be sent once more. From
+                                                                release 1.2: it is never sent again.
 ack taken two or more core cycles after the NAK of the same     The scheduler can choose the flit before the ack reaches the
 flit                                                            window, and it is then sent in full. From release 1.2 its header
                                                                 enters the line crossing no later than 6 core cycles after the

@@ -1014,3 +1014,195 @@ worst path, hold at FF by 4.3 ps in every mode, and the frozen check
 found no start cell moved or removed, with 1,557 cells added, 23 resized
 and 442 nets rerouted. The clock trees, pins, pin order and outline are
 release 1.0's.
+
+14. Release 1.3: revision field
+===============================
+
+14.1 Change
+-----------
+
+Release 1.3 is release 1.2's layout with a revision field in BLOCK_ID,
+made by a change of wires and vias alone from the spare cells that release
+1.2 placed. Its level is replay_egress_eco2. Releases 1.0, 1.1 and 1.2 all
+read 0x5245_0001, so software cannot tell whether a part sends the copy of
+finding M1. Release 1.3 reads a value that no earlier release reads. The
+fields of BLOCK_ID are given in the following table.
+
+====== ============== ===================================================
+Bits   Field          Content
+====== ============== ===================================================
+31:16  block code     0x5245 in every release
+15:8   reserved       0
+7:0    revision       0x01 in releases 1.0, 1.1 and 1.2, 0x02 in release
+                      1.3
+====== ============== ===================================================
+
+A revision of 0x02 or more tells software that a replay chosen at the
+edge at which an ack frees its flit is cancelled (section 13.1). An ack
+taken later than one core cycle after a NAK can still meet a replay that
+is already chosen, so the far end must keep discarding duplicates in
+every release. A part that reads 0x01 may be release 1.0, 1.1 or 1.2, and
+software must assume that it sends the copy of M1. Every other register
+and port behaves as in release 1.2. Release 1.3 is built from release
+1.2's sources with eco/replay_egress_eco2.patch applied on top, and
+signoff/replay_egress_eco2.toml judges it against that RTL and bench.
+
+14.2 Logic
+----------
+
+The read multiplexer keeps release 1.2's value, 0x5245_0001, and the
+answer stage puts in the revision. When access_addr selects BLOCK_ID,
+ack_rdata takes bits 7:0 from the revision in place of result_value[7:0].
+The Gray conversion of the nrx counters keeps reading result_value, and
+no Gray-coded register lives at address 0x00. access_addr still holds the
+access's address at the answer stage: a request enters the core through
+a toggle and a two-flop synchronizer, served requests on the ring are at
+least 7 clk_ring cycles apart, and the answer stage comes two core cycles
+after the access.
+
+The answer stage is taken rather than result_value's input because of
+timing. The paths into result_value[7:0] had 30.3 to 41.6 ps of slack at
+SS in release 1.2, many of them through the core reset's late enable, and
+a select built from that enable missed by 222.8 ps in run E14. The direct
+path from result_value into ack_rdata had 88.2 ps, and access_addr's
+decode arrives early enough for it.
+
+In the netlist, result_value[k] enters ack_rdata[k] through two pins of
+the last gate of the bit, an AO32, AO332 or OA332 whose first input is
+the direct load enable. Bits 0, 2, 3 and 4 take the value there, and bits
+1, 5, 6 and 7 its complement. The change puts an AO22 multiplexer ahead
+of those two pins. Its select is access_addr = 0, from the NAND2 that
+decodes access_addr != 0 for the read multiplexer, through an inverter and
+a buffer, and its other select is the same decode through a buffer of its
+own, so that the decode takes two new loads. The gates and the spares
+that they take are given in the following table. eco/block_revision.v
+holds the gates and eco/block_revision.ports the nets and pins, and
+build/replay_egress_eco2/spare_map.txt is the mapping's own record.
+
+============ ======== ========================== ============================= ========
+Gate         Cell     Inputs                     Spare                         Distance
+============ ======== ========================== ============================= ========
+u_nonzero    BUFx2    addr_nonzero               spare_ring_node_3_buf_0        2.2 um
+u_select_in  INVx1    addr_nonzero               spare_ring_node_3_inv_1        4.5 um
+u_select     BUFx2    u_select_in                spare_ring_node_11_buf_0       1.1 um
+u_bit_0      AO22x1   select, tie, nonzero, b0   spare_ring_node_10_ao22_0     24.4 um
+u_bit_1      AO22x1   select, tie, nonzero, b1   spare_ring_node_7_ao22_0       5.3 um
+u_bit_2      AO22x1   select, tie, nonzero, b2   spare_ring_node_11_ao22_0      6.0 um
+u_bit_3      AO22x1   select, tie, nonzero, b3   spare_ring_node_12_ao22_0     10.0 um
+u_bit_4      AO22x1   select, tie, nonzero, b4   spare_ring_node_6_ao22_0       7.8 um
+u_bit_5      AO22x1   select, one, nonzero, b5   spare_ring_node_4_ao22_0      14.2 um
+u_bit_6      AO22x1   select, one, nonzero, b6   spare_ring_node_3_ao22_0       2.9 um
+u_bit_7      AO22x1   select, one, nonzero, b7   spare_ring_node_15_ao22_0      9.9 um
+u_one_5      INVx1    tie                        spare_ring_node_4_inv_0        1.1 um
+u_one_6      INVx1    tie                        spare_ring_node_3_inv_0        1.6 um
+u_one_7      INVx1    tie                        spare_ring_node_15_inv_1       0.9 um
+============ ======== ========================== ============================= ========
+
+The distance is from the spare to the place that the mapping aimed at.
+The change takes 14 spares in 8 clusters of the ring node's region, and
+the other 106 clusters keep every spare on its tie.
+
+14.3 Revision bits
+------------------
+
+Input A2 of each bit's AO22 sets that bit of the revision. It stays on its
+cluster's tie net (TIELOx1) for a 0 at the gate, or takes an inverter of
+the same cluster whose input stays on the tie for a 1. A bit of the value
+kind (0, 2, 3, 4) reads as A2, and a bit of the complement kind (1, 5, 6,
+7) reads as its inverse, so revision 0x02 takes A2 = 0 on bits 0 to 4 and
+A2 = 1 on bits 5, 6 and 7. A later metal change sets any bit by moving one
+A2 between the tie net and an inverter output of the same cluster. Each
+bit whose A2 is on the tie has a free inverter in its cluster, and a bit
+whose A2 is on an inverter needs none. Cluster 3 keeps no free inverter,
+which blocks nothing, since bit 6 would only return to the tie. Made with
+this flow, such a change rewires the tie net and the A2 net within the
+cluster, on M1 to M3, but section 14.4 applies to it as well.
+
+14.4 Layers and masks
+---------------------
+
+Every signal net that the change does not touch is held with its wires.
+A touched net keeps its wires except those that led only to the pins it
+lost, which flow/eco2/cut_wires.py takes off on M1 to M5, and the router
+adds the branches to its new pins. New wires are drawn on M2 to M5 with
+pin access on M1, and a spare is taken only if its tie net runs no higher
+than M5. The router also redrew two parts of touched nets on higher
+layers: the M6 stub that had led result_value[1]'s complement to the
+pins it lost, and an M6 and M7 jog of result_value[6]'s complement near
+its register (run E16, 9 shapes on M6, 3 on M7). The change therefore
+uses the masks M1 to M7 and V1 to V6, with M6, M7, V5 and V6 taking away
+shapes only, and leaves V7 to V9, M8, M9, Pad and every base layer as in
+release 1.2. A router that kept a touched net's wires on the held layers
+would bring the change down to M1 to M5 and V1 to V4, and this is listed
+as a limit of the release's flow.
+
+14.5 ECO flow
+-------------
+
+The flow starts from release 1.2's final database, as make builds it, and
+stops unless its DEF carries the checksum that release 1.2 was signed off
+with (270217d1...). Each stage writes a database, and make starts again
+from the stage whose inputs changed.
+
+===== ================ ===========================================================
+Step  Stage            Work
+===== ================ ===========================================================
+1     sources          release 1.2's patch and then release 1.3's applied to a
+                       copy of the sources
+2     synthesis        the changed RTL synthesized as release 1.0 was (85,777
+                       cells), which the project's equivalence proof shows equal
+                       to it
+2a    reference        release 1.2's reference with the gates of step 3 added as
+                       new cells, the reference of sign-off's equiv check, which
+                       the project's proof shows equal to the changed RTL
+3     spare mapping    each gate onto the nearest free spare of its cell in the
+                       unit region of the logic it joins, within 40 um; inputs
+                       moved from the tie to the logic, outputs connected, the
+                       moved pins taken off their nets (map.odb, spare_map.txt)
+4     wires            the touched nets' wires on lost pins cut, then the touched
+                       nets routed on M2 to M5 while every other signal net is
+                       held as a special net with its own wires, which are
+                       checked unchanged afterwards (wires.odb)
+5     timing           every mode at SS, TT and FF on the flow's extraction,
+                       with 2 ps of setup and 7 ps of hold as the margins of
+                       section 10.5 (final.odb)
+6     last round       none is possible without new cells: a miss on sign-off's
+                       extraction goes back to step 3 with another mapping
+7     views            GDS, LEF, Liberty, netlist, SPEF, SDC and pin order
+===== ================ ===========================================================
+
+The mapping places a gate whose output takes start pins at the middle of
+those pins, and the other gates at the middle of the drivers and mapped
+gates on their nets. Among the gates of one kind, the one nearest to a
+free spare is mapped first. A spare is free while every input is on its
+cluster's tie net and its output is open. The stage stops with the gate,
+its cell, its region and its place when no free spare lies within reach,
+and a later metal fix reuses it with another gate netlist and port table.
+The project's equivalence proof shows the final netlist equal to release
+1.3's RTL, and make eco2-compare-netlists shows that release 1.2's and
+release 1.3's final netlists differ only in the pins of the 14 used
+spares and the 16 moved pins.
+
+14.6 Timing of the change
+-------------------------
+
+On the flow's extraction of release 1.2's final database, the paths into
+ack_rdata[7:0] had 88.2 ps of setup at SS in func, and the block's worst
+path had 2.0 ps. In release 1.3 (run E16) the change's worst path, from
+access_addr through addr_nonzero, the select buffer and an AO22 into
+ack_rdata, has 28.6 ps, its hold at FF has 87.4 ps, and the block's worst
+setup path is release 1.2's own at 2.0 ps. Release 1.0's worst path, from
+u_window_control.nak_bitmap[26] to u_replay_buffer.fetch_pos[0], reads
+3.1 ps on the flow's extraction in both releases. The sign-off figures
+stand in section 14.8.
+
+14.7 Frozen items
+-----------------
+
+The sign-off configuration of release 1.3 names release 1.2's final
+database as the start and keeps its base layers (the same cells in the
+same places, fill too), pins, pin order, outline and clock tree, and the
+layers V7 to V9, M8, M9 and Pad. No cell is added, removed, moved or
+resized, and no spare flop joins a clock tree, so the configuration lists
+no exception. The frozen check of run E16's layout found 0 cells added,
+removed, resized or moved and 31 nets rerouted.
