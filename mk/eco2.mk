@@ -19,9 +19,6 @@ ECO2_START ?= build/$(ECO1)/final.odb
 ECO2_GATES  = eco/block_revision.v
 ECO2_PORTS  = eco/block_revision.ports
 
-# The runs that release 1.3's bench adds to release 1.2's
-ECO2_TESTS  = +test=reset_core_ltx +test=reset_nrx_core
-
 # Spares are taken within 40 um of the logic they join. New wires stay
 # on M2 to M5, and wires that a net leaves on a lost pin are taken off
 # down to M5, the highest layer of the touched nets near the change. A
@@ -36,7 +33,7 @@ ECO2_VARS = LEVEL=$(ECO2) BUILD_DIR=$(ECO2_DIR) DESIGN_JSON=$(ECO2_JSON) ECO_HOL
             PLACED_DB=$(ECO2_DIR)/final.odb CHAIN_LIST=build/$(DESIGN)/scan_chains.txt SCAN_SPARES='spare_*' \
             MEASURE_DIR=$(ECO2_DIR)/measure MEASURE_DB=$(ECO2_DIR)/final.odb MEASURE_SPARES='spare_*' \
             EQUIVALENCE_DIR=$(ECO2_DIR)/equivalence SPARES_MAP=$(ECO2_DIR)/spare_map.txt \
-            PICTURE=doc/layout_eco2.png PICTURE_MARKS=$(ECO2_DIR)/final.def
+            PICTURE=doc/layout_eco2.png PICTURE_MARKS=$(ECO2_DIR)/final.def PICTURE_USED=$(ECO2_DIR)/spare_map.txt
 
 .PHONY: eco2-sources
 
@@ -44,15 +41,14 @@ ECO2_VARS = LEVEL=$(ECO2) BUILD_DIR=$(ECO2_DIR) DESIGN_JSON=$(ECO2_JSON) ECO_HOL
 # Sources
 # ----------------------------------------------------------------------
 # A copy of rtl/ and tb/ with release 1.2's patch and then release
-# 1.3's applied, and a copy of design.json that names the copied files
-# and adds release 1.3's bench runs.
+# 1.3's applied, and a copy of design.json that names the copied files.
 
 ECO2_SOURCES = $(ECO1_PATCH) $(ECO2_PATCH) design.json $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv)
 
 eco2-sources: $(ECO2_JSON)
 
 $(ECO2_DIR)/sources.md5: FORCE
-	$(call stamp,$(ECO2_SOURCES),$(ECO2_TESTS))
+	$(call stamp,$(ECO2_SOURCES),)
 
 $(ECO2_JSON): $(ECO2_DIR)/sources.md5
 	rm -rf $(ECO2_SRC)
@@ -65,9 +61,8 @@ $(ECO2_JSON): $(ECO2_DIR)/sources.md5
 	    copy = lambda path: sys.argv[1] + "/" + path if path.startswith(("rtl/", "tb/")) else path; \
 	    design["files"] = [copy(path) for path in design["files"]]; \
 	    design["bench"]["files"] = [copy(path) for path in design["bench"]["files"]]; \
-	    design["bench"]["plusargs"] += sys.argv[3].split(); \
 	    design["model"] = copy(design["model"]); \
-	    json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO2_SRC) $@.new "$(ECO2_TESTS)"
+	    json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO2_SRC) $@.new
 	mv $@.new $@
 
 eco2-%: $(ECO2_JSON)
@@ -149,6 +144,13 @@ $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(ECO2_DIR
 	    $(LAYOUT) flow/eco2/timing.tcl > $(ECO2_DIR)/timing.log 2>&1 \
 	    || { tail -20 $(ECO2_DIR)/timing.log; exit 1; }
 	@grep -h "^timing:" $(ECO2_DIR)/timing.log
+
+# A close view of the rewired region, drawn as the whole picture is
+.PHONY: close-picture
+
+close-picture: $(GDS) flow/picture.py
+	$(PYTHON_EXE) flow/picture.py $(GDS) doc/layout_eco2_close.png 640 $(ECO2_DIR)/final.def \
+	    $(ECO2_DIR)/spare_map.txt 118 130 168 190
 
 # The path that the change joins, timed on release 1.2's final database
 .PHONY: start-timing

@@ -51,6 +51,20 @@ name = "capture"
 sdc  = ["constraints/capture.sdc"]
 
 # ----------------------------------------------------------------------
+# Two resets in mid-traffic
+# ----------------------------------------------------------------------
+# The bench keeps release 1.2's twelve runs, the most that a design file
+# takes, so the two runs of resets that overlap in mid-traffic stand as
+# a second bench of the same top and files.
+
+[[extra_bench]]
+top      = "replay_egress_tb"
+files    = ["build/replay_egress_eco2/src/tb/flit_codes_pkg.sv",
+            "build/replay_egress_eco2/src/tb/replay_model_pkg.sv",
+            "build/replay_egress_eco2/src/tb/replay_egress_tb.sv"]
+plusargs = ["+test=reset_core_ltx", "+test=reset_nrx_core"]
+
+# ----------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------
 # The kit's simulation models do not serve: the single-port model ORs
