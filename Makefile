@@ -329,9 +329,10 @@ signoff-ir: $(MACRO_VIEWS)
 # The picture in doc/ is committed; it is made again only on request.
 PICTURE ?= doc/layout.png
 PICTURE_MARKS ?=
+PICTURE_USED  ?=
 
 picture: $(GDS) flow/picture.py
-	$(PYTHON_EXE) flow/picture.py $(GDS) $(PICTURE) 640 $(PICTURE_MARKS)
+	$(PYTHON_EXE) flow/picture.py $(GDS) $(PICTURE) 640 $(PICTURE_MARKS) $(PICTURE_USED)
 
 # ----------------------------------------------------------------------
 # Checks
@@ -371,13 +372,14 @@ signoff-early: $(BUILD_DIR)/place.def $(MACRO_VIEWS)
 
 # CI routes at any slack, so that the route check judges the routed
 # layout and tb/pending decides which misses may stand. Release 1.0 and
-# the compact derivative run their flows side by side, and release 1.2's
-# checks follow on release 1.0's database.
+# the compact derivative run their flows side by side with the bench,
+# synthesis and proof of releases 1.2 and 1.3, and release 1.2's checks
+# follow on release 1.0's database.
 test: $(MACRO_VIEWS)
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage
 	$(MAKE) latency-checks
 	$(MAKE) synth
-	$(MAKE) -j3 --output-sync=recurse flow-checks compact-flow-checks eco1-early-checks COMPACT_SIGNOFF_ECO=
+	$(MAKE) -j4 --output-sync=recurse flow-checks compact-flow-checks eco1-early-checks eco2-checks COMPACT_SIGNOFF_ECO=
 	$(MAKE) eco1-layout-checks
 
 placed-checks: $(MACRO_VIEWS)

@@ -15,10 +15,11 @@ SIGNAL_WIDTH_UM = 0.1
 
 MARK_UM = 2.4
 MARKED = (("change", "eco_", 0xd02020), ("spares", "spare_", 0x20a040))
+USED_COLOR = 0x8020c0
 
 
 # Places of the DEF's components whose names start with a prefix, in um
-def component_places(def_file, prefix):
+def component_places(def_file, prefix, exclude=(), only=None):
     places = []
     units = 1000.0
     pattern = re.compile(r"^\s*-\s+(\S+)\s+\S+.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
@@ -27,16 +28,32 @@ def component_places(def_file, prefix):
             if line.startswith("UNITS DISTANCE MICRONS"):
                 units = float(line.split()[3])
             match = pattern.match(line)
-            if match and match.group(1).startswith(prefix):
+            if match and match.group(1).startswith(prefix) and match.group(1) not in exclude \
+                    and (only is None or match.group(1) in only):
                 places.append((int(match.group(2)) / units, int(match.group(3)) / units))
     return places
 
 
+# Spares that a metal-only change took, from its spare map
+def used_spares(map_file):
+    names = set()
+    with open(map_file) as lines:
+        for line in lines:
+            fields = line.split()
+            if fields and not fields[0].startswith("#"):
+                names.add(fields[2])
+    if not names:
+        sys.exit(f"picture: no spare in {map_file}")
+    return names
+
+
 def main(arguments):
-    if len(arguments) not in (3, 4):
-        sys.exit("usage: picture.py GDS PNG WIDTH [DEF]")
+    if len(arguments) not in (3, 4, 5, 9):
+        sys.exit("usage: picture.py GDS PNG WIDTH [DEF [SPARE_MAP [X1 Y1 X2 Y2]]]")
     gds_file, png_file, width = arguments[0], arguments[1], int(arguments[2])
-    def_file = arguments[3] if len(arguments) == 4 else None
+    def_file = arguments[3] if len(arguments) > 3 else None
+    used = used_spares(arguments[4]) if len(arguments) > 4 else set()
+    window = [float(value) for value in arguments[5:9]] if len(arguments) == 9 else None
 
     source = db.Layout()
     source.read(gds_file)
@@ -70,13 +87,20 @@ def main(arguments):
     ]
     # An ECO's new cells and spares are marked by squares larger than the
     # cells, so that they show at the picture's scale.
+    # Spares that a later change took are marked apart from the others.
     if def_file:
         for name, prefix, color in MARKED:
             marks = db.Region()
-            for x, y in component_places(def_file, prefix):
+            for x, y in component_places(def_file, prefix, exclude=used):
                 marks.insert(db.DBox(x, y, x + MARK_UM, y + MARK_UM).to_itype(source.dbu))
             layers.append((name, marks.merged(), color, color, 0))
             print(f"picture: {marks.count()} marks of {name}")
+    if used:
+        marks = db.Region()
+        for x, y in component_places(def_file, "spare_", only=used):
+            marks.insert(db.DBox(x, y, x + MARK_UM, y + MARK_UM).to_itype(source.dbu))
+        layers.append(("used spares", marks.merged(), USED_COLOR, 0x000000, 0))
+        print(f"picture: {len(used)} used spares")
 
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
@@ -108,7 +132,7 @@ def main(arguments):
 
     # Four samples a pixel each way, so dense wiring reads as a tint
     view.max_hier()
-    box = top.dbbox().enlarged(2.0, 2.0)
+    box = db.DBox(*window) if window else top.dbbox().enlarged(2.0, 2.0)
     height = int(width * box.height() / box.width())
     view.zoom_box(box)
     view.save_image_with_options(png_file, width, height, 1, 4, 0, box, False)
