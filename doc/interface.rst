@@ -328,7 +328,10 @@ is cleared whenever oldest advances and when it expires. It expires after
 REPLAY_TIMEOUT cycles of counting, and a REPLAY_TIMEOUT of 0 disables it. On
 expiry the replay pointer is set to oldest, so that the flits from oldest to
 sent_limit - 1 are sent again in order, and TIMER_EXPIRIES counts one. An
-ack that passes the replay pointer moves the pointer to the new oldest.
+ack that passes the replay pointer moves the pointer to the new oldest. An
+expiry at the core edge at which an ack moves oldest still takes effect:
+TIMER_EXPIRIES counts it, and the go-back starts from the new oldest, so
+the flits that the ack frees are not sent again.
 
 4.4 Restart
 -----------
@@ -684,6 +687,7 @@ ack of a sequence not yet sent                                  Ignored and coun
 timer expiry during a timer replay                              The replay pointer returns to oldest.
 timer expiry on the edge at which a new flit is issued          The new flit is part of the go-back.
 ack that passes the replay pointer                              The pointer moves to the new oldest.
+timer expiry at the edge at which an ack moves oldest           The expiry counts, and the go-back starts from the new oldest.
 read and write on one bank group in one cycle                   The read goes first and keeps the group for both halves. The
                                                                 writer waits, and the ingress crossing takes up the delay.
 window full                                                     The writer stops. Once the ingress crossing is full, the next

@@ -306,9 +306,10 @@ in ``TX_SELECTIVE_REPLAYS`` and must not reach the far end. At -1 and 0
 no replay may come, and at 2 to 4 exactly one. In the timer sweep of
 ``timer_replay`` and the replay read race of ``window_full``, the first
 two attempts with an expiry must show no replay of the freed flit, and
-every later one must show one. The second attempt rests on the reading
-that an expiry at the edge at which the ack moves oldest still counts,
-which the interface does not list.
+every later one must show one. The second attempt rests on the rule that
+an expiry at the edge at which the ack moves oldest still counts and
+starts the go-back from the new oldest (replay_egress Interface, section
+4.3).
 
 Run against release 1.0's RTL, release 1.2's bench fails
 ``selective_naks`` (one replay, counted, one duplicate at the far end at
@@ -322,6 +323,41 @@ cases are the ones that reliably catch release 1.0. On release 1.2 the
 worst replay left exactly 6 line cycles after its bound with no beat
 ahead, so the check stands at its limit. All 12 runs pass on release 1.2
 in 11.8 s, against 11.1 s for release 1.0's bench.
+
+4.2 Release 1.3
+---------------
+
+Release 1.3's bench is release 1.2's with the patch of release 1.3's
+sources on top (replay_egress Specification, section 14.1), and it keeps
+every check of release 1.2. The bench names the release it tests in one
+place, with a table of the BLOCK_ID of each release (0x5245_0001 for
+1.0, 1.1 and 1.2, 0x5245_0002 for 1.3), and every run reads BLOCK_ID over
+the ring and compares it with that table. The test-mode run does so at
+its end, after it has returned to the functional clocks.
+
+Two runs add resets of two domains in mid-traffic, each with eight pairs
+of assertions at different offsets and orders (together, one inside the
+other, one released before the other, and released together), and an
+access in the first cycle after each release. ``reset_core_ltx`` pairs
+the core reset with the line transmit reset while flits are on the line,
+and ``reset_nrx_core`` the native receive reset with the core reset while
+native flits arrive. Each pair is checked against the interface's reset
+rules (section 8): the restart after the core reset, the line's
+realignment, the native NAK of the last confirmed sequence, the counters
+and status registers after the resets, and no transfer accepted while in
+reset. The interface gives no figure for the line crossing's handshake
+when the line is released well after the core, so the bench allows 40
+core and 40 line cycles for the first restart flit after such a release.
+A design file takes twelve runs, so these two stand in the sign-off
+configuration as a second bench of the same top and files, which the
+coverage and mutant checks run too. Both pass on release 1.3's RTL, and
+on release 1.2's they fail at the BLOCK_ID read alone, so no reset fix
+joined the change.
+
+Run against release 1.2's RTL (run E17), release 1.3's bench fails every
+run on BLOCK_ID, for example ``registers``: "BLOCK_ID reads 0x52450001
+with the restart pending, release 1.3 reads 0x52450002". All runs pass on
+release 1.3's RTL.
 
 5. Figures
 ==========
@@ -371,7 +407,6 @@ exactly.
   ``REPLAY_TIMEOUT`` in the quiet interval has completed before the first restart flit.
 * The spacing of repeated restart flits is timed only in the runs that hold the restart
   answer (``reset_core`` and ``reset_ring``). Elsewhere it is checked as a lower bound.
-* Resets of two domains meet only at power-up in every run, asserted together and released
-  in the order ring, line, native receive, core. Two resets in mid-traffic are not run, so
-  the outcomes that the interface gives for them follow from the single-domain rules and
-  were not simulated.
+* Resets of two domains meet in mid-traffic only in release 1.3's two runs, core with line
+  transmit and native receive with core. Other pairs, and the ring reset with any other,
+  meet only at power-up.

@@ -80,6 +80,10 @@ E10     34969dd     sign-off part 115,188     n/a        n/a          n/a       
 E11     dbdf8e7     sign-off part 115,188     n/a        n/a          n/a       n/a    0           16,350
 E12     694037d     sign-off      115,188     +3.6       0.000        +4.3      n/a    0           16,350
 E13     0191ea7     release       115,188     +3.6       0.000        +4.3      n/a    0           16,350
+E14     fee0f64     timing        115,188     -222.8     n/a          +7.09     n/a    0           16,350
+E15     fee0f64     timing        115,188     -78.7      n/a          +7.09     n/a    0           16,350
+E16     1a39864     timing        115,188     +2.0       0.000        +7.09     n/a    0           16,350
+E17     0097700     bench         n/a         n/a        n/a          n/a       n/a    n/a         n/a
 ======  ==========  ============  ==========  =========  ===========  ========  =====  ===========  ==========================
 
 Records
@@ -106,3 +110,4 @@ Records
 - `E1 to E9: netlist change of release 1.2 and its timing <e1_eco_closure.rst>`_
 - `E10 to E12: sign-off runs of release 1.2 <e2_eco1_signoff.rst>`_
 - `E13: release run of release 1.2 <e3_eco1_release.rst>`_
+- `E14 to E17: release 1.3's change on spare cells <e4_eco2_change.rst>`_
