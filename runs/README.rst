@@ -80,8 +80,8 @@ E10     34969dd     sign-off part 115,188     n/a        n/a          n/a       
 E11     dbdf8e7     sign-off part 115,188     n/a        n/a          n/a       n/a    0           16,350
 E12     694037d     sign-off      115,188     +3.6       0.000        +4.3      n/a    0           16,350
 E13     0191ea7     release       115,188     +3.6       0.000        +4.3      n/a    0           16,350
-E14     fee0f64     timing        115,188     -222.8     n/a          +7.09     n/a    0           16,350
-E15     fee0f64     timing        115,188     -78.7      n/a          +7.09     n/a    0           16,350
+E14     0191ea7     timing        115,188     -222.8     n/a          +7.09     n/a    0           16,350
+E15     0191ea7     timing        115,188     -78.7      n/a          +7.09     n/a    0           16,350
 E16     1a39864     timing        115,188     +2.0       0.000        +7.09     n/a    0           16,350
 E17     0097700     bench         n/a         n/a        n/a          n/a       n/a    n/a         n/a
 ======  ==========  ============  ==========  =========  ===========  ========  =====  ===========  ==========================
