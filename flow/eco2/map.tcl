@@ -424,7 +424,7 @@ while {[llength $pending]} {
         set iterm [$inst findITerm $pin]
         if {$net eq "1'b0"} {
             if {$target eq "cells"} {
-                set tie_cell [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_R] ${prefix}_${name}_tie_$pin]
+                set tie_cell [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_R] ${prefix}_${name}_tielo_$pin]
                 set tie_net [odb::dbNet_create $block ${prefix}_${name}_tie_$pin]
                 [$tie_cell findITerm L] connect $tie_net
                 $iterm connect $tie_net
