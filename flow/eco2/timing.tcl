@@ -29,7 +29,15 @@ file mkdir $reports
 set setup_margin 2.0
 set hold_margin  $::env(ECO_HOLD_MARGIN)
 
-extract_for_timing
+# TIMING_SPEF names sign-off's extraction of a corner's layout in place
+# of the flow's own, for the change's paths on sign-off's parasitics.
+if {[info exists ::env(TIMING_SPEF)] && $::env(TIMING_SPEF) ne ""} {
+    foreach corner $corners {
+        read_spef -corner $corner [string map [list @CORNER@ $corner] $::env(TIMING_SPEF)]
+    }
+} else {
+    extract_for_timing
+}
 report_scenes $reports/summary.rpt
 
 # ----------------------------------------------------------------------
