@@ -44,3 +44,18 @@ replay_egress_eco1,setup_slack_ns,0.003614
 replay_egress_eco1,synth_cells,85365
 replay_egress_eco1,timed_endpoints,125298
 replay_egress_eco1,wire_length_um,1.88401e+06
+replay_egress_eco2,bench_line_busy_pct,100
+replay_egress_eco2,bench_native_accept_pct,100
+replay_egress_eco2,cell_area_um2,16349.5
+replay_egress_eco2,core_area_um2,100712
+replay_egress_eco2,die_area_um2,102104
+replay_egress_eco2,excepted_endpoints,7232
+replay_egress_eco2,exceptions,27
+replay_egress_eco2,hold_slack_ns,0.004268
+replay_egress_eco2,max_delays_ns,25.8113
+replay_egress_eco2,period_ns,0.6779
+replay_egress_eco2,power_mw,250.712
+replay_egress_eco2,setup_slack_ns,0.003614
+replay_egress_eco2,synth_cells,85387
+replay_egress_eco2,timed_endpoints,125298
+replay_egress_eco2,wire_length_um,1.8843e+06
