@@ -1206,3 +1206,15 @@ layers V7 to V9, M8, M9 and Pad. No cell is added, removed, moved or
 resized, and no spare flop joins a clock tree, so the configuration lists
 no exception. The frozen check of run E16's layout found 0 cells added,
 removed, resized or moved and 31 nets rerouted.
+
+14.8 Status
+-----------
+
+The change is signed off as release 1.3. Run E18, make -k eco2-signoff
+with --record from a clean checkout of commit 89f0654, passed every check
+of the sign-off command that applies to it, with setup met at SS by
+3.6 ps in func on release 1.2's worst path and hold at FF by 4.3 ps in
+every mode. On sign-off's extraction of that layout, the change's worst
+path has 44.7 ps of setup, and release 1.0's worst path 3.5 ps. The
+frozen check found no cell added, removed, resized or moved, 31 nets
+rerouted, and every kept layer unchanged.

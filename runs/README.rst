@@ -84,6 +84,7 @@ E14     0191ea7     timing        115,188     -222.8     n/a          +7.09     
 E15     0191ea7     timing        115,188     -78.7      n/a          +7.09     n/a    0           16,350
 E16     1a39864     timing        115,188     +2.0       0.000        +7.09     n/a    0           16,350
 E17     0097700     bench         n/a         n/a        n/a          n/a       n/a    n/a         n/a
+E18     89f0654     sign-off      115,188     +3.6       0.000        +4.3      n/a    0           16,350
 ======  ==========  ============  ==========  =========  ===========  ========  =====  ===========  ==========================
 
 Records
@@ -111,3 +112,4 @@ Records
 - `E10 to E12: sign-off runs of release 1.2 <e2_eco1_signoff.rst>`_
 - `E13: release run of release 1.2 <e3_eco1_release.rst>`_
 - `E14 to E17: release 1.3's change on spare cells <e4_eco2_change.rst>`_
+- `E18: sign-off run of release 1.3 <e5_eco2_signoff.rst>`_
