@@ -118,10 +118,13 @@ unit region:
 | TIELOx1 | 0 | 114 | | all | 14 | 1,468 |
 
 The hand-off views of release 1.3 are built in
-`build/replay_egress_eco2/views/` with their manifest. The LEF, the pin
-order and the SDC files are release 1.2's, since pins, outline and
-constraints are frozen, and the netlist, GDS, Liberty and SPEF differ,
-since they carry the rewired nets.
+`build/replay_egress_eco2/views/` with their manifest. The LEF is not
+byte-equal to release 1.2's: it holds the same lines, but the supply
+pins come first, because the wires stage reads the database back from
+DEF, which orders the block's terminals anew (checked by sorting both
+files in run E18). The netlist, GDS, Liberty and SPEF differ, since they
+carry the rewired nets. The pin order and SDC files were still being
+written when this was written and were not compared.
 
 ## Closed and open
 
