@@ -65,12 +65,14 @@ to ack_rdata[5]) has +44.7 ps, and release 1.0's worst path +3.5 ps.
 The project's measurements (hold cells 1.87 %, SLVT 0.71 %, clock trees
 as release 1.2's, drop 1.22 % and 1.17 %), scan shift through all 32
 chains with its cases (the spare flop put on a chain fails through the
-spare rule), four-state runs, latency checks (9 and 1 core cycles) and
-the equivalence proofs of the synthesis and the final netlist passed.
-The views, their read-back check, the spare report with its map and
-cases, the reference's proof and the netlist comparison were still
-running when this record was written; run E16 had passed each of them on
-a database of the same checksum.
+spare rule), four-state runs, latency checks (9 and 1 core cycles), the
+equivalence proofs of the synthesis, the final netlist and the
+reference, the views with their read-back check and broken cases, the
+spare report with its map and cases, and the comparison with release
+1.2's final netlist (60 pins changed, all of the change) with its eight
+broken copies passed. The whole run took 12,020 s and ended with exit 0.
+The pin order and the SDC views are byte-equal to release 1.2's, and the
+LEF holds release 1.2's lines with the supply pins first.
 
 4. Not checked here
 ====================

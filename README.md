@@ -64,11 +64,10 @@ SIGNOFF_FLAGS=--record` from a clean checkout of `89f0654`, ended in
     SIGNOFF PASS replay_egress_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 The project's measurements, scan shift through every chain, four-state
-runs, latency checks and the equivalence proofs of the synthesis and the
-final netlist passed on the same databases (run record E18); the views,
-the spare report, the reference's proof and the netlist comparison were
-still running when this was written, and had passed on a database of the
-same checksum in run E16. Every figure below comes from E18 unless its row names
+runs, latency checks, equivalence proofs of the synthesis, the final
+netlist and the reference, the views with their read-back check and
+broken cases, the spare report with its map, and the comparison with
+release 1.2's netlist passed on the same databases (run record E18). Every figure below comes from E18 unless its row names
 another run; "flow" figures are the flow's own extraction.
 
 | target | limit | measured | source | state |
@@ -92,7 +91,7 @@ another run; "flow" figures are the flow's own extraction.
 | nothing outside the change | 1.2's netlist | 60 pins changed: 30 inputs and 14 outputs of used spares, 16 moved pins, 0 others | `make eco2-compare-netlists` | closed |
 | scan, four-state | pass | 32 chains flushed, 114 spare flops on none; four-state pass | `make eco2-dft-checks` | closed |
 | gate-level runs, coverage, mutants | as release 1.0 | 24 of 24; lines 99.6 %, branches 99.0 %; 28 of 30, 17 of 20 control | sign-off | closed |
-| hand-off views read back | every port | passed on E16's database of the same checksum | `make eco2-check-views` | closed |
+| hand-off views read back | every port | 2,244 port bits in LEF, Liberty SS/TT/FF and pin order | `make eco2-check-views` | closed |
 
 The frozen check compared the final layout with release 1.2's signed-off
 final database (DEF 270217d1...), which the mapping stage requires:
@@ -123,8 +122,10 @@ byte-equal to release 1.2's: it holds the same lines, but the supply
 pins come first, because the wires stage reads the database back from
 DEF, which orders the block's terminals anew (checked by sorting both
 files in run E18). The netlist, GDS, Liberty and SPEF differ, since they
-carry the rewired nets. The pin order and SDC files were still being
-written when this was written and were not compared.
+carry the rewired nets. The pin order and the three SDC files are
+byte-equal to release 1.2's, since pins and constraints are frozen. The
+manifest names `89f0654` with local changes, which are the figures that
+`--record` wrote into `runs/signoff.csv`.
 
 ## Closed and open
 
