@@ -353,7 +353,8 @@ check-floorplan-cases: $(BUILD_DIR)/place.odb
 	done
 
 # The routed database against the flow's exit checks. Every case under
-# tests/cases/route_* breaks one check, so the script must fail on each.
+# tests/cases/route_* breaks one check, so the script must fail on each,
+# and with a failed check, not a crash of the case.
 check-route: $(BUILD_DIR)/final.odb
 	$(LAYOUT) scripts/check_route.tcl > $(BUILD_DIR)/check_route.log 2>&1; status=$$?; \
 	    grep "^check:" $(BUILD_DIR)/check_route.log; exit $$status
@@ -362,6 +363,8 @@ check-route-cases: $(BUILD_DIR)/final.odb
 	@for case in tests/cases/route_*.tcl; do \
 	    if CHECK_CASE=$$case $(LAYOUT) scripts/check_route.tcl > $(BUILD_DIR)/check_case.log 2>&1; then \
 	        echo "FAIL: the route check passed on $$case"; exit 1; \
+	    elif ! grep -q "^check: fail" $(BUILD_DIR)/check_case.log; then \
+	        echo "FAIL: no check failed on $$case"; tail -5 $(BUILD_DIR)/check_case.log; exit 1; \
 	    else \
 	        echo "expected failure: $$case"; grep "^check: fail" $(BUILD_DIR)/check_case.log | head -3; \
 	    fi; \

@@ -8,10 +8,12 @@
 # checks it is meant to fail in case_checks, so that only those run.
 # CHECK_PENDING names the list of open items (default tb/pending).
 # A failing item passes only where a pending row's key, which has no
-# colon, names it: route_CHECK for a whole check, route_constrained_MODE
-# and, for negative slack, route_SIDE_MODE_CORNER such as
-# route_hold_func_FF. A derivative's keys start with its level and a dot,
-# such as replay_egress_compact.route_hold_func_FF.
+# colon, names it: route_CHECK for a whole check but slack,
+# route_constrained_MODE and, for negative slack, route_SIDE_MODE_CORNER
+# such as route_hold_func_FF. A slack row gives the worst slack in ps
+# that it allows as its second field, and the item fails below it. A
+# derivative's keys start with its level and a dot, such as
+# replay_egress_compact.route_hold_func_FF.
 
 source flow/common.tcl
 source flow/timing.tcl
@@ -28,33 +30,41 @@ set units [$block getDefUnits]
 set pending_file [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "tb/pending"}]
 set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : $design}]
 set key_prefix [expr {$level eq $design ? "" : "$level."}]
+# Each row is kept as its key and its second field, which only a slack
+# row reads.
 set pending {}
 if {[file exists $pending_file]} {
     set channel [open $pending_file]
     foreach line [split [read $channel] "\n"] {
-        set key [lindex [string trim $line] 0]
+        set fields [regexp -all -inline {\S+} $line]
+        set key [lindex $fields 0]
         if {$key eq "" || [string index $key 0] eq "#" || [string first : $key] >= 0} continue
-        lappend pending $key
+        lappend pending [list $key [lindex $fields 1]]
     }
     close $channel
 }
 
-proc is_pending {item} {
-    foreach key $::pending {
-        if {[string match $key $::key_prefix$item]} {
-            return 1
+proc pending_row {item} {
+    foreach row $::pending {
+        if {[string match [lindex $row 0] $::key_prefix$item]} {
+            return $row
         }
     }
-    return 0
+    return {}
 }
 
-# A check whose item route_CHECK is pending is reported and passes.
+proc is_pending {item} {
+    expr {[llength [pending_row $item]] > 0}
+}
+
+# A check whose item route_CHECK is pending is reported and passes. The
+# slack check is pended only item by item, each held to its figure.
 set failures 0
 proc verdict {check problems {detail ""}} {
     global failures
     if {![llength $problems]} {
         puts "check: pass $check $detail"
-    } elseif {[is_pending route_$check]} {
+    } elseif {$check ne "slack" && [is_pending route_$check]} {
         puts "check: pending route_$check: [llength $problems] problems, such as [lrange $problems 0 2]"
     } else {
         incr failures
@@ -251,8 +261,19 @@ if {[wanted slack]} {
                 }
                 set item route_${side}_${mode}_$corner
                 lappend figures "$item $slack"
-                if {$slack < 0.0 && ![is_pending $item]} {
+                if {$slack >= 0.0} continue
+                set row [pending_row $item]
+                if {![llength $row]} {
                     lappend problems "$item $slack ps"
+                    continue
+                }
+                set figure [lindex $row 1]
+                if {![string is double -strict $figure]} {
+                    lappend problems "$item $slack ps: row [lindex $row 0] gives no worst slack"
+                } elseif {$slack < $figure} {
+                    lappend problems "$item $slack ps, below [lindex $row 0] at $figure ps"
+                } else {
+                    puts "check: pending $item: $slack ps, held to $figure ps"
                 }
             }
         }

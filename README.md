@@ -190,8 +190,10 @@ which tool runs each step.
 | `make model` | the two protocol models (not in CI) |
 | `make measure`, `make dft-checks`, `make latency-checks`, `make equivalence` | the project's own measurements, scan and four-state checks, latency checks, and equivalence |
 
-Open items stand in `tb/pending`, which lists only the derivative's. The
-documents are in `doc/`: the specification, the interface, integration
-notes, the review table, the verification plan, the protocol models and
-the release notes.
+Open items stand in `tb/pending`, which lists only the derivative's: its
+func setup slack at SS on the flow's own extraction. CI holds that row to
+the worst slack that it gives, -40.51 ps, the flow's figure after the ECO
+stage, and fails on any slack below it. The documents are in `doc/`: the
+specification, the interface, integration notes, the review table, the
+verification plan, the protocol models and the release notes.
 `runs/` records every run that decided something.
