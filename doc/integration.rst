@@ -98,8 +98,11 @@ Resets may also be asserted together or overlap, in any order of release.
 The effects of the pairs that share state are listed in the following
 table, and every other pair acts as each reset alone. The outcomes are
 given in replay_egress Interface, section 9. The testbench asserts all four
-resets together only at power-up, so the pairs in mid-traffic rest on the
-single-domain rules and were not simulated.
+resets together at power-up, and from release 1.3 it asserts two pairs in
+mid-traffic, the core reset with the line transmit reset and the native
+receive reset with the core reset, each at eight offsets and orders. Every
+other pair in mid-traffic rests on the single-domain rules and was not
+simulated.
 
 ======================== ==============================================================
 Resets                   Effect seen by the neighbours
@@ -229,9 +232,12 @@ The tester sets test_mode to 1 under reset and then drives every domain from
 tclk, at up to 200 MHz in shift and 100 MHz in capture. In test mode the reset
 synchronizers are bypassed, so each reset input drives its domain's reset
 directly and is timed like a data input. scan_en is 1 during shift and is
-free in capture. The 32 chains run from scan_in[i] to scan_out[i], and each
-chain lies in one clock domain, as the following table gives for the routed
-block of the release run R12.
+free in capture. The chip must hold scan_en at 0 whenever test_mode is 0,
+because the functional constraints and the hand-off func SDC take it as
+constant 0, so that scan flops and clock gates never see it in function.
+The 32 chains run from scan_in[i] to scan_out[i], and each chain lies in one
+clock domain, as the following table gives for the routed block of the
+release run R12.
 
 ========  ==========  ==========================
 Domain    Chains      Registers in each chain

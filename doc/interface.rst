@@ -54,10 +54,9 @@ scan_out            out   32    tclk      see below      scan chain outputs
 
 The minimum external delay is 0 at every port, so no port gets hold credit.
 Every input is taken as driven by a BUFx2_ASAP7_75t_R and every output as
-driving 5 fF. In
-the functional mode scan_en, scan_in and scan_out are timed with 40% of the
-period of the clock of the domain that they reach (scan_en reaches every
-domain). test_mode is held constant in every mode and is not timed.
+driving 5 fF. In the functional mode scan_in and scan_out are timed with 40%
+of the period of the clock of the domain of their chain, and scan_en is held
+at 0 (section 7). test_mode is held constant in every mode and is not timed.
 
 Inputs are registered at the port and outputs come from registers. The ready
 input sib_native_ready is the exception. It enables its output stage
@@ -82,8 +81,10 @@ is the first half of a flit when a first half is expected. The next valid
 half-flit is always its second half, whatever its nrx_flit_start. A valid
 half-flit with nrx_flit_start low when a first half is expected is discarded
 and is a drop (missing flit start). The pairing of half-flits continues while
-native receive is loading (section 8.3), and a missing flit start then raises
-no drop and is counted nowhere.
+native receive is loading (section 8.3). A missing flit start raises no drop
+and is counted nowhere when native receive is loading as the half-flit
+arrives, or when any other case of verdict 1 (section 2.5) holds at its
+verdict.
 
 Byte k of the flit (k = 0 to 255) is carried in half k / 128 (integer
 division) at nrx_data[8*(k%128)+7 : 8*(k%128)].
@@ -286,6 +287,26 @@ NATIVE_NAKS_SENT counts the NAKs. An ack of n releases the native flits up
 to n at the native end. A NAK of n asks the native end to send again from
 n + 1.
 
+With sib_native_ready high, the messages leave after the steps in the
+following table, counted in edges of each clock. Native receive gives a
+flit its verdict at the sixth clk_nrx edge after the edge that takes its
+second half at nrx_data. A flit is stored when the writer assigns its
+extended sequence (section 4.1).
+
+=========================================== ==================================================
+Step                                        Edges
+=========================================== ==================================================
+verdict of an expected flit to its store    1 clk_nrx, then 6 clk_core, and 2 clk_core more
+                                            for each replay read that holds its bank group
+store to the ack taken at the pins          1 clk_core, 6 clk_nrx, then 5 clk_core
+verdict of a drop to the NAK taken          1 clk_nrx, then 9 clk_core, once the confirmed
+                                            sequence has reached the drop sequence minus one
+=========================================== ==================================================
+
+On an idle block at the rated clocks an ack is thus taken about 20 ns, and a
+NAK about 13 ns, after the second half at nrx_data. Only one confirmation
+is on its way at a time, so under traffic one ack names several flits.
+
 4. Transmit order
 =================
 
@@ -337,19 +358,22 @@ the flits that the ack frees are not sent again.
 -----------
 
 After power-up and after every core reset a restart is pending. The block
-first waits a quiet interval of exactly 2048 core cycles after the reset,
-during which every acknowledgement message is ignored (section 3.3). The
-quiet interval does not depend on REPLAY_TIMEOUT, so a value written during
-it neither shortens nor lengthens it. It lasts about 1.39 us, longer than the
+first waits a quiet interval of exactly 2048 core cycles, counted from the
+core edge at which the core leaves reset (section 8.1), during which every
+acknowledgement message is ignored (section 3.3). The quiet interval does
+not depend on REPLAY_TIMEOUT, so a value written during it neither shortens
+nor lengthens it. It lasts about 1.39 us, longer than the
 acknowledgement round trip of 80 m of fiber (replay_egress Specification,
 section 11). A restart acknowledgement of a restart flit sent before the
 reset therefore arrives while acknowledgements are still ignored.
 
 A restart flit (kind restart, sequence equal to the next sequence to be
 sent, which is 0 because the window is empty, native bytes all 0) is then
-sent as soon as the line side has room. It is sent again every timer
-interval, which is REPLAY_TIMEOUT core cycles or 2048 cycles when
-REPLAY_TIMEOUT is 0, until a restart acknowledgement ends the restart
+sent as soon as the line side has room. With room on the line side, the
+first restart flit is chosen at the core edge that ends the interval, 2048
+core cycles after the edge at which the core leaves reset. It is sent again
+every timer interval, which is REPLAY_TIMEOUT core cycles or 2048 cycles
+when REPLAY_TIMEOUT is 0, until a restart acknowledgement ends the restart
 (section 3.3).
 Until the restart ends no sequenced flit is sent and every other
 acknowledgement field is ignored. The block may store native flits while the
@@ -422,6 +446,17 @@ taken on the write side, is below two beats.
 Otherwise the partial beat is kept for the next flit, so idle blocks never
 take line cycles while flits wait.
 
+With the line crossing empty, the first beat of a stored flit leaves on
+ltx_data 8 or 9 line cycles after the core edge of its store. Native flits
+arrive at most at 500 M a second, against 529.4 M on the line, so between
+native flits the crossing can run empty, and ltx_valid is then low for a
+line cycle. The fill estimate lags the read side, so when native flits
+pause, as at the end of a burst, the last partial beat waits for its idle
+blocks, and ltx_valid can be low for up to 6 line cycles before it leaves.
+Once the crossing holds a beat at its read side, a beat leaves in the next
+line cycle, and while the scheduler has flits to issue (after a NAK, a
+timer expiry or the end of a restart) a beat leaves in every line cycle.
+
 5.4 Far-end alignment
 ---------------------
 
@@ -485,7 +520,9 @@ The command byte leaves the node one ring cycle after the last data byte
 arrives, before a write can be answered. For a write, error therefore shows
 only that the core domain was in reset or the channel was busy when the
 command byte left. A write whose request has left the node is lost without
-an error when a core reset starts just after.
+an error when a core reset starts just after. A served write takes effect
+before a frame that follows at the minimum spacing sends its request, so a
+read in that frame returns the written value.
 
 6.3 Registers
 -------------
@@ -505,7 +542,7 @@ Addr   Name                    Access Reset        Content
 0x01   SCRATCH                 RW     0            [31:0] free for software
 0x02   REPLAY_TIMEOUT          RW     0x0000_0800  [15:0] replay timeout in core cycles, 0 disables the replay timer
 0x04   WINDOW_STATUS           RO     0            [11:0] next_seq, [27:16] oldest
-0x05   WINDOW_COUNT            RO     0            [9:0] flits held in the window, [16] restart pending
+0x05   WINDOW_COUNT            RO     0x0001_0000  [9:0] flits held in the window, [16] restart pending
 0x06   NATIVE_STATUS           RO     0x3FF        [9:0] confirmed native sequence
 0x08   TX_NEW_FLITS            RO     0            new flits sent
 0x09   TX_SELECTIVE_REPLAYS    RO     0            selective replays sent
@@ -552,8 +589,10 @@ test_mode is 0 in the functional mode and 1 in the shift and capture modes,
 and may change only while every reset is asserted. With test_mode = 1 every
 domain runs on tclk and each reset input drives its domain's reset directly,
 without the synchronizer. scan_en selects shift and is the test enable of
-every clock gate. scan_in and scan_out connect the 32 scan chains, which are
-stitched in the layout. In the RTL scan_in is not read and scan_out is 0.
+every clock gate. The chip must hold scan_en at 0 whenever test_mode is 0,
+since the functional timing takes it as constant 0 and no path from it is
+timed in that mode. scan_in and scan_out connect the 32 scan chains, which
+are stitched in the layout. In the RTL scan_in is not read and scan_out is 0.
 
 8. Reset behaviour at the ports
 ===============================
@@ -594,10 +633,12 @@ the native end sends again from the first flit not stored. Flits that arrive
 while the ingress crossing is still in its reset handshake, or before the
 drop event is raised, are discarded quietly (section 2.5).
 
-The line crossing is cleared, and ltx_valid is low once the beats in it are
-discarded. After the core leaves reset the line side sends three idle beats
-(section 5.4), and the restart flit follows after the quiet interval of
-section 4.4.
+The line crossing is cleared, and the beats in it are discarded. ltx_valid
+and ltx_data are 0 from the fourth clk_ltx edge after rst_core_n falls, or
+the fifth when the fall meets the resolution window of the line side's
+synchronizer. After the core leaves reset the line side sends three idle
+beats (section 5.4), and the restart flit follows after the quiet interval
+of section 4.4.
 
 Ring accesses while the core is in reset are answered with error (section
 6.2).
@@ -635,9 +676,10 @@ expiry. The native side and the acknowledgement path are not affected.
 While rst_ring_n is asserted, ring_out_frame and ring_out_data are 0 and the
 ring input is ignored. Frames that pass the node during the reset are lost
 or cut. The registers keep their values. After release the output stays idle
-for 6 ring cycles. A frame that is already in progress at release is
-forwarded undecoded up to the next idle ring cycle, and a frame that starts
-in the first cycle after release is served.
+for 6 ring cycles. A frame whose first byte is taken at the edge at which the
+node leaves reset (section 8.1) or later is served. A frame already in
+progress at that edge is forwarded undecoded, without the bytes taken before
+it, up to the next idle ring cycle.
 
 8.6 Power-up
 ------------
@@ -666,8 +708,9 @@ NAK for a sequence already acknowledged                         The NAK of that 
                                                                 same or an earlier message, and the message counts in
                                                                 ACKS_IGNORED.
 NAK for a sequence whose NAK bit is already set                 No change.
-NAK for a flit whose replay has been chosen                     The bit is set again, also when the NAK arrives in the cycle in
-                                                                which the replay is chosen, and the flit is sent once more.
+NAK for a flit whose replay has been chosen                     A NAK taken at the North pins at the edge before the choice or
+                                                                later sets the bit again, and the flit is sent once more. One
+                                                                taken earlier finds the bit set and changes nothing.
 NAK bit set for a flit that the timer replay reaches            The timer replay sends it and clears the bit. If the selective
                                                                 replay sent it first, it is sent twice.
 ack that frees a flit whose read has started                    The flit is sent in full with its stored data. The read holds
@@ -690,8 +733,13 @@ ack that passes the replay pointer                              The pointer move
 timer expiry at the edge at which an ack moves oldest           The expiry counts, and the go-back starts from the new oldest.
 read and write on one bank group in one cycle                   The read goes first and keeps the group for both halves. The
                                                                 writer waits, and the ingress crossing takes up the delay.
+                                                                Replays that keep one bank group busy at the line rate, such as
+                                                                back-to-back replays of one flit, hold the writer below the
+                                                                native rate, so the ingress crossing can fill and drop the next
+                                                                expected flit (crossing full) while the window has room.
 window full                                                     The writer stops. Once the ingress crossing is full, the next
-                                                                expected flit is dropped (crossing full).
+                                                                expected flit is dropped (crossing full), as it can be with
+                                                                room in the window (read and write on one bank group, above).
 restart flit due while other flits wait                         The restart flit goes first. No sequenced flit is sent until the
                                                                 restart ends.
 acknowledgement in the quiet interval after a reset             Ignored (section 4.4). The message counts in ACKS_IGNORED when
@@ -717,7 +765,8 @@ ring access while the core is in reset                          done and error a
 ring write while the register access channel is busy            done and error are set, and no write is made.
 core reset just after a ring write request has left the node    The write is lost, and no error is set.
 ring reset during an access                                     The frame is lost or cut. A write may or may not take effect.
-frame in progress when rst_ring_n is released                   Forwarded undecoded up to the next idle ring cycle.
+frame in progress when rst_ring_n is released                   Forwarded undecoded from the edge at which the node leaves
+                                                                reset up to the next idle ring cycle (section 8.5).
 frame for this node with done set                               Passed unchanged.
 frames separated by fewer than 4 idle ring cycles               Not allowed. The outcome is undefined.
 reset of the line crossing in mid-flit                          The cut flit and its partial beat are discarded, and flits

@@ -97,9 +97,10 @@ fiber, the far end and the sibling path back to the ``sib_ack`` input
 register. The quiet interval therefore ends, as a rule of the model, only when
 no marked flit is on the line and no marked message is in the sibling path.
 
-The window of 256 flits covers about 40 m of fiber. Twice that length, 80 m,
-takes about 0.8 us there and back, which leaves about 0.59 us (870 core
-cycles) for the logic at both ends. The models do not check these latencies.
+The window of 256 flits covers about 31 m of fiber (replay_egress
+Specification, section 11). The planned 80 m takes about 0.8 us there and
+back, which leaves about 0.59 us (870 core cycles) of the quiet interval for
+the logic at both ends. The models do not check these latencies.
 
 The quiet interval is 2048 core cycles whatever ``REPLAY_TIMEOUT`` holds, so
 a value written after the reset cannot shorten it below the round trip.

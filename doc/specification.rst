@@ -64,7 +64,7 @@ FF, all with 5% OCV. The three modes are defined in the next table.
 ========== ===================================== ========== ==================
 Mode       Clocks                                test_mode  scan_en
 ========== ===================================== ========== ==================
-func       clk_core, clk_nrx, clk_ltx, clk_ring  0          timed as a port
+func       clk_core, clk_nrx, clk_ltx, clk_ring  0          0
 shift      tclk (5 ns)                           1          1
 capture    tclk (10 ns)                          1          free, timed
 ========== ===================================== ========== ==================

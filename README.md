@@ -3,13 +3,17 @@
 replay_egress is the egress flit replay adapter of a PCI Express 6.0 x16
 optical link extender. It takes native 256-byte flits from the native PHY as
 1024-bit half-flits, checks and corrects them (FEC, CRC-64), holds every
-sequenced flit in a 512-flit replay buffer until the far end acknowledges
-it, and sends it on the optical line as a 272-byte extended flit with its
-own 12-bit sequence and two interleaved RS(136,130) codes, packed into
-128-byte line beats. Selective NAKs and a replay timer drive the replays.
-The block is built flat in ASAP7 with 48 SRAM macros, a 1.475 GHz core
-clock and three asynchronous clocks (native receive 1.0 GHz, line transmit
-1.125 GHz, register ring 100 MHz), in three modes (func, shift, capture).
+sequenced flit in a replay buffer of 16 SRAM macros until the far end
+acknowledges it, and sends it on the optical line as a 272-byte extended
+flit with its own 12-bit sequence and two interleaved RS(136,130) codes,
+packed into 128-byte line beats. The replay window is 256 flits
+(`WINDOW_FLITS`), 484 ns at the line rate and about 31 m of fiber: inside
+the accepted range of 256 to 512 flits, and short of the planned 512 flits
+and 80 m (specification, section 11). Selective NAKs and a replay timer
+drive the replays. The block is built flat in ASAP7 with 48 SRAM macros,
+a 1.475 GHz core clock and three asynchronous clocks (native receive
+1.0 GHz, line transmit 1.125 GHz, register ring 100 MHz), in three modes
+(func, shift, capture).
 
 <img src="doc/layout_eco2.png" alt="routed layout of replay_egress, release 1.3" width="240">
 
@@ -82,6 +86,7 @@ another run; "flow" figures are the flow's own extraction.
 | SLVT share of cells | 28 % | 0.71 % (823 of 115,188 cells) | `make eco2-measure` | closed |
 | static IR drop, each rail | 2 % | VDD 1.22 % (8.56 mV), VSS 1.17 % (8.20 mV), 250.7 mW at TT | sign-off ir | closed (estimate) |
 | die, signal layers | 102,200 um2, M1 to M7 | 102,104 um2, M1 to M7 | sign-off | closed |
+| replay window | 256 to 512 flits, planned 512 (about 80 m) | 256 flits, 484 ns at the line rate, about 31 m; set by the first synthesis (runs S1, S2) | specification, section 11 | within the accepted range, short of the plan |
 | BLOCK_ID | 0x5245_0002, distinct from 1.0 to 1.2 | 0x5245_0002 in every run; every run fails on 1.2's RTL (E17) | bench | closed |
 | bench: line busy, native accepted | 100 % | 100.00 %, 100.00 % | bench workload | closed |
 | resets of two domains in mid-traffic | interface, section 8 | core with line transmit, native receive with core: pass, 8 pairs each | second bench | closed |
@@ -178,7 +183,7 @@ which tool runs each step.
 |---|---|
 | `make` | RTL to routed database, GDS and hand-off views (GDS, LEF, Liberty per corner, SDC per mode, pin order, netlist, SPEF per corner, and a manifest of their checksums and commit) in `build/replay_egress/views/` |
 | `make check-views`, `make check-views-cases` | the LEF, the Liberty models and the pin table read back against the netlist's ports, and the same check on two broken copies |
-| `make test` | what CI runs (38 minutes in CI at `e37b1df`, before release 1.3's checks joined): sign-off of the RTL, bench, mutants and coverage, the latency checks, then side by side the flows of release 1.0 and of the derivative through detailed routing and the ECO stage, each with its floorplan, scan and route checks, early sign-off on the placed design, and equivalence proof, and beside them the bench and synthesis of release 1.2 and the bench, synthesis and synthesis proof of release 1.3; then on release 1.0's database release 1.2's netlist change and placement, its equivalence proof and the spare report |
+| `make test` | what CI runs (34 minutes in CI at `6013656`): sign-off of the RTL, bench, mutants and coverage, the latency checks, then side by side the flows of release 1.0 and of the derivative through detailed routing and the ECO stage, each with its floorplan, scan and route checks, early sign-off on the placed design, and equivalence proof, and beside them the bench and synthesis of release 1.2 and the bench, synthesis and synthesis proof of release 1.3; then on release 1.0's database release 1.2's netlist change and placement, its equivalence proof and the spare report |
 | `make compact-TARGET` | any target above for the compact derivative |
 | `make eco1-TARGET` | any target above for release 1.2, in `build/replay_egress_eco1/`; its stages start from release 1.0's final database |
 | `make eco1-signoff` | release 1.0's flow, then release 1.2's sources, synthesis, ECO stages, sign-off, own checks and views, and the spare report with its cases |
