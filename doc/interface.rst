@@ -446,11 +446,12 @@ taken on the write side, is below two beats.
 Otherwise the partial beat is kept for the next flit, so idle blocks never
 take line cycles while flits wait.
 
-With the line crossing empty, the first beat of a stored flit leaves on
-ltx_data 8 or 9 line cycles after the core edge of its store. Native flits
-arrive at most at 500 M a second, against 529.4 M on the line, so between
-native flits the crossing can run empty, and ltx_valid is then low for a
-line cycle. The fill estimate lags the read side, so when native flits
+With the line crossing empty, the first beat of a stored flit is on
+ltx_data from the 9th or 10th clk_ltx edge after the core edge of its store,
+or one edge later when the line crossing's synchronizer meets its resolution
+window. Native flits arrive at most at 500 M a second, against 529.4 M on
+the line, so between native flits the crossing can run empty, and ltx_valid
+is then low for a line cycle. The fill estimate lags the read side, so when native flits
 pause, as at the end of a burst, the last partial beat waits for its idle
 blocks, and ltx_valid can be low for up to 6 line cycles before it leaves.
 Once the crossing holds a beat at its read side, a beat leaves in the next
