@@ -10,10 +10,11 @@
 # A failing item passes only where a pending row's key, which has no
 # colon, names it: route_CHECK for a whole check but slack,
 # route_constrained_MODE and, for negative slack, route_SIDE_MODE_CORNER
-# such as route_hold_func_FF. A slack row gives the worst slack in ps
-# that it allows as its second field, and the item fails below it. A
-# derivative's keys start with its level and a dot, such as
-# replay_egress_compact.route_hold_func_FF.
+# such as route_hold_func_FF. The row's second field holds the item to
+# a figure: the number of problems that it allows, or for slack the
+# worst slack in ps. The item fails above the count, below the slack,
+# and on a row without its figure. A derivative's keys start with its
+# level and a dot, such as replay_egress_compact.route_hold_func_FF.
 
 source flow/common.tcl
 source flow/timing.tcl
@@ -30,8 +31,7 @@ set units [$block getDefUnits]
 set pending_file [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "tb/pending"}]
 set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : $design}]
 set key_prefix [expr {$level eq $design ? "" : "$level."}]
-# Each row is kept as its key and its second field, which only a slack
-# row reads.
+# Each row is kept as its key and its second field.
 set pending {}
 if {[file exists $pending_file]} {
     set channel [open $pending_file]
@@ -53,23 +53,60 @@ proc pending_row {item} {
     return {}
 }
 
-proc is_pending {item} {
-    expr {[llength [pending_row $item]] > 0}
+# Empty when the row holds the value to its figure, else the reason
+proc beyond_row {row kind value} {
+    lassign $row key figure
+    if {$kind eq "count"} {
+        if {![string is digit -strict $figure]} {
+            return "row $key gives no count"
+        }
+        if {$value > $figure} {
+            return "above $key at $figure"
+        }
+    } else {
+        if {![string is double -strict $figure]} {
+            return "row $key gives no worst slack"
+        }
+        if {$value < $figure} {
+            return "below $key at $figure ps"
+        }
+    }
+    return ""
 }
 
-# A check whose item route_CHECK is pending is reported and passes. The
-# slack check is pended only item by item, each held to its figure.
-set failures 0
-proc verdict {check problems {detail ""}} {
-    global failures
-    if {![llength $problems]} {
-        puts "check: pass $check $detail"
-    } elseif {$check ne "slack" && [is_pending route_$check]} {
-        puts "check: pending route_$check: [llength $problems] problems, such as [lrange $problems 0 2]"
-    } else {
-        incr failures
-        puts "check: fail $check: [llength $problems] problems, such as [lrange $problems 0 2]"
+# Reports ITEM as pending and returns "held" when its row holds COUNT,
+# else returns why it fails, which is empty without a row
+proc count_held {item count what {examples ""}} {
+    set row [pending_row $item]
+    if {![llength $row]} {
+        return ""
     }
+    set reason [beyond_row $row count $count]
+    if {$reason ne ""} {
+        return ", $reason"
+    }
+    puts "check: pending $item: $count $what, held to [lindex $row 1]$examples"
+    return held
+}
+
+# COUNT is the number of problems, which a check such as the router's
+# DRC gives apart from its list. The slack check is pended only item by
+# item.
+set failures 0
+proc verdict {check count problems {detail ""}} {
+    global failures
+    if {!$count && ![llength $problems]} {
+        puts "check: pass $check $detail"
+        return
+    }
+    set such_as "such as [lrange $problems 0 2]"
+    set reason ""
+    if {$check ne "slack"} {
+        set reason [count_held route_$check $count problems ", $such_as"]
+        if {$reason eq "held"} return
+    }
+    incr failures
+    puts "check: fail $check: $count problems$reason, $such_as"
 }
 
 # ----------------------------------------------------------------------
@@ -121,7 +158,7 @@ if {[wanted macros]} {
             }
         }
     }
-    verdict macros $problems "([llength $macros] macros)"
+    verdict macros [llength $problems] $problems "([llength $macros] macros)"
 }
 
 # ----------------------------------------------------------------------
@@ -148,7 +185,7 @@ if {[wanted supplies]} {
             lappend problems "$net: $message"
         }
     }
-    verdict supplies $problems
+    verdict supplies [llength $problems] $problems
 }
 
 # ----------------------------------------------------------------------
@@ -164,11 +201,13 @@ if {[wanted routed]} {
             lappend problems [$net getName]
         }
     }
+    set count [llength $problems]
     set opens [count_wiring_faults]
     if {$opens} {
         lappend problems "the wiring check found $opens faults"
+        incr count $opens
     }
-    verdict routed $problems
+    verdict routed $count $problems
 }
 
 if {[wanted router_drc]} {
@@ -177,7 +216,7 @@ if {[wanted router_drc]} {
     set channel [open $drc_file]
     set markers [regexp -all -line {^\s*violation type} [read $channel]]
     close $channel
-    verdict router_drc [expr {$markers ? [list "$markers markers in $drc_file"] : {}}]
+    verdict router_drc $markers [expr {$markers ? [list "markers in $drc_file"] : {}}]
 }
 
 # ----------------------------------------------------------------------
@@ -224,23 +263,36 @@ foreach mode {shift capture} {
     read_checked $mode
 }
 if {[wanted constraints_match]} {
-    verdict constraints_match $problems
+    verdict constraints_match [llength $problems] $problems
 }
 
+# A mode's row holds its own count of endpoints. A first line without
+# a count fails whatever the rows say.
 if {[wanted constrained]} {
     set problems {}
+    set count 0
+    set unread {}
     foreach mode $modes {
         set_mode $mode
         with_output_to_variable text [list check_setup -verbose -unconstrained_endpoints]
         set lines [split [string trim $text] "\n"]
-        if {![regexp -nocase {unconstrained} [lindex $lines 0]]} continue
-        if {[is_pending route_constrained_$mode]} {
-            puts "check: pending route_constrained_$mode: [string trim [lindex $lines 0]]"
+        set first [string trim [lindex $lines 0]]
+        if {![regexp -nocase {unconstrained} $first]} continue
+        if {![regexp {(\d+) unconstrained endpoint} $first -> endpoints]} {
+            lappend unread "$mode: $first"
             continue
         }
-        lappend problems "$mode: [string trim [lindex $lines 0]] [lrange $lines 1 3]"
+        set reason [count_held route_constrained_$mode $endpoints endpoints]
+        if {$reason eq "held"} continue
+        lappend problems "$mode: $first$reason [lrange $lines 1 3]"
+        incr count $endpoints
     }
-    verdict constrained $problems
+    if {[llength $unread]} {
+        incr failures
+        puts "check: fail constrained: no count of endpoints in [join $unread {; }]"
+    } else {
+        verdict constrained $count $problems
+    }
 }
 
 # ----------------------------------------------------------------------
@@ -267,18 +319,16 @@ if {[wanted slack]} {
                     lappend problems "$item $slack ps"
                     continue
                 }
-                set figure [lindex $row 1]
-                if {![string is double -strict $figure]} {
-                    lappend problems "$item $slack ps: row [lindex $row 0] gives no worst slack"
-                } elseif {$slack < $figure} {
-                    lappend problems "$item $slack ps, below [lindex $row 0] at $figure ps"
+                set reason [beyond_row $row slack $slack]
+                if {$reason ne ""} {
+                    lappend problems "$item $slack ps, $reason"
                 } else {
-                    puts "check: pending $item: $slack ps, held to $figure ps"
+                    puts "check: pending $item: $slack ps, held to [lindex $row 1] ps"
                 }
             }
         }
     }
-    verdict slack $problems
+    verdict slack [llength $problems] $problems
     puts "check: slack (ps) [join $figures {, }]"
 }
 

@@ -198,7 +198,9 @@ which tool runs each step.
 Open items stand in `tb/pending`, which lists only the derivative's: its
 func setup slack at SS on the flow's own extraction. CI holds that row to
 the worst slack that it gives, -40.51 ps, the flow's figure after the ECO
-stage, and fails on any slack below it. The documents are in `doc/`: the
+stage, and fails on any slack below it. A row of any other item of the
+route check gives the number of problems that it allows, and CI fails above
+it. The documents are in `doc/`: the
 specification, the interface, integration notes, the review table, the
 verification plan, the protocol models and the release notes.
 `runs/` records every run that decided something.
